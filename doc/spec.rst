@@ -270,7 +270,11 @@ Response         slice           crossbar     4        ``resp_credit``
 
 The round trip of the request and response links is four cycles: the
 sender's port register, the receiver's input register, the registered credit
-return, and the sender's registered credit input.
+return, and the sender's registered credit input. Inside the slice the input
+port registers are plain stages, with the 4-entry request buffer and the
+16-entry fill buffer behind them. ``req_credit`` pulses in the cycle after a
+request leaves the buffer for the tag pipeline, and ``fill_credit`` in the
+cycle after a fill is taken.
 
 4.3 Slice ports
 ---------------
@@ -360,8 +364,16 @@ tag SRAM is single-ported: a cycle that writes a tag word does no lookup.
 
 A tag write is made for a primary miss (``{tag, pending}``), for a fill whose
 16 words are in the banks (``{tag, valid}``), for an error fill (idle), and
-for each word of a tag clear. Every tag write bypasses to the lookups in L1
-and L2 that read the same line.
+for each word of a tag clear. Tag writes are registered and reach the SRAM in
+the cycle after their decision. A write cycle does no lookup, so only the
+lookup in L2 can have read the old word, and the write bypasses to it when
+the line matches. The tag port takes, in priority order: a clear, a
+primary's pending write, a completed fill, a failed fill, the head's
+re-lookup read, and a new lookup.
+
+A lookup is issued only while the miss queue has room for it and for the
+lookup in L2, so the queue never overflows. Requests wait in the input
+buffer meanwhile, which the request credits protect.
 
 The decision at L2 is shown below. A line is locked while the miss queue holds
 any entry for it.
@@ -385,7 +397,15 @@ parked otherwise, so the queue's order is kept for that line.
 The miss queue holds 32 entries in order. An entry records its kind (primary,
 secondary or re-lookup), line, tag, quad origin, lane and request tag, and a
 state (waiting, ready, error or answered). A primary also enters the send
-order FIFO and is offered to the fetch generator.
+order FIFO and is offered to the fetch generator. The miss port rebuilds
+``desc``, ``bx`` and ``by`` from the line and tag.
+
+A primary stays in the queue until its fill has completed or failed, even
+after it has been answered from the captured copy. If it left earlier, its
+line would unlock while its words still waited for the banks, and the valid
+tag write could land on a newer pending one. While a line is pending, only
+entries of its own tag can wait on it, so entries are matched to a fill by
+line alone (an assertion checks the stored tags).
 
 A fill is matched to the oldest entry of the send order FIFO, never to a
 position in the queue, because a primary issued from the head goes out after
@@ -399,10 +419,11 @@ The head is served in order:
   and is popped.
 * An answered primary is popped.
 * A re-lookup entry reads its tag word again. Valid with its tag: it is
-  replayed. Pending with any tag: it waits until a fill completes on its
-  line and reads again. Idle or valid with another tag: it becomes a primary
-  issued from the head (writes pending and sends a miss) and waits for its
-  fill.
+  replayed. Idle or valid with another tag: it becomes a primary issued from
+  the head (writes pending and sends a miss) and waits for its fill. Because
+  every older entry of the line has left the queue by then, and a primary
+  leaves only after its fill, the head never finds its line pending (an
+  assertion checks this).
 * A waiting primary or secondary blocks the head until its fill completes.
 
 5.4 Fills
@@ -420,17 +441,25 @@ pass, and the primary is answered from that copy without a bank read. A fill
 stream with one request a block therefore needs four bank cycles a block and
 no read, and keeps the decoder's rate of four cycles a block.
 
-An error fill writes the tag word idle and decodes nothing. The primary is
-answered at once with ``resp_error``, and every other entry waiting on the
-line and tag is set to state error.
+An error fill is taken from the fill buffer at once, in arrival order,
+without the decoder. In the same cycle the tag word is written idle, the
+primary is answered with ``resp_error``, and every other entry waiting on
+the line is set to state error.
+
+A block is offered to the decoder only when the bank write queue has room
+for the four subblocks of every block in the decoder and of the new one.
 
 5.5 Bank arbitration
 --------------------
 
 Bank reads come from the replay port and from lookups at L2, in that order.
-A bank write waits for a cycle with no read of its bank. A write that has
-waited 8 cycles, or a full write queue, takes the next cycle from the request
-pipeline, and so does a tag write, so hits never starve a fill or a replay.
+Every quad reads all four banks, so the four write queues advance together
+and are built as one 8-entry queue of subblock words. A decoder output is
+written straight to the banks when the queue is empty, which keeps a fill
+stream at four cycles a block. A bank write waits for a cycle with no read.
+A write that has waited 8 cycles, or a full write queue, takes the next cycle
+from the request pipeline by holding the lookup one cycle ahead, and so does
+a tag write, so hits never starve a fill or a replay.
 
 5.6 Response order at the slice output
 --------------------------------------
@@ -438,7 +467,10 @@ pipeline, and so does a tag write, so hits never starve a fill or a replay.
 The slice output register takes one response a cycle from, in priority
 order: error answers and captured primaries, replays, then hits. A lookup or
 replay is issued only when it holds a response slot, so no stage stalls after
-an SRAM read.
+an SRAM read. There are six slots, the four link credits and a 2-entry output
+buffer. A slot is reserved when a lookup, replay or fill is taken, and a
+lookup that misses gives it back at L2. A waiting answer holds back lookups
+and replays, and a replay holds back the lookup of its cycle.
 
 5.7 Fetch generator
 -------------------

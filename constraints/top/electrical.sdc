@@ -1,0 +1,18 @@
+# ============================================================================
+# electrical.sdc  Top port drivers and loads by interface
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# Request and texel lanes
+set_load 4 [get_ports -filter "direction == output" req_*]
+set_load 4 [get_ports -filter "direction == output" tex_*]
+
+# AXI4 read master
+set_load 8 [get_ports -filter "direction == output" m_axi_*]
+
+# AXI4-Lite slave
+set_load 8 [get_ports -filter "direction == output" s_axil_*]
+
+# Scan
+set_load 8 [get_ports scan_out*]

@@ -28,15 +28,15 @@ Top ports are packed vectors, lane-major: field ``F`` of lane ``l`` with width
 
 The clock and reset ports are listed below.
 
-=============  ===  ======================================================
-Port           Dir  Description
-=============  ===  ======================================================
-``clk``        in   Core clock, 1.066 GHz (0.938 ns), rising edge
-``cfg_clk_en`` in   Enable of the AXI4-Lite clock, high on every second
-                    core cycle, never high in two cycles in a row
-``rst_n``      in   Core reset, active low, asynchronous assertion
-``cfg_rst_n``  in   Configuration reset, active low, asynchronous assertion
-=============  ===  ======================================================
+==============  ===  ======================================================
+Port            Dir  Description
+==============  ===  ======================================================
+``clk``         in   Core clock, 1.066 GHz (0.938 ns), rising edge
+``cfg_clk_en``  in   Enable of the AXI4-Lite clock, high on every second
+                     core cycle, never high in two cycles in a row
+``rst_n``       in   Core reset, active low, asynchronous assertion
+``cfg_rst_n``   in   Configuration reset, active low, asynchronous assertion
+==============  ===  ======================================================
 
 The AXI4-Lite clock ``lite_clk`` is ``clk`` gated by ``cfg_clk_en`` inside
 the block. Its rising edges are the core edges that end a cycle in which
@@ -47,13 +47,14 @@ the block. Its rising edges are the core edges that end a cycle in which
 ----------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock, followed by a two-stage reset pipeline. The
-minimum reset lengths below count from assertion to release.
+synchronizer on its own clock, followed by a reset pipeline (two stages at
+the top and a third inside each slice for ``rst_n``). The minimum reset
+lengths below count from assertion to release.
 
 ===============  =====================  ==========================================
 Reset            Minimum length         Effect
 ===============  =====================  ==========================================
-``rst_n``        5 ``clk`` cycles       Discards every accepted request, clears
+``rst_n``        6 ``clk`` cycles       Discards every accepted request, clears
                                         the pipelines, queues, fill buffers and
                                         the AXI4 read port. Descriptors are kept.
                                         Every slice then clears its 64 tag words.
@@ -132,15 +133,15 @@ request whose slice cannot take it holds its lane.
 Each lane returns at most one quad a cycle. There is no ready: the filter must
 sample every cycle in which ``tex_valid`` is high.
 
-==================  ===  =====  ================================================
-Port                Dir  Width  Description
-==================  ===  =====  ================================================
-``tex_valid[3:0]``  out  1      Response valid, one bit a lane
-``tex_tag[31:0]``   out  8      Tag of the answered request
-``tex_data[511:0]`` out  128    Four texels of 32 bits, texel ``k`` in
-                                bits ``[32k+31:32k]`` of the lane's field
-``tex_error[3:0]``  out  1      The block could not be fetched. Data is zero.
-==================  ===  =====  ================================================
+===================  ===  =====  ================================================
+Port                 Dir  Width  Description
+===================  ===  =====  ================================================
+``tex_valid[3:0]``   out  1      Response valid, one bit a lane
+``tex_tag[31:0]``    out  8      Tag of the answered request
+``tex_data[511:0]``  out  128    Four texels of 32 bits, texel ``k`` in
+                                 bits ``[32k+31:32k]`` of the lane's field
+``tex_error[3:0]``   out  1      The block could not be fetched. Data is zero.
+===================  ===  =====  ================================================
 
 Texel ``k`` is (``tx`` + ``k`` mod 2, ``ty`` + ``k`` div 2), each coordinate
 modulo 4. A texel holds R in bits [7:0], G in [15:8], B in [23:16] and A in
@@ -294,15 +295,15 @@ back as written but take no effect, and no miss is fetched.
 
 The scan ports are listed below.
 
-=================  ===  =====  ===============================================
-Port               Dir  Width  Description
-=================  ===  =====  ===============================================
-``test_mode``      in   1      1 in mode ``shift``: reset synchronizers
-                               bypassed
-``scan_en``        in   1      Shift enable, also the clock gates' test enable
-``scan_in[35:0]``  in   1      One input a chain
-``scan_out[35:0]`` out  1      One output a chain
-=================  ===  =====  ===============================================
+==================  ===  =====  ===============================================
+Port                Dir  Width  Description
+==================  ===  =====  ===============================================
+``test_mode``       in   1      1 in mode ``shift``: reset synchronizers
+                                bypassed
+``scan_en``         in   1      Shift enable, also the clock gates' test enable
+``scan_in[35:0]``   in   1      One input a chain
+``scan_out[35:0]``  out  1      One output a chain
+==================  ===  =====  ===============================================
 
 Chains 0 to 31 run through the slices (four a slice, chain ``4s+c`` in slice
 ``s``), and chains 32 to 35 through the top's own registers. In mode ``func``

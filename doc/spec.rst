@@ -545,13 +545,15 @@ gate's test enable is ``scan_en``, so shift clocks every register.
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
 a two-stage ``tdu_reset_sync`` on their own clock. Its output feeds a
 two-stage reset pipeline, whose last stages drive the synchronous resets of
-the top's units and the slices' ``rst_n``. All other registers take a
+the top's units and the slices' ``rst_n``. Each slice registers ``rst_n`` at
+its port like every other input, which adds a third pipeline stage for the
+slice's own registers. All other registers take a
 synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
 
 The handshake outputs of each port are gated by the asynchronous output of
 their domain's synchronizer, so no port accepts or offers a transfer from the
 moment its reset is asserted. Each reset's minimum length is the synchronizer
-depth plus the pipeline depth plus one cycle of its clock: 5 ``clk`` cycles
+depth plus the pipeline depth plus one cycle of its clock: 6 ``clk`` cycles
 for ``rst_n`` and 5 ``lite_clk`` cycles (10 ``clk`` cycles, ``cfg_clk_en``
 toggling) for ``cfg_rst_n``.
 

@@ -77,8 +77,17 @@ module tdu_slice
   logic                    resp_credit_in;
   logic                    inval_start_in;
 
+  // Reset port register
+  // The reset enters through a register of its own like every other port, so
+  // its fanout tree inside the slice gets a whole cycle.
+  logic reset_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       request_valid  <= 1'b0;
       miss_credit_in <= 1'b0;
       fill_valid_in  <= 1'b0;
@@ -178,7 +187,7 @@ module tdu_slice
 
   tdu_tag_miss u_tag_miss (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .request_valid     (request_valid),
     .request_lane      (request_lane),
@@ -226,7 +235,7 @@ module tdu_slice
 
   tdu_fill_buf u_fill_buf (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .fill_valid   (fill_valid_in),
     .fill_error   (fill_error_in),
@@ -247,7 +256,7 @@ module tdu_slice
 
   tdu_block_decoder u_decoder (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .in_valid     (decode_valid),
     .in_ready     (decode_ready),
     .in_data      (decode_data),
@@ -259,7 +268,7 @@ module tdu_slice
 
   tdu_texel_banks u_banks (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_read       (access_read),
@@ -319,7 +328,7 @@ module tdu_slice
   assign fill_reserve    = decode_take || failure_take;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       slot_count <= SLOT_BITS'(SLOTS);
     else
       slot_count <= slot_available + SLOT_BITS'(slot_release) - SLOT_BITS'(slot_reserve) - SLOT_BITS'(fill_reserve);
@@ -378,7 +387,7 @@ module tdu_slice
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       held_head  <= 1'b0;
       held_tail  <= 1'b0;
       held_count <= '0;
@@ -392,7 +401,7 @@ module tdu_slice
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       resp_valid <= 1'b0;
     else
       resp_valid <= send;
@@ -423,7 +432,7 @@ module tdu_slice
   assign miss_send = miss_pending && (miss_count != 0 || miss_credit_in);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       miss_valid <= 1'b0;
       miss_count <= 2'(MISS_CREDITS);
     end else begin
@@ -445,7 +454,7 @@ module tdu_slice
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       req_credit  <= 1'b0;
       fill_credit <= 1'b0;
       idle        <= 1'b0;
@@ -468,7 +477,7 @@ module tdu_slice
   int fills_owed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       requests_held <= 0;
       responses_out <= 0;
       misses_out    <= 0;
@@ -482,34 +491,34 @@ module tdu_slice
   end
 
   // Link credits at the ports
-  assert property (@(posedge clk) disable iff (!rst_n) responses_out <= RESP_CREDITS)
+  assert property (@(posedge clk) disable iff (!reset_n) responses_out <= RESP_CREDITS)
     else $error("response sent without a credit");
 
-  assert property (@(posedge clk) disable iff (!rst_n) misses_out <= MISS_CREDITS)
+  assert property (@(posedge clk) disable iff (!reset_n) misses_out <= MISS_CREDITS)
     else $error("miss sent without a credit");
 
-  assert property (@(posedge clk) disable iff (!rst_n) requests_held <= REQ_CREDITS)
+  assert property (@(posedge clk) disable iff (!reset_n) requests_held <= REQ_CREDITS)
     else $error("request sent without a credit");
 
-  assert property (@(posedge clk) disable iff (!rst_n) responses_out >= 0 && misses_out >= 0 && requests_held >= 0)
+  assert property (@(posedge clk) disable iff (!reset_n) responses_out >= 0 && misses_out >= 0 && requests_held >= 0)
     else $error("credit returned for no transfer");
 
-  assert property (@(posedge clk) disable iff (!rst_n) fill_valid |-> fills_owed > 0)
+  assert property (@(posedge clk) disable iff (!reset_n) fill_valid |-> fills_owed > 0)
     else $error("fill without a send-order entry");
 
   // The top starts an invalidation only while the slice is idle
-  assert property (@(posedge clk) disable iff (!rst_n) inval_start |-> idle)
+  assert property (@(posedge clk) disable iff (!reset_n) inval_start |-> idle)
     else $error("invalidation while the slice is busy");
 
   // Slot and buffer accounting
-  assert property (@(posedge clk) disable iff (!rst_n) slot_count <= SLOT_BITS'(SLOTS))
+  assert property (@(posedge clk) disable iff (!reset_n) slot_count <= SLOT_BITS'(SLOTS))
     else $error("response slot count out of range");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!reset_n)
                    int'(slot_reserve) + int'(fill_reserve) <= int'(slot_available))
     else $error("response slot reserved without one free");
 
-  assert property (@(posedge clk) disable iff (!rst_n) held_push |-> held_count < 2'(OUTPUT_DEPTH) || held_pop)
+  assert property (@(posedge clk) disable iff (!reset_n) held_push |-> held_count < 2'(OUTPUT_DEPTH) || held_pop)
     else $error("output buffer overflow");
 `endif
 

@@ -1,0 +1,44 @@
+# ============================================================================
+# Makefile  Build, test and sign-off of Balistes-TDU
+# ============================================================================
+
+SHELL := /bin/bash
+
+.PHONY: all test bench ci signoff clean
+
+all: handoff
+
+# ----------------------------------------------------------------------------
+# Parts
+# ----------------------------------------------------------------------------
+
+include tools/sim.mk
+include tools/synth.mk
+include tools/signoff_early.mk
+include tools/b0_cell_diff.mk
+include tools/pnr.mk
+include tests/decoder/decoder.mk
+include tests/slice/slice.mk
+
+# ----------------------------------------------------------------------------
+# Testbench under sign-off
+# ----------------------------------------------------------------------------
+
+bench: bench-slice bench-top
+
+bench-slice:
+	signoff run signoff/tdu_slice.toml --only lock,design,bench --out build/signoff_bench/tdu_slice
+
+bench-top:
+	signoff run signoff/tdu_top.toml --only lock,design,bench --out build/signoff_bench/tdu_top
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+test: decoder-check test-slice bench
+
+ci: test b0-cell-diff synth eqcheck early
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,72 @@
+{
+ "top": "tdu_top",
+ "files": [
+  "rtl/tdu_pkg.sv",
+  "rtl/tdu_clock_gate.sv",
+  "rtl/tdu_reset_sync.sv",
+  "rtl/tdu_sync.sv",
+  "rtl/tdu_sram_256x32.sv",
+  "rtl/tdu_sram_64x21.sv",
+  "rtl/tdu_code_length.sv",
+  "rtl/tdu_unpacker.sv",
+  "rtl/tdu_dequant.sv",
+  "rtl/tdu_predict.sv",
+  "rtl/tdu_color_xform.sv",
+  "rtl/tdu_block_decoder.sv",
+  "rtl/tdu_tag_miss.sv",
+  "rtl/tdu_fill_buf.sv",
+  "rtl/tdu_texel_banks.sv",
+  "rtl/tdu_slice.sv",
+  "rtl/tdu_req_lane.sv",
+  "rtl/tdu_req_dist.sv",
+  "rtl/tdu_fetch.sv",
+  "rtl/tdu_cfg_regs.sv",
+  "rtl/tdu_resp_xbar.sv",
+  "rtl/tdu_clk_rst.sv",
+  "rtl/tdu_ctrl.sv",
+  "rtl/tdu_top.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.938,
+   "target_ns": 0.938
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "cfg_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": null,
+ "spec": "doc/spec.rst",
+ "model": "model/tdu_model_pkg.sv",
+ "macros": [
+  "tdu_slice",
+  "fakeram7_256x32",
+  "fakeram7_64x21"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": null,
+  "sdc": [
+   "constraints/tdu_top.flow.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "area",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -73,7 +73,7 @@ until the reset pipeline has released.
 
 After ``rst_n`` is released, ``req_ready`` rises only when every slice has
 cleared its tags (64 cycles) and no invalidation is pending. After
-``cfg_rst_n`` alone, the requested invalidation runs as in section 6.4.
+``cfg_rst_n`` alone, the requested invalidation runs as in section 6.5.
 Requests are refused while it runs, and no descriptor enable takes effect
 until it has finished.
 
@@ -148,9 +148,9 @@ modulo 4. A texel holds R in bits [7:0], G in [15:8], B in [23:16] and A in
 [31:24].
 
 A response always returns on the lane of its request. A hit without contention
-is answered 7 cycles after acceptance: ``tex_valid`` is high in the cycle
-that starts at the 7th rising edge after the accepting edge, and is sampled
-at the edge after that. The limit is 10 cycles.
+is answered 7 cycles after acceptance: ``tex_valid`` rises at the 6th rising
+edge after the accepting edge, and the filter samples it at the 7th. The
+limit is 10 cycles.
 
 ``tex_error`` is set, with data zero, when the block's AXI4 read returned
 SLVERR or DECERR, or when the request's descriptor was disabled when the miss
@@ -271,7 +271,22 @@ descriptor and leaves its fields. Staging writes while a descriptor is enabled
 change nothing that the cache uses. Any other offset answers SLVERR and
 changes nothing.
 
-6.3 Rewriting a descriptor
+6.3 Transfer rules
+------------------
+
+The write channel raises ``s_axil_awready`` and ``s_axil_wready`` together
+for one lite cycle after both valids are seen, and ``s_axil_bvalid`` follows.
+``s_axil_arready`` rises one lite cycle after ``s_axil_arvalid``, and read
+data follows one lite cycle later. Address bits [1:0] are ignored and byte
+strobes are honoured. Writes to read-only registers answer OKAY and change
+nothing. Reads of the descriptor registers return the staging values. A
+write of 1 to ``ENABLE`` copies the staging registers only when ``ENABLE``
+was 0. Descriptor fields are never reset. A new ``STATUS`` event wins over a
+write-one-to-clear of the same bit in the same cycle. A write to
+``CTRL.INVALIDATE`` in the lite cycle in which the running invalidation ends
+is merged into it.
+
+6.4 Rewriting a descriptor
 --------------------------
 
 A descriptor in use is rewritten in this order: clear ``ENABLE``, wait until
@@ -280,11 +295,13 @@ no request for it is outstanding, write the staging registers, write
 that reaches the fetch generator while the descriptor is disabled is answered
 with ``tex_error``.
 
-6.4 Invalidation
+6.5 Invalidation
 ----------------
 
 An invalidation starts on a write of 1 to ``CTRL.INVALIDATE`` or on the
-release of ``cfg_rst_n``. It lowers ``req_ready`` on every lane, waits until
+assertion of ``cfg_rst_n``, which the core domain sees through a
+synchronizer of its own within 4 ``clk`` cycles, even while ``lite_clk`` is
+stopped. It lowers ``req_ready`` on every lane, waits until
 every accepted request has been answered, and then clears the 64 tag words of
 every slice. ``CTRL.INVALIDATE`` and ``STATUS.BUSY`` then read 0 and
 ``req_ready`` rises. While it is requested or running, descriptor enables read
@@ -345,7 +362,9 @@ A descriptor write during use               Staging writes have no effect.
 An invalidation with misses outstanding     Requests are refused until every
                                             outstanding miss is answered and
                                             the tags are cleared. No response
-                                            is lost.
+                                            is lost. A miss that reaches the
+                                            fetch generator after the request
+                                            is answered with ``tex_error``.
 ``rst_n`` in mid-traffic                    Every accepted request is dropped
                                             without a response. Descriptors
                                             are kept, and the cache is empty

@@ -243,6 +243,12 @@ Wrappers               ``tdu_sram_256x32``,        both   kit cells and macros b
                        ``tdu_reset_sync``
 =====================  ==========================  =====  ========================================  =======
 
+The first synthesis gave 20,188 cells a slice and 22,445 at the top. The
+response crossbar takes 12,400 of the top's cells, about twice its plan,
+because each of its eight inputs holds four entries of 140 bits to cover the
+link's round trip (section 4.2). Eight slices give 183,949 cells and six
+would give 143,600, so eight are built.
+
 The block decoder contains ``tdu_unpacker`` (bit pointer and field
 extraction), ``tdu_code_length`` (length and widths of a code),
 ``tdu_dequant``, ``tdu_predict`` and ``tdu_color_xform``.

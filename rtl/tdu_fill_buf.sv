@@ -110,10 +110,10 @@ module tdu_fill_buf
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) fill_valid |-> count < (INDEX_BITS+1)'(DEPTH))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_valid |-> count < (INDEX_BITS+1)'(DEPTH))
     else $error("fill buffer overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> owner_valid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid |-> owner_valid)
     else $error("fill without a send-order entry");
 `endif
 

@@ -1,0 +1,97 @@
+// ============================================================================
+// tdu_clk_rst.sv  AXI4-Lite clock gate and reset distribution
+// ============================================================================
+
+module tdu_clk_rst
+  import tdu_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      cfg_clk_en,
+  input  logic                      scan_en,
+  input  logic                      test_mode,
+  input  logic                      rst_n,
+  input  logic                      cfg_rst_n,
+
+  output logic                      lite_clk,
+
+  // Core domain
+  output logic                      core_port_enable,
+  output logic                      core_rst_n,
+  output logic [NUM_SLICES/2-1:0]   row_rst_n,
+
+  // Lite domain
+  output logic                      lite_port_enable,
+  output logic                      lite_rst_n,
+  output logic                      config_in_reset
+);
+
+  // ==========================================================================
+  // AXI4-Lite clock
+  // ==========================================================================
+
+  tdu_clock_gate u_lite_gate (
+    .clk         (clk),
+    .enable      (cfg_clk_en),
+    .test_enable (scan_en),
+    .gated_clk   (lite_clk)
+  );
+
+  // ==========================================================================
+  // Core reset
+  // ==========================================================================
+
+  logic core_sync_n;
+  logic core_stage_n;
+
+  tdu_reset_sync u_core_sync (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (core_sync_n)
+  );
+
+  // Each slice row gets its own copy of the last stage to limit fanout
+  always_ff @(posedge clk) begin
+    core_stage_n <= core_sync_n;
+    core_rst_n   <= core_stage_n;
+    row_rst_n    <= {(NUM_SLICES/2){core_stage_n}};
+  end
+
+  // The ports open only once the pipeline has released too. Its stages hold
+  // their old value while a clock is stopped, so the synchronizer alone
+  // could open a port a few edges before the logic behind it leaves reset.
+  assign core_port_enable = core_sync_n && core_rst_n;
+
+  // ==========================================================================
+  // Configuration reset
+  // ==========================================================================
+
+  logic lite_sync_n;
+  logic lite_stage_n;
+  logic config_alive;
+
+  tdu_reset_sync u_lite_sync (
+    .clk         (lite_clk),
+    .reset_in_n  (cfg_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (lite_sync_n)
+  );
+
+  always_ff @(posedge lite_clk) begin
+    lite_stage_n <= lite_sync_n;
+    lite_rst_n   <= lite_stage_n;
+  end
+
+  assign lite_port_enable = lite_sync_n && lite_rst_n;
+
+  // The configuration reset is asserted without any clock, so the core sees
+  // it through its own synchronizer, even while lite_clk is stopped.
+  tdu_sync u_config_sync (
+    .clk      (clk),
+    .data_in  (lite_port_enable),
+    .data_out (config_alive)
+  );
+
+  assign config_in_reset = !config_alive;
+
+endmodule

@@ -1,0 +1,52 @@
+# ============================================================================
+# pnr_top.mk  Layout stages of the top with laypnr
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+TOP_ENV = PNR_SDC=$(TOP_SDC) PNR_NETLIST=$(TOP_NETLIST) \
+          PNR_EXTRA_LEFS=$(PNR_SLICE_DIR)/tdu_slice.lef PNR_EXTRA_LIBS=$(PNR_SLICE_DIR)/tdu_slice_ss.lib
+
+$(PNR_TOP_DIR)/1_floorplan.odb: flow/top/floorplan.tcl $(PNR_COMMON) $(TOP_NETLIST) $(TOP_SDC) \
+                                $(PNR_SLICE_DIR)/tdu_slice.lef
+	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/floorplan.tcl,1_floorplan,$(TOP_ENV))
+
+$(PNR_TOP_DIR)/2_pdn.odb: flow/top/pdn.tcl $(PNR_TOP_DIR)/1_floorplan.odb
+	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/pdn.tcl,2_pdn,$(TOP_ENV))
+
+$(PNR_TOP_DIR)/3_scan_swap.odb: flow/top/scan_swap.tcl $(PNR_TOP_DIR)/2_pdn.odb
+	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/scan_swap.tcl,3_scan_swap,$(TOP_ENV))
+
+$(PNR_TOP_DIR)/4_place.odb: flow/top/place.tcl $(PNR_TOP_DIR)/3_scan_swap.odb
+	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/place.tcl,4_place,$(TOP_ENV))
+
+$(PNR_TOP_DIR)/5_groute.odb: flow/top/groute.tcl $(PNR_TOP_DIR)/4_place.odb
+	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/groute.tcl,5_groute,$(TOP_ENV))
+
+.PHONY: pnr-top-floorplan pnr-top-pdn pnr-top-scan pnr-top-place pnr-top-groute
+pnr-top-floorplan: $(PNR_TOP_DIR)/1_floorplan.odb
+pnr-top-pdn:       $(PNR_TOP_DIR)/2_pdn.odb
+pnr-top-scan:      $(PNR_TOP_DIR)/3_scan_swap.odb
+pnr-top-place:     $(PNR_TOP_DIR)/4_place.odb
+pnr-top-groute:    $(PNR_TOP_DIR)/5_groute.odb
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+$(PNR_TOP_DIR)/%.png: $(PNR_TOP_DIR)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_TOP_DIR)/$*.def PICTURE_PNG=$@ \
+	  PICTURE_LEFS=$(PNR_SLICE_DIR)/tdu_slice.lef \
+	  $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(PNR_TOP_DIR)/$*.picture.log 2>&1
+
+.PHONY: pnr-picture-top check-floorplan-top
+pnr-pictures: pnr-picture-top
+pnr-picture-top: $(PNR_TOP_DIR)/5_groute.png
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+check-floorplan: check-floorplan-top
+check-floorplan-top: $(PNR_TOP_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py --level top --def $(PNR_TOP_DIR)/4_place.def --plan flow/common/plan.tcl \
+	  --lef $(PNR_SLICE_DIR)/tdu_slice.lef

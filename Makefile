@@ -17,8 +17,11 @@ include tools/synth.mk
 include tools/signoff_early.mk
 include tools/b0_cell_diff.mk
 include tools/pnr.mk
+include tools/pnr_top.mk
 include tests/decoder/decoder.mk
 include tests/slice/slice.mk
+include tests/top/top.mk
+include tools/top_sim.mk
 
 # ----------------------------------------------------------------------------
 # Testbench under sign-off

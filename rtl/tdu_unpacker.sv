@@ -97,7 +97,7 @@ module tdu_unpacker
   // with code 6's and stepping B0 changes only its constant.
   (* keep *) logic [7:0][POINTER_BITS-1:0] length_sum;
 
-  assign code = padded[pointer +: 3];
+  assign code = padded[{1'b0, pointer} +: 3];
 
   tdu_code_length u_loop_length (
     .code          (code),
@@ -141,7 +141,7 @@ module tdu_unpacker
   logic [SUBBLOCK_BITS-1:0] window;
   logic [SUBBLOCK_BITS-1:0] subblock;
 
-  assign window = padded[shift_pointer +: SUBBLOCK_BITS];
+  assign window = padded[{1'b0, shift_pointer} +: SUBBLOCK_BITS];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -177,12 +177,15 @@ module tdu_unpacker
     return field;
   endfunction
 
-  logic [15:0][2:0] code_fields [7];
+  logic [15:0][2:0] code_fields [8];
   logic [2:0]       place_code;
 
   for (genvar k = 0; k < 7; k++) begin : g_fields
     assign code_fields[k] = fields_at(subblock, table_width[k]);
   end
+
+  // Entry 7 is never selected, and repeats code 6 so that no read is undefined
+  assign code_fields[7] = code_fields[6];
 
   // Code 7 has no field places of its own. It reads those of code 6, and its
   // widths decide how much of each field is kept.

@@ -18,6 +18,7 @@ include tools/signoff_early.mk
 include tools/b0_cell_diff.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
+include mk/model.mk
 include tests/decoder/decoder.mk
 include tests/slice/slice.mk
 include tests/top/top.mk

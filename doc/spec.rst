@@ -439,8 +439,10 @@ Fills are decoded in arrival order as soon as the decoder is free. The fill
 buffer entry and its credit are released when the decoder takes the block.
 The decoder produces one subblock a cycle, which writes one word into each
 bank's write queue. When the last of the 16 words is in the banks, the tag
-word is written valid and every entry of the queue that waits on that line
-and tag becomes ready.
+word is written valid and every secondary waiting on the line, and its
+primary, becomes ready. Re-lookup entries are never marked by a fill: a
+re-lookup of the filling block's own tag still reads the tag word at the
+head, because a parked block ahead of it may replace the line first.
 
 The primary's own quad is captured from the decoder output as its subblocks
 pass, and the primary is answered from that copy without a bank read. A fill
@@ -449,8 +451,8 @@ no read, and keeps the decoder's rate of four cycles a block.
 
 An error fill is taken from the fill buffer at once, in arrival order,
 without the decoder. In the same cycle the tag word is written idle, the
-primary is answered with ``resp_error``, and every other entry waiting on
-the line is set to state error.
+primary is answered with ``resp_error``, and every secondary waiting on the
+line is set to state error.
 
 A block is offered to the decoder only when the bank write queue has room
 for the four subblocks of every block in the decoder and of the new one.

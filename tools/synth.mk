@@ -6,7 +6,7 @@ SYNTH_DIR := build/synth
 SYNTH_RTL := $(wildcard rtl/*.sv)
 SYNTH_SDC := $(wildcard constraints/*.sdc constraints/*/*.sdc)
 
-.PHONY: synth synth-slice synth-top eqcheck eqcheck-slice eqcheck-top
+.PHONY: synth synth-slice synth-top equiv equiv-slice equiv-top
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -29,10 +29,10 @@ $(SYNTH_DIR)/%/synth.v: tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC)
 # Equivalence
 # ----------------------------------------------------------------------------
 
-eqcheck: eqcheck-slice eqcheck-top
+equiv: equiv-slice equiv-top
 
-eqcheck-slice: $(SYNTH_DIR)/tdu_slice/synth.v
+equiv-slice: $(SYNTH_DIR)/tdu_slice/synth.v
 	sh tools/eqcheck/run.sh tdu_slice $(SYNTH_DIR)
 
-eqcheck-top: $(SYNTH_DIR)/tdu_top/synth.v
+equiv-top: $(SYNTH_DIR)/tdu_top/synth.v
 	sh tools/eqcheck/run.sh tdu_top $(SYNTH_DIR)

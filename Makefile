@@ -42,7 +42,7 @@ bench-top:
 
 test: decoder-check test-slice bench
 
-ci: test b0-cell-diff synth eqcheck early
+ci: test b0-cell-diff synth equiv early
 
 clean:
 	rm -rf build/*

@@ -55,12 +55,15 @@ flow       ``tdu_top.flow.sdc``,         free           free         ``core_clk`
 
 The flow's constraints are the functional ones without case analysis. With
 ``scan_en`` free the stitched scan paths are timed on ``core_clk``, so
-placement and the clock tree repair their hold. With ``test_mode`` free the
-resets also reach the reset pipelines and the handshake gates through the
-synchronizer bypass, as in shift mode. The flow therefore gives ``rst_n``,
-``cfg_rst_n`` and ``test_mode`` input delays of 0 against ``core_clk``, so
-that hold is repaired on those paths, and bounds their setup as in section
-5. The sign-off modes hold the test ports by case analysis.
+placement and the clock tree repair their hold. The enable itself changes
+only at the pace of the scan clock, so its own setup check spans eight core
+cycles (section 5) and does not hold up the repair of functional paths. With
+``test_mode`` free the resets also reach the reset pipelines and the
+handshake gates through the synchronizer bypass, as in shift mode. The flow
+therefore gives ``rst_n``, ``cfg_rst_n`` and ``test_mode`` input delays of 0
+against ``core_clk``, so that hold is repaired on those paths, and bounds
+their setup as in section 5. The sign-off modes hold the test ports by case
+analysis.
 
 The slice's timing views are written from ``tdu_slice.views.sdc``, which
 holds the functional constraints without the input drivers, one corner in
@@ -154,7 +157,7 @@ and is an ordinary synchronous input here.
 
 Every exception is listed below with its reason, which also stands in a
 comment above it. There is no multicycle path and no false path between
-registers of one clock.
+registers.
 
 =====================================  ===========  =================================================
 Exception                              Modes        Reason
@@ -169,17 +172,51 @@ Exception                              Modes        Reason
                                                     synchronizers is bounded to one core cycle
 ``set_false_path -hold`` from          func         As above
 ``rst_n`` and ``cfg_rst_n``
-``set_max_delay 1876`` from            func, flow   The synchronizer output closes the AXI4-Lite
-``cfg_rst_n`` to the ``s_axil_*``                   handshake outputs at once. The path ends on a port
-outputs                                             whose 940 ps output delay counts against the bound,
-                                                    so it gets one lite cycle beyond that delay
-``set_max_delay 938`` and ``1876``     flow         ``test_mode`` stands still between test sessions
-as above, also from ``test_mode``                   and reaches the same gates as the resets through
-                                                    the synchronizer bypass
+``set_max_delay`` of the output        func, flow   The synchronizers' asynchronous clear closes the
+delay plus 938 from ``rst_n`` and                   handshake outputs at no particular clock edge.
+``cfg_rst_n`` to the handshake                      The bound is derived below
+outputs of their domain
+``set_max_delay 938`` and the          flow         ``test_mode`` stands still between test sessions
+handshake bounds as above, also                     and reaches the same gates as the resets through
+from ``test_mode``                                  the synchronizer bypass
+``set_multicycle_path`` from           flow         The enable changes only between shift and capture,
+``scan_en``, setup 8 and hold 7                     at the pace of the scan clock. The bound is
+on ``core_clk``, setup 4 and hold                   derived below
+3 on ``lite_clk``, ``-end``
 =====================================  ===========  =================================================
 
-The bound of 938 ps from ``rst_n`` also covers its paths through the core
-synchronizer to ``req_ready``, ``tex_valid``, ``m_axi_arvalid`` and
-``m_axi_rready``, whose output delays leave 563 ps and 468 ps inside the
-block. In mode ``shift`` the resets bypass the synchronizers and are timed
-as ordinary inputs against ``scan_clk``.
+The handshake bounds are listed below. Each is the port's output delay plus
+one core cycle, so every gate must close its port within 938 ps of the
+reset's arrival.
+
+=======================================  =============  ==========  =======
+Outputs                                  From           Output      Bound
+                                                        delay (ps)  (ps)
+=======================================  =============  ==========  =======
+``req_ready``, ``tex_valid``             ``rst_n``      375         1313
+``m_axi_arvalid``, ``m_axi_rready``      ``rst_n``      470         1408
+``s_axil_awready``, ``s_axil_wready``,   ``cfg_rst_n``  940         1878
+``s_axil_bvalid``, ``s_axil_arready``,
+``s_axil_rvalid``
+=======================================  =============  ==========  =======
+
+Edges are counted from the first edge of the port's clock after the
+assertion. The reset pipeline takes the asserted synchronizer output at
+edge 1 and edge 2, and the units behind the port take their reset at edge
+3. With the bound above the receiver sees the port low at edge 3 at the
+latest, so no transfer completes on an edge at which the logic behind the
+port is in reset. A bound of one core cycle that counts the output delay
+would leave 468 ps inside the block for the AXI4 outputs and 563 ps for the
+lanes, while the placed top needs about 600 ps from ``rst_n`` on the north
+edge to the gates on the west and east edges. In mode ``shift`` the resets
+bypass the synchronizers and are timed as ordinary inputs against
+``scan_clk``.
+
+In mode ``shift`` the port budgets give ``scan_en`` 10000 - 2500 - 30 =
+7470 ps to reach every scan enable pin. The flow times it from the 375 ps
+input delay of functional mode, and eight core cycles leave it
+8 x 938 - 375 - 30 = 7099 ps, which is no looser than shift mode. The hold
+multipliers return each hold check to the launch edge, so hold on the
+enable is still repaired. The scan data paths themselves, from
+``scan_in``, through the chains and to ``scan_out``, keep their single-cycle
+checks on ``core_clk``.

@@ -486,7 +486,11 @@ and replays, and a replay holds back the lookup of its cycle.
 The fetch generator holds two miss entries and 16 fill credits for each
 slice. It takes the oldest miss of a slice that holds a credit, round-robin
 among slices, spends the credit, and issues one AR beat with ARID equal to
-the slice number. A miss whose descriptor is disabled fetches nothing. It is
+the slice number. The address takes four pipeline stages (the multiply
+split into two partial products, then one sum into a registered block
+index), so a read leaves five cycles after its selection, and a 6-entry AR
+queue keeps one read a cycle. A miss whose descriptor is disabled fetches
+nothing. It is
 answered with a fill error in the slice's answer order: the fetch generator
 holds it until every earlier read of that slice has returned. Read data is
 steered to the slice named by RID on that slice's fill bus.
@@ -553,7 +557,10 @@ gate's test enable is ``scan_en``, so shift clocks every register.
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
 a two-stage ``tdu_reset_sync`` on their own clock. Its output feeds a
 two-stage reset pipeline, whose last stages drive the synchronous resets of
-the top's units and the slices' ``rst_n``. Each slice registers ``rst_n`` at
+the top's units and the slices' ``rst_n``. The request, AXI4 read and texel
+port groups each have their own core reset synchronizer and their own copy
+of the last pipeline stage, placed with the port registers. They assert
+asynchronously and release on the same edge as the core reset. Each slice registers ``rst_n`` at
 its port like every other input, which adds a third pipeline stage for the
 slice's own registers. All other registers take a
 synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.

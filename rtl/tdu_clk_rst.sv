@@ -15,7 +15,9 @@ module tdu_clk_rst
   output logic                      lite_clk,
 
   // Core domain
-  output logic                      core_port_enable,
+  output logic                      request_port_enable,
+  output logic                      memory_port_enable,
+  output logic                      texel_port_enable,
   output logic                      core_rst_n,
   output logic [NUM_SLICES/2-1:0]   row_rst_n,
 
@@ -57,10 +59,48 @@ module tdu_clk_rst
     row_rst_n    <= {(NUM_SLICES/2){core_stage_n}};
   end
 
-  // The ports open only once the pipeline has released too. Its stages hold
-  // their old value while a clock is stopped, so the synchronizer alone
-  // could open a port a few edges before the logic behind it leaves reset.
-  assign core_port_enable = core_sync_n && core_rst_n;
+  // ==========================================================================
+  // Core port gates
+  // ==========================================================================
+
+  // Each port group on the west and east edges has its own synchronizer and
+  // its own copy of the last pipeline stage, so that the placer can put the
+  // gate's registers near the port rather than in the north strip. A copy
+  // synchronizer can leave reset one edge before or after u_core_sync, which
+  // is still ahead of release_n, so every port opens on the edge that
+  // releases core_rst_n.
+  localparam int REQUEST = 0;
+  localparam int MEMORY  = 1;
+  localparam int TEXEL   = 2;
+  localparam int GROUPS  = 3;
+
+  logic [GROUPS-1:0] port_enable;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_port
+    logic sync_n;
+    logic release_n;
+
+    tdu_reset_sync u_port_sync (
+      .clk         (clk),
+      .reset_in_n  (rst_n),
+      .test_mode   (test_mode),
+      .reset_out_n (sync_n)
+    );
+
+    always_ff @(posedge clk) begin
+      release_n <= core_stage_n;
+    end
+
+    // The ports open only once the pipeline has released too. Its stages
+    // hold their old value while a clock is stopped, so the synchronizer
+    // alone could open a port a few edges before the logic behind it leaves
+    // reset.
+    assign port_enable[g] = sync_n && release_n;
+  end
+
+  assign request_port_enable = port_enable[REQUEST];
+  assign memory_port_enable  = port_enable[MEMORY];
+  assign texel_port_enable   = port_enable[TEXEL];
 
   // ==========================================================================
   // Configuration reset

@@ -38,35 +38,49 @@ module tdu_ctrl
 
   state_t                 state;
   state_t                 state_next;
-  logic [COUNT_BITS-1:0]  outstanding;
+  logic [NUM_LANES-1:0]   lane_empty;
+  logic                   all_answered;
   logic [NUM_SLICES-1:0]  idle_seen;
   logic                   all_idle;
   logic                   request;
   logic [SETTLE_BITS-1:0] settle;
   logic                   settled;
-  logic [2:0]             accepted_count;
-  logic [2:0]             answered_count;
 
   // ==========================================================================
   // Outstanding requests
   // ==========================================================================
 
-  always_comb begin
-    accepted_count = '0;
-    answered_count = '0;
-    for (int l = 0; l < NUM_LANES; l++) begin
-      accepted_count += 3'(lane_accepted[l]);
-      answered_count += 3'(lane_answered[l]);
+  // Each lane counts its own requests from registered copies of the accept
+  // and answer pulses, which come from the west and east strips, and the
+  // sequencer sees only a registered empty flag for each lane. The settle
+  // count covers the two cycles that this adds.
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
+    logic                  accepted_seen;
+    logic                  answered_seen;
+    logic [COUNT_BITS-1:0] outstanding;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        accepted_seen <= 1'b0;
+        answered_seen <= 1'b0;
+        outstanding   <= '0;
+        lane_empty[l] <= 1'b1;
+      end else begin
+        accepted_seen <= lane_accepted[l];
+        answered_seen <= lane_answered[l];
+        lane_empty[l] <= (outstanding == '0);
+        case ({accepted_seen, answered_seen})
+          2'b10:   outstanding <= outstanding + 1'b1;
+          2'b01:   outstanding <= outstanding - 1'b1;
+          default: outstanding <= outstanding;
+        endcase
+      end
     end
+
+    count_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(outstanding == '0 && answered_seen && !accepted_seen));
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      outstanding <= '0;
-    end else begin
-      outstanding <= outstanding + COUNT_BITS'(accepted_count) - COUNT_BITS'(answered_count);
-    end
-  end
+  assign all_answered = &lane_empty;
 
   // ==========================================================================
   // Sequencer
@@ -95,7 +109,7 @@ module tdu_ctrl
         end
       end
       DRAIN: begin
-        if (settled && all_idle && (outstanding == '0)) begin
+        if (settled && all_idle && all_answered) begin
           state_next = CLEAR;
         end
       end
@@ -138,7 +152,5 @@ module tdu_ctrl
       end
     end
   end
-
-  count_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(outstanding == '0 && answered_count > accepted_count));
 
 endmodule

@@ -50,9 +50,8 @@ module tdu_fetch
 
   localparam int MISS_BITS     = DESC_BITS + 2 * COORD_BITS;
   localparam int CREDIT_BITS   = $clog2(FILL_CREDITS + 1);
-  localparam int PRODUCT_BITS  = COORD_BITS + PITCH_BITS;
   localparam int ROW_BITS      = SLICE_BITS - 1;
-  localparam int AR_DEPTH      = 5;
+  localparam int AR_DEPTH      = 6;
   localparam int AR_SKID_DEPTH = AR_DEPTH - 1;
 
   // Round-robin pick over slices
@@ -293,35 +292,62 @@ module tdu_fetch
     field_block_y <= miss_stage_block_y;
   end
 
-  // Stage 3: row offset product and base sum
-  logic                     sum_valid;
-  logic [SLICE_BITS-1:0]    sum_slice;
-  logic [PRODUCT_BITS-1:0]  sum_product;
-  logic [BASE_BITS-1:0]     sum_base;
-  logic                     sum_clk;
+  // Stage 3: partial row offsets and base sum. The row offset is split at
+  // bit 6 of the block row, so neither multiplier fills a cycle of its own.
+  localparam int ROW_SPLIT = 6;
+  localparam int LOW_BITS  = ROW_SPLIT + PITCH_BITS;
+  localparam int HIGH_BITS = COORD_BITS - ROW_SPLIT + PITCH_BITS;
 
-  tdu_clock_gate u_sum_gate (
+  logic                     part_valid;
+  logic [SLICE_BITS-1:0]    part_slice;
+  logic [LOW_BITS-1:0]      part_low;
+  logic [HIGH_BITS-1:0]     part_high;
+  logic [BASE_BITS-1:0]     part_base;
+  logic                     part_clk;
+
+  tdu_clock_gate u_part_gate (
     .clk         (clk),
     .enable      (field_valid),
     .test_enable (scan_en),
-    .gated_clk   (sum_clk)
+    .gated_clk   (part_clk)
   );
 
-  always_ff @(posedge sum_clk) begin
-    sum_slice   <= field_slice;
-    sum_product <= field_block_y * field_pitch;
-    sum_base    <= field_base + BASE_BITS'(field_block_x);
+  always_ff @(posedge part_clk) begin
+    part_slice <= field_slice;
+    part_low   <= field_block_y[ROW_SPLIT-1:0] * field_pitch;
+    part_high  <= field_block_y[COORD_BITS-1:ROW_SPLIT] * field_pitch;
+    part_base  <= field_base + BASE_BITS'(field_block_x);
+  end
+
+  // Stage 4: block index
+  logic                     index_valid;
+  logic [SLICE_BITS-1:0]    index_slice;
+  logic [BASE_BITS-1:0]     index_value;
+  logic                     index_clk;
+
+  tdu_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (part_valid),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    index_slice <= part_slice;
+    index_value <= part_base + BASE_BITS'(part_low) + (BASE_BITS'(part_high) << ROW_SPLIT);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_stage_valid <= 1'b0;
       field_valid      <= 1'b0;
-      sum_valid        <= 1'b0;
+      part_valid       <= 1'b0;
+      index_valid      <= 1'b0;
     end else begin
       miss_stage_valid <= select_valid;
       field_valid      <= miss_stage_valid;
-      sum_valid        <= field_valid;
+      part_valid       <= field_valid;
+      index_valid      <= part_valid;
     end
   end
 
@@ -333,7 +359,9 @@ module tdu_fetch
   // the stages and the queue together hold fewer than AR_DEPTH reads, so the
   // queue takes everything in flight. The block index is written into the
   // free skid entry whether or not it is needed there, which keeps ar_ready
-  // off the entry enables.
+  // off the entry enables. ar_ready reaches the output register only through
+  // its clock gate enable. A read is in flight for five cycles from its
+  // selection to its handshake, so AR_DEPTH of six keeps one read a cycle.
   localparam int FLIGHT_BITS = $clog2(AR_DEPTH + 1);
   localparam int SKID_BITS   = $clog2(AR_SKID_DEPTH);
 
@@ -342,8 +370,13 @@ module tdu_fetch
   logic [FLIGHT_BITS-1:0]   in_flight;
   logic                     ar_handshake;
   logic                     ar_free;
-  ar_entry_t                sum_entry;
+  logic                     ar_load;
+  logic                     ar_clk;
+  ar_entry_t                index_entry;
   ar_entry_t                skid_entry [AR_SKID_DEPTH];
+  ar_entry_t                skid_head;
+  ar_entry_t                next_entry;
+  logic                     skid_filled;
   logic [SKID_BITS:0]       skid_count;
   logic [SKID_BITS-1:0]     skid_write;
   logic [SKID_BITS-1:0]     skid_read;
@@ -354,9 +387,12 @@ module tdu_fetch
   assign ar_handshake = ar_valid && ar_ready;
   assign ar_free      = !ar_valid || ar_ready;
   assign pipe_space   = (in_flight != FLIGHT_BITS'(AR_DEPTH));
-  assign sum_entry    = {sum_slice, sum_base + BASE_BITS'(sum_product)};
-  assign skid_pop     = ar_free && (skid_count != '0);
-  assign skid_push    = sum_valid && !(ar_free && (skid_count == '0));
+  assign index_entry  = {index_slice, index_value};
+  assign skid_filled  = (skid_count != '0);
+  assign skid_pop     = ar_free && skid_filled;
+  assign skid_push    = index_valid && !(ar_free && !skid_filled);
+  assign next_entry   = skid_filled ? skid_head : index_entry;
+  assign ar_load      = ar_free && (skid_filled || index_valid);
 
   for (genvar i = 0; i < AR_SKID_DEPTH; i++) begin : g_skid
     logic      skid_clk;
@@ -364,16 +400,25 @@ module tdu_fetch
 
     tdu_clock_gate u_skid_gate (
       .clk         (clk),
-      .enable      (sum_valid && (skid_write == SKID_BITS'(i))),
+      .enable      (index_valid && (skid_write == SKID_BITS'(i))),
       .test_enable (scan_en),
       .gated_clk   (skid_clk)
     );
 
     always_ff @(posedge skid_clk) begin
-      stored <= sum_entry;
+      stored <= index_entry;
     end
 
     assign skid_entry[i] = stored;
+  end
+
+  always_comb begin
+    skid_head = skid_entry[0];
+    for (int i = 1; i < AR_SKID_DEPTH; i++) begin
+      if (skid_read == SKID_BITS'(i)) begin
+        skid_head = skid_entry[i];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -385,7 +430,7 @@ module tdu_fetch
       skid_read  <= '0;
     end else begin
       if (ar_free) begin
-        ar_valid <= (skid_count != '0) || sum_valid;
+        ar_valid <= skid_filled || index_valid;
       end
       case ({select_valid, ar_handshake})
         2'b10:   in_flight <= in_flight + 1'b1;
@@ -398,25 +443,28 @@ module tdu_fetch
         default: skid_count <= skid_count;
       endcase
       if (skid_push) begin
-        skid_write <= skid_write + 1'b1;
+        skid_write <= (skid_write == SKID_BITS'(AR_SKID_DEPTH - 1)) ? '0 : skid_write + 1'b1;
       end
       if (skid_pop) begin
-        skid_read <= skid_read + 1'b1;
+        skid_read <= (skid_read == SKID_BITS'(AR_SKID_DEPTH - 1)) ? '0 : skid_read + 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_pop) begin
-      {ar_id, ar_index} <= skid_entry[skid_read];
-    end else if (ar_free && sum_valid) begin
-      {ar_id, ar_index} <= sum_entry;
-    end
+  tdu_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_load),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    {ar_id, ar_index} <= next_entry;
   end
 
   assign ar_addr = {ar_index, 4'd0};
 
-  queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sum_valid && !skid_pop && (skid_count == (SKID_BITS+1)'(AR_SKID_DEPTH))));
+  queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(index_valid && !skid_pop && (skid_count == (SKID_BITS+1)'(AR_SKID_DEPTH))));
 
   // ==========================================================================
   // Read data

@@ -77,7 +77,9 @@ module tdu_top
   // ==========================================================================
 
   logic                    lite_clk;
-  logic                    core_port_enable;
+  logic                    request_port_enable;
+  logic                    memory_port_enable;
+  logic                    texel_port_enable;
   logic                    core_rst_n;
   logic [NUM_SLICES/2-1:0] row_rst_n;
   logic                    lite_port_enable;
@@ -85,19 +87,21 @@ module tdu_top
   logic                    config_in_reset;
 
   tdu_clk_rst u_clk_rst (
-    .clk              (clk),
-    .cfg_clk_en       (cfg_clk_en),
-    .scan_en          (scan_en),
-    .test_mode        (test_mode),
-    .rst_n            (rst_n),
-    .cfg_rst_n        (cfg_rst_n),
-    .lite_clk         (lite_clk),
-    .core_port_enable (core_port_enable),
-    .core_rst_n       (core_rst_n),
-    .row_rst_n        (row_rst_n),
-    .lite_port_enable (lite_port_enable),
-    .lite_rst_n       (lite_rst_n),
-    .config_in_reset  (config_in_reset)
+    .clk                 (clk),
+    .cfg_clk_en          (cfg_clk_en),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .rst_n               (rst_n),
+    .cfg_rst_n           (cfg_rst_n),
+    .lite_clk            (lite_clk),
+    .request_port_enable (request_port_enable),
+    .memory_port_enable  (memory_port_enable),
+    .texel_port_enable   (texel_port_enable),
+    .core_rst_n          (core_rst_n),
+    .row_rst_n           (row_rst_n),
+    .lite_port_enable    (lite_port_enable),
+    .lite_rst_n          (lite_rst_n),
+    .config_in_reset     (config_in_reset)
   );
 
   // ==========================================================================
@@ -144,7 +148,7 @@ module tdu_top
   end
 
   // Handshake outputs fall as soon as the reset is asserted
-  assign req_ready = lane_ready & {NUM_LANES{core_port_enable}};
+  assign req_ready = lane_ready & {NUM_LANES{request_port_enable}};
 
   // ==========================================================================
   // Request distributor
@@ -292,8 +296,8 @@ module tdu_top
     .disabled_miss_event (disabled_miss_event)
   );
 
-  assign m_axi_arvalid = fetch_ar_valid & core_port_enable;
-  assign m_axi_rready  = fetch_r_ready & core_port_enable;
+  assign m_axi_arvalid = fetch_ar_valid & memory_port_enable;
+  assign m_axi_rready  = fetch_r_ready & memory_port_enable;
   assign m_axi_arlen   = 8'd0;
   assign m_axi_arsize  = 3'd4;
   assign m_axi_arburst = 2'd1;
@@ -328,7 +332,7 @@ module tdu_top
     .tex_error   (tex_error)
   );
 
-  assign tex_valid = lane_answered & {NUM_LANES{core_port_enable}};
+  assign tex_valid = lane_answered & {NUM_LANES{texel_port_enable}};
 
   // ==========================================================================
   // Control

@@ -1,9 +1,13 @@
 # ============================================================================
-# flow_control.sdc  Clock enable, resets and test mode in the flow
+# flow_control.sdc  Clock enable, resets and test ports in the flow
 # ============================================================================
 
 set_input_delay {*}$core_clk_edge -max 375 [get_ports cfg_clk_en]
 set_input_delay {*}$core_clk_edge -min 0   [get_ports cfg_clk_en]
+
+# ----------------------------------------------------------------------------
+# Resets and test mode
+# ----------------------------------------------------------------------------
 
 # With test_mode free, the resets also reach the reset pipelines and the
 # handshake gates through the synchronizer bypass, as they do in shift mode,
@@ -14,10 +18,31 @@ set_input_delay {*}$core_clk_edge -max 0 $static_inputs
 set_input_delay {*}$core_clk_edge -min 0 $static_inputs
 
 # The resets are asserted without regard to any clock, and test_mode stands
-# still between test sessions, so their long paths are bounded to one cycle
-# of the clock that they end on, beyond the output delay where they end on a
-# handshake output.
+# still between test sessions, so their long paths are bounded to one core
+# cycle. Where they close a handshake output the bound is the port's output
+# delay plus one core cycle, as in functional mode.
 set_max_delay -ignore_clock_latency 938 -from $static_inputs
-set_max_delay -ignore_clock_latency 1876 \
+set_max_delay -ignore_clock_latency 1313 \
+  -from [get_ports {rst_n test_mode}] \
+  -to   [get_ports {req_ready[*] tex_valid[*]}]
+set_max_delay -ignore_clock_latency 1408 \
+  -from [get_ports {rst_n test_mode}] \
+  -to   [get_ports {m_axi_arvalid m_axi_rready}]
+set_max_delay -ignore_clock_latency 1878 \
   -from [get_ports {cfg_rst_n test_mode}] \
-  -to   [get_ports -filter "direction == output" s_axil_*]
+  -to   [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en changes only between shift and capture, at the pace of the 10 ns
+# scan clock. Its setup check spans eight core cycles (four lite cycles),
+# which is less than a scan cycle leaves after the 2500 ps input delay of
+# shift mode. The hold check is moved back by as many capture cycles, so it
+# stays where it was and the flow still repairs hold on the enable.
+set scan_enable [get_ports scan_en]
+set_multicycle_path -setup -end 8 -from $scan_enable -to [get_clocks core_clk]
+set_multicycle_path -hold  -end 7 -from $scan_enable -to [get_clocks core_clk]
+set_multicycle_path -setup -end 4 -from $scan_enable -to [get_clocks lite_clk]
+set_multicycle_path -hold  -end 3 -from $scan_enable -to [get_clocks lite_clk]

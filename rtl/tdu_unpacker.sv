@@ -185,7 +185,7 @@ module tdu_unpacker
   end
 
   // Entry 7 is never selected, and repeats code 6 so that no read is undefined
-  assign code_fields[7] = code_fields[6];
+  assign code_fields[7] = fields_at(subblock, table_width[6]);
 
   // Code 7 has no field places of its own. It reads those of code 6, and its
   // widths decide how much of each field is kept.

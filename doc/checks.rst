@@ -1,0 +1,245 @@
+.. ===========================================================================
+.. checks.rst  Project checks beside sign-off
+.. ===========================================================================
+
+============================
+Balistes-TDU project checks
+============================
+
+1. Checks
+=========
+
+Sign-off measures timing, the electrical limits, the layout and the power
+grid. Four short checks of the project cover what it does not measure: the
+scan chains in shift, the outputs after reset from an unknown start, the
+share of SLVT cells and the slew of the clock tree. Each prints its figure,
+fails on a miss and fails when it cannot run, so a missing input, tool or
+result line is never taken for a pass.
+
+The checks are listed below. Each is a make target of its own, and
+``checks`` runs all four.
+
+======================  ==============================  ===========================================
+Target                  Reads                           Pass rule
+======================  ==============================  ===========================================
+``check-scan``          latest stitched layout of each  every chain shifts the pattern from
+                        level                           ``scan_in[c]`` to ``scan_out[c]`` with no
+                                                        mismatch, and every scan flip-flop is on
+                                                        exactly one chain
+``check-xprop``         RTL, and the synthesized        no control output is unknown in any cycle
+                        netlists of both levels         after its reset ends, and every handshake
+                                                        output is 0 while its reset is low
+``check-vt``            DEF of the latest stage of      SLVT at most 32% of the logic cells of
+                        each level                      each level and of the whole design
+``check-clock-slew``    final routed database of each   no clock tree pin over the clock-path slew
+                        level, constraints of each      limit of the constraints, at SS and FF in
+                        mode                            ``func`` and ``shift``
+======================  ==============================  ===========================================
+
+The latest stage is the highest-numbered layout database from scan
+stitching on (stage 5 of the slice, stage 4 of the top). Single-digit stage
+numbers are assumed. The targets ``check-scan-slice``, ``check-vt-slice`` and
+``check-clock-slew-slice`` run the slice alone, and ``checks-slice`` runs the
+slice checks with ``check-xprop``.
+
+2. Scan shift
+=============
+
+2.1 Chain trace
+---------------
+
+The layout database is written out as a Verilog netlist by the router. The
+trace starts at every bit of ``scan_in`` and follows the net through
+buffers, inverters and assigns to the next scan input (``SI``) of a
+flip-flop. The flip-flop's ``QN`` continues the chain. A chain must end on
+the ``scan_out`` bit of its own index. A net that reaches two scan inputs,
+none, or a flip-flop already passed fails the trace.
+
+Every stage inverts, because the kit's scan flip-flop has only ``QN``, and
+repair can add inverters to a chain. The trace counts both, and the parity
+of the count gives the chain's polarity. At the top every slice instance is
+replaced by the slice's own chains, read from the slice trace, so the 36
+chains are traced end to end.
+
+2.2 Shift simulation
+--------------------
+
+The netlist is simulated in four states with the kit's cell models and the
+SRAM models. The kit models RVT cells alone, so copies renamed for LVT, SLVT
+and SRAM cells are made in the build folder. Every register gets a
+clock-to-output delay of 20 ps from a delay file, and all else is zero
+delay. Without that delay a gated or buffered clock reaches its register a
+few zero-time steps after the data of an ungated neighbour has changed, and
+the simulation shifts two stages in one edge. Timing of the shift itself is
+left to sign-off.
+
+The simulation runs in mode ``shift``: ``scan_en`` and ``test_mode`` at 1,
+the clock at 10 ns and ``cfg_clk_en`` at 0, so the lite registers shift only
+through their clock gate's test enable. Every functional input, the resets
+included, is held unknown. The top runs with the slice netlist in place of
+every slice, so chains 0 to 31 pass through the slices' own flip-flops.
+
+Each chain receives its own pattern, longer than the longest chain by 256
+bits: a one and then a zero walking through a window of 16 bits, at an
+offset given by the chain number, followed by random bits. Bit ``k`` enters
+at rising edge ``k`` and must appear at ``scan_out[c]`` after rising edge
+``k + L - 1`` for a chain of ``L`` flip-flops, inverted where the parity is
+odd. Every bit of the pattern is compared.
+
+2.3 Results
+-----------
+
+The chains of the routed slice and of the globally routed top are listed
+below.
+
+=======  ========================  ====================  ================
+Level    Chains                    Flip-flops            Result
+=======  ========================  ====================  ================
+Slice    1,702, 1,703, 1,703,      6,811                 pass
+         1,703
+Top      32 slice chains as        62,450 (8 slices and  pass
+         above, 1,990, 1,991,      7,962 of the top)
+         1,990, 1,991
+=======  ========================  ====================  ================
+
+The slice run takes about 45 s and the full top about 13 min, both on three
+threads.
+
+3. Four-state reset run
+=======================
+
+3.1 Sequence
+------------
+
+The top runs in four states from a start in which every register, SRAM word
+and input is unknown. ``test_mode`` and ``scan_en`` are held at 0, as mode
+``func`` requires. After three cycles the testbench drops every valid and
+ready of the system side, starts ``cfg_clk_en`` on every second cycle and
+asserts ``rst_n`` and ``cfg_rst_n``, each at its own random time within 12
+cycles. Each reset is held for exactly its minimum length (Balistes-TDU
+interface specification, section 2.2). Payloads stay unknown whenever their
+valid is low.
+
+After both resets the testbench waits for ``req_ready`` on every lane,
+enables descriptor 0 over AXI4-Lite, reads the ``ID`` register, sends one
+request on each lane, answers the four reads and sends the same four
+requests again as hits. The design's own assertions are switched off until
+both resets have ended, because they do not describe the unknown start.
+
+The run is made on the RTL of the top and slices, and on the synthesized
+top with the synthesized slice. Four seeds are run on each.
+
+3.2 Pass rule
+-------------
+
+The control outputs are ``req_ready``, ``tex_valid``, ``tex_error``,
+``m_axi_arvalid``, ``m_axi_rready``, ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_bvalid``, ``s_axil_arready`` and ``s_axil_rvalid``. They are sampled
+300 ps after every rising edge and at every falling edge, and once 1 ps after
+each reset is asserted. The run fails where:
+
+* a handshake output of a domain is not 0 while the domain's reset port is
+  low,
+* a control output of a domain is X or Z after the domain's reset port has
+  risen,
+* ``req_ready`` has not risen 400 cycles after the resets, or the eight
+  requests are not answered without error,
+* the design's assertions fail after the resets.
+
+3.3 Results
+-----------
+
+Every seed fails on both the RTL and the netlists, on one output, as the
+table below shows. The other nine outputs are known in every sample, and the
+handshakes are 0 throughout both resets.
+
+=============  ==========================================  ====================
+Output         Finding                                     Seeds
+=============  ==========================================  ====================
+``tex_error``  unknown on every lane from the release of   1 to 4, RTL and
+               ``rst_n`` until the lane's first response   netlists
+=============  ==========================================  ====================
+
+The output register of each texel lane in the response crossbar loads only
+when the lane sends, and has no reset. With a synchronous reset of that
+register to 0, and its clock gate enabled during reset, every seed passes on
+the RTL and on the RTL top with the synthesized slice. ``req_ready`` rises
+148 to 155 cycles after the later reset ends.
+
+4. SLVT share
+=============
+
+Cells are counted by the suffix of the kit's cell names (``_R``, ``_L``,
+``_SL``, ``_SRAM``) in the DEF of each level. Tap, filler and decap cells
+carry no logic and are left out. SRAMs and slice instances are not cells of
+their level. For the whole design each slice instance of the top counts
+with the cells of the slice. A name with the kit's prefix and another suffix
+fails the check.
+
+The shares of the current layouts are listed below.
+
+=========================  ========  ========  ======  =======
+Level                      Cells     SLVT      Share   Result
+=========================  ========  ========  ======  =======
+Slice, routed              24,994    509       2.0%    pass
+Top, globally routed       35,018    3,083     8.8%    pass
+Whole design               234,970   7,155     3.0%    pass
+=========================  ========  ========  ======  =======
+
+5. Clock tree slew
+==================
+
+The check looks for ``set_max_transition -clock_path`` in every file under
+``constraints/``, comments aside. Where no such line exists it reports that
+no measurement is required and passes. The current constraints set no such
+limit.
+
+Where a limit is written, the routed database of each level is read once for
+every corner (SS, FF) and mode (``func``, ``shift``). The limits are taken
+from the mode's own constraints while they are read, so a mode that reads
+none of them fails. Parasitics are extracted from the routed wires. A
+database without wires is timed on placement estimates, and the check says
+so. Clocks are propagated. Every pin of every clock net (buffer, inverter,
+clock gate and multiplexer pins and the register and SRAM clock pins) and
+every clock source is measured, and its largest slew is compared with the
+smallest limit of its clocks. The pins over the limit are written to a
+report, worst first.
+
+6. Failures on bad inputs
+=========================
+
+Every check was run once on an input made bad on purpose, and failed as the
+table below shows.
+
+==================  ==========================================  ==========================================
+Check               Bad input                                   Failure
+==================  ==========================================  ==========================================
+Scan trace          slice netlist with one flip-flop's ``SI``   ``FAIL scan chains: chain 1 forks at net
+                    taken from another flip-flop's ``QN``       _0537_ after 38 flops``
+Scan shift          slice netlist with one flip-flop's ``SE``   chain 3: 1,074 mismatches, 185 unknown,
+                    tied to 0                                   ``FAIL scan shift: 1 of 4 chains failed``
+Four-state run      RTL top with ``m_axi_rready`` not gated by  ``core reset assertion: core handshakes
+                    the memory port's reset                     000000000001 in reset``
+Four-state run      current RTL                                 ``tex_error is xxxx``, section 3.3
+SLVT share          routed slice DEF with every AO, OA, AND     ``SLVT 35.9% (limit 32%)``,
+                    and OR cell renamed to SLVT                 ``FAIL vt: SLVT share over 32% in slice``
+SLVT share          DEF whose component count is wrong          ``FAIL vt: ... declares 5 components and
+                                                                lists 210844``
+Clock tree slew     constraints with a 60 ps limit on           ``FAIL clock slew SS func: 40 clock tree
+                    ``core_clk``, slice after tree building     pins over the limit``, worst 71.5 ps
+Clock tree slew     the same limit in mode ``shift``, which     ``FAIL clock slew SS shift: the limits are
+                    reads it for no clock                       written, but mode shift reads none of them``
+==================  ==========================================  ==========================================
+
+With an 80 ps limit on ``core_clk`` and ``scan_clk`` the same slice passed at
+both corners and in both modes, on placement estimates and, after routing,
+on extracted wires (worst 65.4 ps at SS).
+
+7. Continuous integration
+=========================
+
+The slice checks need only the placed slice and the synthesized netlists,
+which the flow builds in continuous integration. ``checks-slice`` takes
+about a minute on three threads. The top's scan shift and SLVT share need
+the top's layout, and the full scan shift of the top takes about 13 minutes,
+so both run with ``make signoff``.

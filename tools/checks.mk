@@ -1,0 +1,183 @@
+# ============================================================================
+# checks.mk  Project checks beside sign-off
+# ============================================================================
+
+CHECK_DIR          ?= build/checks
+CHECK_SIM          ?= poppy
+CHECK_PNR          ?= laypnr
+CHECK_THREADS      ?= 3
+CHECK_TIMEOUT      ?= 1800
+CHECK_SCAN_TIMEOUT ?= 3600
+CHECK_SEEDS        ?= 1 2 3 4
+CHECK_SYNTH_DIR    ?= build/synth
+CHECK_SLICE_PNR    ?= build/pnr/slice
+CHECK_TOP_PNR      ?= build/pnr/top
+
+# The latest numbered stage after scan stitching, or the placed stage, which
+# the layout rules can build. Stages numbered 10 and over are not picked.
+check_latest       = $(lastword $(sort $(wildcard $(1)/[$(2)-9]_*.odb)))
+CHECK_SLICE_DB     ?= $(or $(call check_latest,$(CHECK_SLICE_PNR),5),$(CHECK_SLICE_PNR)/6_place.odb)
+CHECK_TOP_DB       ?= $(or $(call check_latest,$(CHECK_TOP_PNR),4),$(CHECK_TOP_PNR)/4_place.odb)
+CHECK_SLICE_LEF    ?= $(CHECK_SLICE_PNR)/tdu_slice.lef
+
+CHECK_CELLS        := $(CHECK_DIR)/cells
+CHECK_SDF          := $(CHECK_CELLS)/registers.sdf
+CHECK_SRAM_MODELS  := tb/sram/fakeram7_256x32.sv tb/sram/fakeram7_64x21.sv
+
+# $(call check_sim_run,FILE_LIST,TOP,SEED,LOG,GATES) runs one four-state test,
+# with the register delays of the cell models where GATES is set. It exits
+# non-zero on $error.
+check_sim_run = timeout $(CHECK_TIMEOUT) $(CHECK_SIM) sim -f $(1) --top $(2) --seed $(3) \
+                --threads $(CHECK_THREADS) $(if $(5),-sdf typ:$(2)=$(CHECK_SDF) -notimingchecks) > $(4) 2>&1
+
+.PHONY: checks checks-slice check-scan check-scan-slice check-scan-top check-xprop \
+        check-xprop-rtl check-xprop-netlist check-vt check-vt-slice check-clock-slew \
+        check-clock-slew-slice check-clock-slew-top
+
+checks: check-scan check-xprop check-vt check-clock-slew
+
+checks-slice: check-scan-slice check-xprop check-vt-slice check-clock-slew-slice
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+$(CHECK_CELLS)/cells.f: scripts/cell_models.py
+	@python3 scripts/cell_models.py --out $(@D)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+CHECK_SCAN := $(CHECK_DIR)/scan
+
+$(CHECK_SCAN)/tdu_slice.v: $(CHECK_SLICE_DB) tools/write_netlist.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@CHECK_DB=$< CHECK_NETLIST=$@ timeout $(CHECK_TIMEOUT) $(CHECK_PNR) -threads 1 -exit tools/write_netlist.tcl \
+	  > $(@D)/tdu_slice.netlist.log 2>&1 || { rm -f $@; tail -5 $(@D)/tdu_slice.netlist.log; exit 1; }
+
+$(CHECK_SCAN)/tdu_top.v: $(CHECK_TOP_DB) $(CHECK_SLICE_LEF) tools/write_netlist.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@CHECK_DB=$< CHECK_NETLIST=$@ CHECK_EXTRA_LEFS=$(CHECK_SLICE_LEF) timeout $(CHECK_TIMEOUT) \
+	  $(CHECK_PNR) -threads 1 -exit tools/write_netlist.tcl \
+	  > $(@D)/tdu_top.netlist.log 2>&1 || { rm -f $@; tail -5 $(@D)/tdu_top.netlist.log; exit 1; }
+
+$(CHECK_SCAN)/tdu_slice.json: $(CHECK_SCAN)/tdu_slice.v scripts/scan_chains.py scripts/netlist.py
+	@rm -f $@
+	@python3 scripts/scan_chains.py --netlist $< --top tdu_slice --json $@.new --plusargs $(@D)/tdu_slice.args
+	@mv $@.new $@
+
+$(CHECK_SCAN)/tdu_top.json: $(CHECK_SCAN)/tdu_top.v $(CHECK_SCAN)/tdu_slice.json scripts/scan_chains.py \
+                            scripts/netlist.py
+	@rm -f $@
+	@python3 scripts/scan_chains.py --netlist $< --top tdu_top --block tdu_slice=$(CHECK_SCAN)/tdu_slice.json \
+	  --json $@.new --plusargs $(@D)/tdu_top.args
+	@mv $@.new $@
+
+# The top runs with the slice netlist in place of every slice instance, so
+# all 36 chains are shifted end to end.
+check-scan-slice: $(CHECK_SCAN)/tdu_slice.json $(CHECK_CELLS)/cells.f
+	@printf '%s\n' $$(cat $(CHECK_CELLS)/cells.f) $(CHECK_SRAM_MODELS) $(CHECK_SCAN)/tdu_slice.v \
+	  tests/scan/scan_shifter.sv tests/scan/tb_scan_slice.sv > $(CHECK_SCAN)/tdu_slice.f
+	@$(call check_sim_run,$(CHECK_SCAN)/tdu_slice.f -f $(CHECK_SCAN)/tdu_slice.args,tb_scan_slice,1,$(CHECK_SCAN)/tdu_slice.log,gates) \
+	  && grep -q '^PASS scan shift' $(CHECK_SCAN)/tdu_slice.log \
+	  || { grep -E '^(chain|scan shift|ERROR|FAIL)' $(CHECK_SCAN)/tdu_slice.log | head -20; \
+	       echo "FAIL scan shift of the slice, log $(CHECK_SCAN)/tdu_slice.log"; exit 1; }
+	@grep -E '^(chain|scan shift)' $(CHECK_SCAN)/tdu_slice.log
+	@echo "PASS scan shift of the slice"
+
+check-scan-top: CHECK_TIMEOUT = $(CHECK_SCAN_TIMEOUT)
+check-scan-top: $(CHECK_SCAN)/tdu_top.json $(CHECK_SCAN)/tdu_slice.v $(CHECK_CELLS)/cells.f
+	@printf '%s\n' $$(cat $(CHECK_CELLS)/cells.f) $(CHECK_SRAM_MODELS) $(CHECK_SCAN)/tdu_slice.v \
+	  $(CHECK_SCAN)/tdu_top.v tests/scan/scan_shifter.sv tests/scan/tb_scan_top.sv > $(CHECK_SCAN)/tdu_top.f
+	@$(call check_sim_run,$(CHECK_SCAN)/tdu_top.f -f $(CHECK_SCAN)/tdu_top.args,tb_scan_top,1,$(CHECK_SCAN)/tdu_top.log,gates) \
+	  && grep -q '^PASS scan shift' $(CHECK_SCAN)/tdu_top.log \
+	  || { grep -E '^(chain|scan shift|ERROR|FAIL)' $(CHECK_SCAN)/tdu_top.log | head -40; \
+	       echo "FAIL scan shift of the top, log $(CHECK_SCAN)/tdu_top.log"; exit 1; }
+	@grep -E '^(chain|scan shift)' $(CHECK_SCAN)/tdu_top.log
+	@echo "PASS scan shift of the top"
+
+check-scan: check-scan-slice check-scan-top
+
+# ----------------------------------------------------------------------------
+# Four-state reset run
+# ----------------------------------------------------------------------------
+CHECK_XPROP := $(CHECK_DIR)/xprop
+XPROP_RTL   := rtl/tdu_pkg.sv $(filter-out rtl/tdu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+XPROP_GATES := rtl/tdu_pkg.sv $(CHECK_SYNTH_DIR)/tdu_top/synth.v $(CHECK_SYNTH_DIR)/tdu_slice/synth.v
+
+# $(call xprop_runs,NAME,SOURCES,GATES) runs every seed and fails if any fails
+define xprop_runs
+	@mkdir -p $(CHECK_XPROP)
+	@printf '%s\n' $(2) $(CHECK_SRAM_MODELS) $$(cat $(CHECK_CELLS)/cells.f) tests/xprop/tb_xprop.sv \
+	  > $(CHECK_XPROP)/$(1).f
+	@passed=0; failed=0; \
+	for seed in $(CHECK_SEEDS); do \
+	  log=$(CHECK_XPROP)/$(1).$$seed.log; \
+	  if $(call check_sim_run,$(CHECK_XPROP)/$(1).f,tb_xprop,$$seed,$$log,$(3)) && grep -q '^PASS xprop' $$log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    grep -E '^(xprop|ERROR|FAIL)' $$log | head -12; \
+	    echo "FAIL xprop $(1) seed $$seed, log $$log"; \
+	  fi; \
+	done; \
+	echo "xprop $(1): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+check-xprop-rtl: $(CHECK_CELLS)/cells.f $(XPROP_RTL) tests/xprop/tb_xprop.sv
+	$(call xprop_runs,rtl,$(XPROP_RTL))
+
+check-xprop-netlist: $(CHECK_CELLS)/cells.f $(XPROP_GATES) tests/xprop/tb_xprop.sv
+	$(call xprop_runs,netlist,$(XPROP_GATES),gates)
+
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+# ----------------------------------------------------------------------------
+# Threshold voltage share
+# ----------------------------------------------------------------------------
+VT_LIMIT := 32
+
+check-vt-slice: $(CHECK_SLICE_DB)
+	@python3 scripts/check_vt.py --limit $(VT_LIMIT) --level slice=$(<:.odb=.def)
+
+check-vt: $(CHECK_SLICE_DB) $(CHECK_TOP_DB)
+	@python3 scripts/check_vt.py --limit $(VT_LIMIT) --level slice=$(CHECK_SLICE_DB:.odb=.def) \
+	  --level top=$(CHECK_TOP_DB:.odb=.def) --block tdu_slice=slice
+
+# ----------------------------------------------------------------------------
+# Clock tree slew
+# ----------------------------------------------------------------------------
+# The databases are no prerequisites, so a design whose constraints set no
+# clock-path limit is never laid out for this check.
+CLOCK_SLEW_CORNERS ?= SS FF
+CLOCK_SLEW_MODES   ?= func shift
+CHECK_CLOCK_SLEW   := $(CHECK_DIR)/clock_slew
+
+# $(call clock_slew_runs,LEVEL,DATABASE,ENVIRONMENT) measures every corner and mode
+define clock_slew_runs
+	@mkdir -p $(CHECK_CLOCK_SLEW)
+	@failed=0; \
+	for corner in $(CLOCK_SLEW_CORNERS); do \
+	  for mode in $(CLOCK_SLEW_MODES); do \
+	    log=$(CHECK_CLOCK_SLEW)/$(1).$$corner.$$mode.log; \
+	    CHECK_CONSTRAINTS=constraints CHECK_SDC=constraints/$(1).$$mode.sdc CHECK_MODE=$$mode \
+	    CHECK_CORNER=$$corner CHECK_DB=$(2) CHECK_REPORT=$(CHECK_CLOCK_SLEW)/$(1).$$corner.$$mode.rpt $(3) \
+	      timeout $(CHECK_TIMEOUT) $(CHECK_PNR) -threads $(CHECK_THREADS) -exit tools/clock_slew.tcl > $$log 2>&1 \
+	      && grep -q -E '^(PASS clock slew|clock slew .*: not required)' $$log || failed=$$((failed + 1)); \
+	    grep -E '^(PASS |FAIL )?clock slew' $$log | tail -3; \
+	    grep -q -E '^(PASS |FAIL )?clock slew' $$log || echo "FAIL clock slew $$corner $$mode: no result, log $$log"; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+endef
+
+check-clock-slew-slice:
+	$(call clock_slew_runs,tdu_slice,$(CHECK_SLICE_DB),)
+
+check-clock-slew-top:
+	$(call clock_slew_runs,tdu_top,$(CHECK_TOP_DB),CHECK_EXTRA_LEFS=$(CHECK_SLICE_LEF) \
+	  CHECK_EXTRA_LIBS=$(CHECK_SLICE_PNR)/tdu_slice_@corner@.lib)
+
+check-clock-slew: check-clock-slew-slice check-clock-slew-top

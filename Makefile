@@ -23,6 +23,7 @@ include tests/decoder/decoder.mk
 include tests/slice/slice.mk
 include tests/top/top.mk
 include tools/top_sim.mk
+include tools/checks.mk
 
 # ----------------------------------------------------------------------------
 # Testbench under sign-off

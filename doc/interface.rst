@@ -152,6 +152,10 @@ is answered 7 cycles after acceptance: ``tex_valid`` rises at the 6th rising
 edge after the accepting edge, and the filter samples it at the 7th. The
 limit is 10 cycles.
 
+``tex_tag``, ``tex_data`` and ``tex_error`` are meaningful only while
+``tex_valid`` is high. ``tex_error`` is 0 from reset until the lane's first
+response, so that no output is unknown after reset.
+
 ``tex_error`` is set, with data zero, when the block's AXI4 read returned
 SLVERR or DECERR, or when the request's descriptor was disabled when the miss
 reached the fetch generator.
@@ -304,8 +308,11 @@ synchronizer of its own within 4 ``clk`` cycles, even while ``lite_clk`` is
 stopped. It lowers ``req_ready`` on every lane, waits until
 every accepted request has been answered, and then clears the 64 tag words of
 every slice. ``CTRL.INVALIDATE`` and ``STATUS.BUSY`` then read 0 and
-``req_ready`` rises. While it is requested or running, descriptor enables read
-back as written but take no effect, and no miss is fetched.
+``req_ready`` rises. Misses keep being fetched meanwhile, under the enables in
+force when it was requested, so every accepted request is answered with its
+texels. A write that sets ``ENABLE`` while it is requested or running reads
+back at once but takes effect only when it ends. Clearing ``ENABLE`` takes
+effect at once.
 
 7. Scan and test ports (north)
 ==============================
@@ -362,9 +369,8 @@ A descriptor write during use               Staging writes have no effect.
 An invalidation with misses outstanding     Requests are refused until every
                                             outstanding miss is answered and
                                             the tags are cleared. No response
-                                            is lost. A miss that reaches the
-                                            fetch generator after the request
-                                            is answered with ``tex_error``.
+                                            is lost, and misses are fetched as
+                                            usual.
 ``rst_n`` in mid-traffic                    Every accepted request is dropped
                                             without a response. Descriptors
                                             are kept, and the cache is empty

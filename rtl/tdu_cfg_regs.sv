@@ -160,6 +160,7 @@ module tdu_cfg_regs
   // Control and status
   // ==========================================================================
 
+  logic [NUM_DESC-1:0]  enable_written;
   logic                 status_axi_error;
   logic                 status_disabled_miss;
   logic [INFO_BITS-1:0] error_info;
@@ -216,7 +217,7 @@ module tdu_cfg_regs
     assign write_base_hi    = write_any && (write_decode.field == FIELD_BASE_HI);
     assign write_pitch      = write_any && (write_decode.field == FIELD_PITCH);
     assign write_ctrl_field = write_any && (write_decode.field == FIELD_CTRL) && w_strb[0];
-    assign turn_on          = write_ctrl_field && w_data[0] && !desc_enable[d];
+    assign turn_on          = write_ctrl_field && w_data[0] && !enable_written[d];
 
     logic [BASE_BITS-1:0]  base_staged;
     logic [PITCH_BITS-1:0] pitch_staged;
@@ -266,9 +267,22 @@ module tdu_cfg_regs
 
     always_ff @(posedge lite_clk) begin
       if (!lite_rst_n) begin
-        desc_enable[d] <= 1'b0;
+        enable_written[d] <= 1'b0;
       end else if (write_ctrl_field) begin
-        desc_enable[d] <= w_data[0];
+        enable_written[d] <= w_data[0];
+      end
+    end
+
+    // An enable set while an invalidation is requested waits for its end, so
+    // that no block fetched under the new fields meets a stale tag. Clearing
+    // takes effect at once.
+    always_ff @(posedge lite_clk) begin
+      if (!lite_rst_n) begin
+        desc_enable[d] <= 1'b0;
+      end else if (inval_request) begin
+        desc_enable[d] <= desc_enable[d] && enable_written[d];
+      end else begin
+        desc_enable[d] <= enable_written[d];
       end
     end
   end
@@ -305,7 +319,7 @@ module tdu_cfg_regs
         FIELD_BASE_LO: read_value                  = stage_base[read_decode.desc][31:0];
         FIELD_BASE_HI: read_value[BASE_BITS-33:0]  = stage_base[read_decode.desc][BASE_BITS-1:32];
         FIELD_PITCH:   read_value[PITCH_BITS-1:0]  = stage_pitch[read_decode.desc];
-        default:       read_value[0]               = desc_enable[read_decode.desc];
+        default:       read_value[0]               = enable_written[read_decode.desc];
       endcase
     end
   end

@@ -143,7 +143,7 @@ module tdu_ctrl
       idle_seen     <= slice_idle;
       inval_start   <= (state == DRAIN) && (state_next == CLEAR);
       accept_enable <= (state_next == RUN) && !request;
-      fetch_disable <= (state_next != RUN) || request;
+      fetch_disable <= config_in_reset;
       inval_done    <= (state_next == DONE);
       if (state_next != state) begin
         settle <= '0;

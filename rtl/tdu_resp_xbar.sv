@@ -189,11 +189,13 @@ module tdu_resp_xbar
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         tex_valid[l] <= 1'b0;
+        out_error    <= 1'b0;
         above        <= '0;
       end else begin
         tex_valid[l] <= send;
         if (send) begin
-          above <= ~(grant[l] | (grant[l] - 1'b1));
+          out_error <= chosen_error;
+          above     <= ~(grant[l] | (grant[l] - 1'b1));
         end
       end
     end
@@ -208,7 +210,6 @@ module tdu_resp_xbar
     // An error response carries zero data whatever the slice sent
     always_ff @(posedge out_clk) begin
       out_tag   <= chosen_tag;
-      out_error <= chosen_error;
       out_data  <= chosen_error ? '0 : chosen_data;
     end
 

@@ -43,7 +43,10 @@ bench-top:
 
 test: decoder-check test-slice bench
 
-ci: test b0-cell-diff synth equiv early
+# The slice is the main partition: CI takes it through placement and holds
+# it to the floorplan, and judges the top's constraints on its netlist.
+ci: test b0-cell-diff synth equiv pnr-slice-place check-floorplan-slice checks-slice
+	$(MAKE) early EARLY_SLICE=build/pnr/slice/6_place.def
 
 clean:
 	rm -rf build/*

@@ -4,3 +4,6 @@ synth-1,2026-12-23,tdu_top,synthesis,-24.8,,,,,3727,5e45bd7,22445 own cells; sli
 place-1,2026-12-23,tdu_slice,placement,71.3,0,,,,11759,6923ef1,47.3% utilization; 4 chains of 1702-1703 flops
 place-1,2026-12-23,tdu_top,placement,-153.4,-12561,,,,113934,6923ef1,12467 repair buffers; worst paths scan_en and reset gating
 groute-1,2026-12-23,tdu_top,global route,,,,65679,,113934,6923ef1,channels up to 121% and east strip 129% of usable tracks
+cts-1,2026-12-23,tdu_slice,clock tree,43.6,0,5.3,,,11759,a9826e2,SRAM clock pins on own buffers; slowest clock pin 113.1 to 53.6 ps; hold at FF
+route-1,2026-12-23,tdu_slice,sign-off timing,36.9,0,6.2,0,0,11759,a9826e2,electrical failed on 116 ports without a buffer; passes with port buffers; hold at FF
+route-2,2026-12-23,tdu_slice,sign-off,43.9,0,8.7,0,0,11759,a9826e2,all layout and timing checks pass; 49.9% routed utilization; bench checks not run (no testbench named)

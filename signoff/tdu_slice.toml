@@ -7,6 +7,8 @@ design  = "designs/tdu_slice.json"
 
 [files]
 synth = "build/synth/tdu_slice/synth.v"
+def   = "build/pnr/slice/9_final.def"
+gds   = "build/pnr/slice/tdu_slice.gds"
 
 # Modes
 [[mode]]

@@ -5,6 +5,7 @@
 set flow_common_dir [file dirname [file normalize [info script]]]
 source $flow_common_dir/kit.tcl
 source $flow_common_dir/plan.tcl
+source $flow_common_dir/settings.tcl
 
 set stage_dir    $::env(PNR_DIR)
 set stage_sdc    $::env(PNR_SDC)
@@ -51,6 +52,40 @@ proc save_stage {name} {
 
 proc load_stage {name} {
   read_views SS
+  read_db $::stage_dir/$name.odb
+  read_constraints
+}
+
+# From the clock tree on, setup is repaired at SS and hold at SS and FF. The
+# SRAMs' typical view stands in at both corners.
+set flow_corners {SS FF}
+
+proc read_views_corners {corners} {
+  define_corners {*}$corners
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::sram_lefs $::extra_lefs] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib [concat [corner_libs $corner] [corner_extra_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# A hardened block's view is named for its corner (tdu_slice_ss.lib), and its
+# sibling of the same corner stands in where it exists
+proc corner_extra_libs {corner} {
+  set libs {}
+  foreach lib $::extra_libs {
+    set sibling [regsub {_ss\.lib$} $lib _[string tolower $corner].lib]
+    lappend libs [expr {[file exists $sibling] ? $sibling : $lib}]
+  }
+  return $libs
+}
+
+proc load_stage_corners {name} {
+  read_views_corners $::flow_corners
   read_db $::stage_dir/$name.odb
   read_constraints
 }
@@ -180,6 +215,132 @@ proc check_stage {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Whether a clock net reaches a port through buffers alone, with no clock
+# gate on the way
+proc free_clock_net {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+# The leaf net of the register tree whose driver is nearest to a pin. Nets
+# behind clock gates are passed over, because the pin must see a free clock.
+proc nearest_leaf_net {inst pin_name} {
+  set block [ord::get_db_block]
+  set box [[$inst findITerm $pin_name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best "NULL"
+  set best_distance inf
+  set seen {}
+  foreach sink [$block getInsts] {
+    if {![string match SDFH* [[$sink getMaster] getName]]} {
+      continue
+    }
+    set net [[$sink findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {![free_clock_net $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no leaf net of the register tree for [$inst getName]"
+  }
+  return $best
+}
+
+# A macro's clock pin gets a buffer of its own, of the leaf buffers' size, on
+# the net that feeds the nearest leaf buffer. The pin then sees about the
+# registers' arrival, and its load stays off the leaf nets.
+proc hang_on_register_tree {inst pin_name} {
+  set block [ord::get_db_block]
+  set leaf [nearest_leaf_net $inst $pin_name]
+  set leaf_driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_macro_$name]
+  set net [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  set pin [$inst findITerm $pin_name]
+  $pin disconnect
+  $pin connect $net
+  set box [$pin getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - [[$buffer getMaster] getHeight]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock %-40s from %s, beside %s" [$inst getName] [$parent getName] [$leaf_driver getName]]
+}
+
+# Skew, latency and the slowest clock pin, over the corners of the session.
+# The first report of a session starts the stage's file afresh.
+set clock_reports {}
+
+proc report_clock_tree {name label} {
+  set report $::stage_dir/$name.clock.rpt
+  if {$report ni $::clock_reports} {
+    file delete $report
+    lappend ::clock_reports $report
+  }
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set channel [open $report a]
+    puts $channel "==== $label, $scene"
+    close $channel
+    report_clock_skew -scenes $scene -digits 1 >> $report
+    report_clock_skew -hold -scenes $scene -digits 1 >> $report
+    report_clock_latency -scenes $scene -digits 1 >> $report
+  }
+
+  set slowest 0.0
+  set slowest_pin ""
+  set over 0
+  set pins [get_pins -of_objects [get_cells -hier *] -filter "is_register_clock"]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $::clock_slew_limit} {
+      incr over
+    }
+    if {$slew > $slowest} {
+      set slowest $slew
+      set slowest_pin [get_full_name $pin]
+    }
+  }
+  puts [format "clock %s: slowest clock pin %.1f ps at %s, %d of %d pins over %s ps (all corners)" \
+    $label $slowest $slowest_pin $over [llength $pins] $::clock_slew_limit]
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 proc report_stage_timing {name} {
@@ -190,6 +351,78 @@ proc report_stage_timing {name} {
   report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $report
   puts "timing: [sta::format_time [sta::worst_slack_cmd max] 1] ps worst, [sta::format_time [sta::total_negative_slack_cmd max] 1] ps total (report $report)"
+}
+
+# Worst setup and hold slack in each corner of the session, in ps
+proc worst_slack {side scene} {
+  set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] 0]
+  if {$path eq ""} {
+    return nan
+  }
+  return [get_property $path slack]
+}
+
+proc report_corner_timing {name} {
+  set report $::stage_dir/$name.hold.rpt
+  set channel [open $report w]
+  close $channel
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -sort_by_slack \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+    puts [format "timing %s: setup %.1f ps, hold %.1f ps" $scene [worst_slack max $scene] [worst_slack min $scene]]
+  }
+}
+
+# Markers in a report of the router's checker. A missing report counts as a
+# failed check.
+proc count_drc_markers {report} {
+  if {![file exists $report]} {
+    error "no router check report $report"
+  }
+  set channel [open $report r]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $markers
+}
+
+# Tracks over capacity in the global router's congestion report. The router
+# writes the report only where some edge is over, and it goes on past such
+# edges without an error, so the stage stops here instead.
+proc global_route_overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report r]
+  set overflow 0
+  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+    incr overflow $tracks
+  }
+  close $channel
+  return $overflow
+}
+
+# Cells, taps and SRAMs over the core, as the routed target counts them.
+# Fillers are left out.
+proc report_utilization {window} {
+  set block  [ord::get_db_block]
+  set cells  0.0
+  set taps   0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      set taps [expr {$taps + $area}]
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
+  puts [format "utilization: %.1f%% (cells %.1f, taps %.1f, macros %.1f over core %.1f um2, window %s)" \
+    [expr {100 * ($cells + $taps + $macros) / $core_area}] $cells $taps $macros $core_area $window]
 }
 
 # Buffers and largest fanout in the tree behind a port

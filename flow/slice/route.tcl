@@ -1,0 +1,71 @@
+# ============================================================================
+# route.tcl  Slice global and detailed routing with repair
+# ============================================================================
+
+source [file dirname [info script]]/../common/procs.tcl
+
+load_stage_corners 7_cts
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set signal_layers [join $slice_signal_layers -]
+set_routing_layers -signal $signal_layers -clock [join $slice_clock_layers -]
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_max_fanout $max_fanout [current_design]
+
+# ----------------------------------------------------------------------------
+# Global route and repair on its wires
+# ----------------------------------------------------------------------------
+set congestion_report $stage_dir/8_route.congestion.rpt
+file delete $congestion_report
+global_route -verbose -congestion_report_file $congestion_report
+set overflow [global_route_overflow $congestion_report]
+puts "overflow: $overflow tracks after global route"
+if {$overflow > 0} {
+  error "global route leaves $overflow tracks of overflow, listed in $congestion_report"
+}
+estimate_parasitics -global_routing
+report_corner_timing 8_groute
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_timing 8_groute
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set top_layer [lindex $slice_signal_layers end]
+detailed_route -output_drc $stage_dir/8_route.drc.rpt -top_routing_layer $top_layer \
+  -droute_end_iter $route_iterations
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+set_extraction_rules_file $extraction_rules
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -route_args [list -top_routing_layer $top_layer -output_drc $stage_dir/8_route.drc.rpt]
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+extract_parasitics -for_timing
+report_stage_timing 8_route
+report_corner_timing 8_route
+report_clock_tree 8_route routed
+report_utilization $slice_util_target
+
+detailed_route -check_only -output_drc $stage_dir/8_route.drc.rpt
+set markers [count_drc_markers $stage_dir/8_route.drc.rpt]
+puts "route: $markers violations, [check_antennas] antenna violations, [check_wiring] wiring faults"
+
+check_stage 8_route
+save_stage 8_route

@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all test bench ci signoff clean
+.PHONY: all test bench ci handoff signoff signoff-slice clean
 
 all: handoff
 
@@ -42,6 +42,17 @@ bench-top:
 # ----------------------------------------------------------------------------
 
 test: decoder-check test-slice bench
+
+# ----------------------------------------------------------------------------
+# Hand-off views and sign-off
+# ----------------------------------------------------------------------------
+
+handoff: pnr-slice-handoff
+
+signoff: signoff-slice checks
+
+signoff-slice: pnr-slice-handoff
+	signoff run signoff/tdu_slice.toml -j 4 --out build/signoff/tdu_slice
 
 # The slice is the main partition: CI takes it through placement and holds
 # it to the floorplan, and judges the top's constraints on its netlist.

@@ -14,6 +14,7 @@ all: handoff
 
 include tools/sim.mk
 include tools/synth.mk
+include tools/equiv_placed.mk
 include tools/signoff_early.mk
 include tools/b0_cell_diff.mk
 include tools/pnr.mk
@@ -56,7 +57,7 @@ signoff-slice: pnr-slice-handoff
 
 # The slice is the main partition: CI takes it through placement and holds
 # it to the floorplan, and judges the top's constraints on its netlist.
-ci: test b0-cell-diff synth equiv pnr-slice-place check-floorplan-slice checks-slice
+ci: test b0-cell-diff synth equiv pnr-slice-place equiv-slice-placed check-floorplan-slice checks-slice
 	$(MAKE) early EARLY_SLICE=build/pnr/slice/6_place.def
 
 clean:

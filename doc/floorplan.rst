@@ -176,14 +176,15 @@ slice's edge.
 ===========
 
 The top's ports are placed on the die edges by interface, each group spread
-over its share of the edge, as the table below shows.
+over its share of the edge, as the table below shows. Shares of the west and
+east edges count from the south.
 
 ==========  ================================  ======  ======  ============  ======
 Group       Ports                             Edge    Layer   Share         Pins
 ==========  ================================  ======  ======  ============  ======
 Request     ``req_*``                         west    M4      55% to 95%    156
 Memory      ``m_axi_*``                       west    M4      5% to 50%     201
-Texel       ``tex_*``                         east    M4      5% to 95%     552
+Texel       ``tex_*``                         east    M4      four bands    552
 Lite        ``s_axil_*``                      north   M5      5% to 45%     112
 Control     ``clk``, ``rst_n``,               north   M5      47% to 53%    4
             ``cfg_rst_n``, ``cfg_clk_en``
@@ -191,7 +192,29 @@ Scan        ``scan_en``, ``test_mode``,       north   M5      55% to 95%    74
             ``scan_in``, ``scan_out``
 ==========  ================================  ======  ======  ============  ======
 
-Shares of the west and east edges count from the south.
+The request pins run lane by lane, each lane in the order valid, ready, tag,
+descriptor, block x, block y, texel x, texel y, so that a lane's skid buffer
+sits in one stretch of the west strip.
+
+The texel pins run bit by bit from south to north, with the four lanes of
+one bit side by side: data bits 0 to 63, valid, error, tag bits 0 to 7, then
+data bits 64 to 127. Every lane output bit needs the same bit of all eight
+crossbar inputs, so this order sends each bit of a slice's response to one
+place on the edge instead of four. The 138 bit positions are cut into four
+runs of whole bits, and each run is spread over a band of 7.5% of the edge
+height to either side of the middle of one channel, the southern run at
+channel 3. The bands are given in the table below.
+
+=========  ===============  ===========  ======  ==============
+Channel    Band             Bits         Pins    Spacing
+=========  ===============  ===========  ======  ==============
+0          91.3% to 99.5%   35           140     4 M4 tracks
+1          66.3% to 81.3%   34           136     9 M4 tracks
+2          41.3% to 56.3%   35           140     8 M4 tracks
+3          16.3% to 31.3%   34           136     9 M4 tracks
+=========  ===============  ===========  ======  ==============
+
+Channel 0 forms the north edge, so its band is cut at 99.5% of the edge.
 
 7. Top power grid
 =================
@@ -202,38 +225,79 @@ The top grid is given in the table below.
 Layer    Direction    Width       Pitch      Use
 =======  ===========  ==========  =========  =================================
 M1, M2   horizontal   0.018 um    0.54 um    rails in channels and strips
-M7       vertical     0.544 um    10.8 um    straps, across the slices too
+M7       vertical     0.544 um    10.8 um    straps over the whole die
 M8       horizontal   1.6 um      21.6 um    mesh
 M9       vertical     1.6 um      21.6 um    mesh and supply pins
 =======  ===========  ==========  =========  =================================
 
-The rails reach M7 through stacked vias, and every M7 strap that crosses a
-slice joins the slice's M6 supply pins. The V6 cuts stand 0.08 um apart and
-the V8 cuts 0.114 um apart, as the kit's spacing rules need. M8 and M9 carry
-the extraction rules' resistance in every stage, because the kit's wire
-values give them none.
+The rails reach M7 through stacked vias. The same M7 straps cross the slices
+and join their M6 supply pins wherever they cross them. The slice grid adds
+no M7 straps of its own: a second set, offset from the first by the strip,
+had taken a quarter of M7 over the slices, which the north-south buses need.
+One VDD and VSS pair every 10.8 um leaves 92% of the M7 tracks free. The V6
+cuts stand 0.08 um apart and the V8 cuts 0.114 um apart, as the kit's spacing
+rules need. M8 and M9 carry the extraction rules' resistance in every stage,
+because the kit's wire values give them none.
 
 8. Top logic placement
 ======================
 
-The top's logic is placed by the placer, drawn by the pins and the slice pins,
-with no fences. A placement with a fence for each group of the data-flow
-plan, holding its registers and the logic that feeds them, split registers
-from shared logic, and its global route overflowed about seven times as much
-as the unfenced one. The placement stage reports the share of each group's
-registers that lands in its planned area, as the table below shows for the
-first floorplan.
+8.1 Crossbar inputs
+-------------------
 
-====================================  ===============================  =========
-Group                                 Planned area                     Inside
-====================================  ===============================  =========
-Lanes, distributor, fetch generator   west strip                       42.8%
-Lane output registers                 east strip                       97.8%
-Register file, clock and reset,       north channel                    9.2%
+The four entries of each crossbar input (the head and three queue entries,
+556 flip-flops) are placed in the channel above their slice, directly under
+the slice's response pins. They fill columns of 26 rows from the channel
+floor upward at a density of 0.5, in the order of the pins, so that each
+bit's entries sit together and the response travels no further along the
+channel than its own pins. The inputs of the west slices therefore stand in
+the west column (x = 81 to 140 um) and those of the east slices at the east
+end of the channel (x = 213 to 272 um).
+
+Placing only the head registers at the channel's east end was tried first.
+The queue entries then stayed by the slice pins, and both the raw response
+and the queue output ran the length of the east half, so the channels got
+worse.
+
+8.2 Lane outputs
+----------------
+
+Each lane output register and its private select logic (the part of the
+8-to-1 select that feeds that register and nothing else, about six cells)
+form a cluster. The clusters of a texel band are placed in the east half of
+that band's channel, in slots 4.05 um wide and four rows high, no nearer the
+column boundary than 7.5 um. Slots are taken from the east and from the top
+band of rows first, around the crossbar inputs of the east slice. The
+response bits that a channel's clusters need from other rows arrive on M7
+over the slices and drop into the channel, and the east strip carries only
+the short wires from the clusters to their pins.
+
+Between the channels the east strip is a soft blockage, so that global
+placement leaves it to those wires. With the select logic free, the placer
+put it beside the middle channels, because its inputs come from all four
+rows, and channels 1 and 2 overflowed by up to 60%.
+
+8.3 Other logic
+---------------
+
+The lanes, the request distributor, the fetch generator, the register file,
+clock and reset and control are placed by the placer, drawn by their pins
+and the slice pins. Cells placed by hand are fixed through global placement
+and released before repair, which resizes them, so the legalizer moves them
+only as far as it must.
+
+The placement stage reports the share of each group's registers that lands
+in its planned area, as the table below shows for the second trial.
+
+====================================  =================================  =========
+Group                                 Planned area                       Inside
+====================================  =================================  =========
+Lanes, distributor, fetch generator   west strip                         59.1%
+Lane output registers                 east half of a channel             100.0%
+Register file, clock and reset,       north channel                      60.3%
 control
-Crossbar inputs of row ``r``          east 120 um of channel ``r``     22.5% to
-                                                                       69.0%
-====================================  ===============================  =========
+Crossbar inputs of row ``r``          channel ``r``                      100.0%
+====================================  =================================  =========
 
 9. Scan
 =======
@@ -260,7 +324,7 @@ The chains of the first floorplan are listed below.
 Level    Flip-flops             Chains
 =======  =====================  ==========================================
 Slice    6,810                  1,702, 1,703, 1,702, 1,703
-Top      7,962                  1,990, 1,991, 1,990, 1,991
+Top      8,109                  2,027, 2,027, 2,027, 2,028
 =======  =====================  ==========================================
 
 10. Layers
@@ -280,8 +344,8 @@ The slice's abstract closes M1 to M6 over its whole outline, so top wires
 cross a slice only on M7, which runs vertically. East-west traffic at the top
 uses the channels alone.
 
-11. First trial
-===============
+11. Trials
+==========
 
 The slice was floorplanned, gridded, swapped, placed, stitched and placed
 again with timing repair. Its placed timing at the slow corner, with the
@@ -292,25 +356,74 @@ count to ``u_decoder.u_predict``. These figures rest on the SRAMs' typical
 view and are estimates. An early sign-off run of the placed slice passed the
 tap rule and the constraint checks.
 
-The top was floorplanned with an abstract of the placed slice, placed and
-globally routed once. The router's derating leaves about 405 usable tracks in
-a channel and 408 in a strip. Each channel and strip is judged by its
-cross-sections, every 0.57 um along it, as the table below shows.
+11.1 Top route trials
+---------------------
 
-==========  ============  =====================  ===========================
-Area        Peak wires    Peak over usable       Sections over usable
-==========  ============  =====================  ===========================
-Channel 0   350           87%                    0 of 467
-Channel 1   416           103%                   12 of 467
-Channel 2   490           121%                   81 of 467
-Channel 3   358           88%                    0 of 467
-West strip  464           114%                   125 of 702
-East strip  526           129%                   252 of 702
-==========  ============  =====================  ===========================
+The top is placed with an abstract of the placed slice and globally routed.
+The router holds back 25% of every layer, which leaves about 405 usable
+tracks in a channel and 408 in a strip. Each channel and strip is judged by
+its cross-sections, every 0.57 um along it. The plan asks for no section
+over the usable tracks in any channel or strip, and at most 75% of them in a
+channel. The M7 corridors over the outer 40 um of each column are reported
+beside the strips and have no limit of their own.
 
-Two channels and both strips are over, against the plan's 75%, so the top
-does not route on this floorplan. These figures rest on the slice abstract
-and are estimates. The top's placed timing misses by 153 ps, on ``scan_en``
-to the far slices, on the reset gate of ``m_axi_arvalid`` and on the fetch
-generator's address product. Clock tree, detailed routing and timing after
-routing were not run.
+The table below gives the peak use of each area on the first floorplan and
+on the second, both from the same netlist.
+
+==============  ==================  ==================
+Area            First floorplan     Second floorplan
+==============  ==================  ==================
+Channel 0       85%                 114%
+Channel 1       99%                 136%
+Channel 2       130%                137%
+Channel 3       86%                 114%
+West strip      111%                116%
+East strip      130%                44%
+West corridor   not measured        42%
+East corridor   not measured        54%
+Router total    84,582 tracks       64,100 tracks
+==============  ==================  ==================
+
+The second floorplan takes the north-south traffic of the response crossbar
+out of the east strip, where it was 130% of the usable tracks, and moves the
+crossbar's select logic into the channels, which were already nearly full.
+Across the router's layers, the overflow on the vertical layers M3, M5 and M7
+fell from 44,700 to 5,800 tracks and that on the horizontal layers M2, M4
+and M6 rose from 39,800 to 58,300.
+
+Neither floorplan meets the plan, and the channels cannot. A channel carries
+across the column boundary the west slice's response (141 wires), the east
+slice's request (41), miss (27) and fill (131), and their flow control (3),
+343 wires before any local wire, against 304 at 75%. The response crossbar
+needs every bit of all eight slice responses in the band of that bit's
+texel pins, so at least 556 wires cross the middle of the die between the
+rows, and these can reach a strip only through a channel. The cells that
+must stand in the channels (the crossbar inputs, 4,448 flip-flops, and the
+select logic) and the rest of the top's logic fill 35% to 58% of them.
+
+Two changes of the RTL were tried on copies, with the second floorplan, as
+the table below shows. Two entries at each crossbar input are the count of
+the plan's hit path. One fill bus for each pair of rows is the plan's fill
+bus, which drops to the second row on M7.
+
+==============================  ============  ==========  ===============
+Netlist                         Channels      Strips      Router total
+==============================  ============  ==========  ===============
+As built                        114% to 137%  116%, 44%   64,100 tracks
+Two crossbar input entries      101% to 113%  117%, 47%   30,158 tracks
+Two entries, fill bus per       99% to 114%   110%, 46%   30,425 tracks
+pair of rows
+==============================  ============  ==========  ===============
+
+The smaller crossbar input halves the router's overflow but leaves three or
+four channels over their tracks and the west strip at 110% to 117%. No trial reached
+the plan's 75% in a channel. These figures rest on the slice abstract and
+are estimates.
+
+The top's placed timing at the slow corner misses by 88.1 ps (total
+-303.4 ps), on the slice scan outputs of rows 2 and 3 to the ``scan_out``
+ports on the north edge and on the reset gate of ``m_axi_arvalid``. The
+path from a crossbar input to a lane output register has +0.9 ps, from the
+lane field of a west slice's head register in channel 0, and the path from a
+slice's response pin to its crossbar input has +604 ps.
+Clock tree, detailed routing and timing after routing were not run.

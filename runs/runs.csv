@@ -7,3 +7,7 @@ groute-1,2026-12-23,tdu_top,global route,,,,65679,,113934,6923ef1,channels up to
 cts-1,2026-12-23,tdu_slice,clock tree,43.6,0,5.3,,,11759,a9826e2,SRAM clock pins on own buffers; slowest clock pin 113.1 to 53.6 ps; hold at FF
 route-1,2026-12-23,tdu_slice,sign-off timing,36.9,0,6.2,0,0,11759,a9826e2,electrical failed on 116 ports without a buffer; passes with port buffers; hold at FF
 route-2,2026-12-23,tdu_slice,sign-off,43.9,0,8.7,0,0,11759,a9826e2,all layout and timing checks pass; 49.9% routed utilization; bench checks not run (no testbench named)
+place-2,2026-12-24,tdu_top,placement,-88.1,-303.4,,,,113934,,second floorplan; scan_out of rows 2-3 and arvalid reset gate
+groute-2,2026-12-24,tdu_top,global route,,,,64100,,113934,,channels 114-137%; west strip 116%; east strip 44%
+groute-3,2026-12-24,tdu_top,global route,-19.2,,,30158,,113934,,trial RTL copy: two crossbar input entries; channels 101-113%
+groute-3,2026-12-24,tdu_top,global route,-17.2,,,30425,,113934,,trial RTL copy: plus fill bus per row pair; channels 99-114%

@@ -519,6 +519,8 @@ def check_top(checks, design, plan, masters):
                       f"{len(names) - len(wrong)} of {len(names)} on the {side} edge on {layer}"
                       + (f", not {wrong[0]}" if wrong else ""))
     checks.expect(assigned == set(signal_pins), "every pin in a group", f"{len(set(signal_pins) - assigned)} left")
+    if "top_texel_order" in plan:
+        checks.expect(*texel_order(plan, signal_pins))
 
     # Layers
     checks.expect(plan["top_signal_layers"][1] == "M7" and plan["top_over_slice_layers"] == ["M7"],
@@ -559,6 +561,26 @@ def check_top(checks, design, plan, masters):
                   + (f", not {unjoined[0]}" if unjoined else ""))
 
 
+def texel_order(plan, signal_pins):
+    """The texel pins run bit by bit from south to north, the lanes of a bit side by side."""
+    lanes = int(plan["top_lanes"])
+    fields = plan["top_texel_order"]
+    expected = []
+    for index in range(0, len(fields), 4):
+        port, width, first, last = fields[index], int(fields[index + 1]), int(fields[index + 2]), \
+            int(fields[index + 3])
+        for bit in range(first, last + 1):
+            expected.append({f"{port}[{lane * width + bit}]" for lane in range(lanes)})
+    names = [name for name in signal_pins if name.startswith("tex_")]
+    found = sorted(names, key=lambda name: signal_pins[name]["y"] if signal_pins[name]["y"] is not None else -1)
+    groups = [set(found[index:index + lanes]) for index in range(0, len(found), lanes)]
+    wrong = [index for index, (found_bit, planned) in enumerate(zip(groups, expected)) if found_bit != planned]
+    good = len(groups) == len(expected) and not wrong
+    detail = f"{len(expected)} bits of {lanes} lanes" if good else \
+        f"{len(groups)} groups for {len(expected)} bits, first out of order at {wrong[0] if wrong else len(groups)}"
+    return good, "texel pins by bit", detail
+
+
 def on_side(pin, side, die):
     if pin["x"] is None:
         return False
@@ -574,15 +596,19 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's plan to the floorplan targets.")
     parser.add_argument("--level", choices=["slice", "top"], required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--plan", default="flow/common/plan.tcl")
+    parser.add_argument("--plan", action="append", default=[],
+                        help="plan files, read in order, a later value replacing an earlier one")
     parser.add_argument("--lef", action="append", default=[], help="further views, such as the slice abstract")
     arguments = parser.parse_args()
 
-    for path in [arguments.def_file, arguments.plan] + arguments.lef:
+    plans = arguments.plan or ["flow/common/plan.tcl"]
+    for path in [arguments.def_file] + plans + arguments.lef:
         if not os.path.exists(path):
             print(f"FAIL missing file {path}")
             return 1
-    plan = read_plan(arguments.plan)
+    plan = {}
+    for path in plans:
+        plan.update(read_plan(path))
     masters = read_lef_masters(kit_lefs() + arguments.lef)
     design = read_def(arguments.def_file)
     checks = Checks()

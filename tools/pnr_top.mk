@@ -7,8 +7,9 @@
 # ----------------------------------------------------------------------------
 TOP_ENV = PNR_SDC=$(TOP_SDC) PNR_NETLIST=$(TOP_NETLIST) \
           PNR_EXTRA_LEFS=$(PNR_SLICE_DIR)/tdu_slice.lef PNR_EXTRA_LIBS=$(PNR_SLICE_DIR)/tdu_slice_ss.lib
+TOP_PLAN = flow/top/plan_top.tcl
 
-$(PNR_TOP_DIR)/1_floorplan.odb: flow/top/floorplan.tcl $(PNR_COMMON) $(TOP_NETLIST) $(TOP_SDC) \
+$(PNR_TOP_DIR)/1_floorplan.odb: flow/top/floorplan.tcl $(TOP_PLAN) $(PNR_COMMON) $(TOP_NETLIST) $(TOP_SDC) \
                                 $(PNR_SLICE_DIR)/tdu_slice.lef
 	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/floorplan.tcl,1_floorplan,$(TOP_ENV))
 
@@ -18,10 +19,11 @@ $(PNR_TOP_DIR)/2_pdn.odb: flow/top/pdn.tcl $(PNR_TOP_DIR)/1_floorplan.odb
 $(PNR_TOP_DIR)/3_scan_swap.odb: flow/top/scan_swap.tcl $(PNR_TOP_DIR)/2_pdn.odb
 	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/scan_swap.tcl,3_scan_swap,$(TOP_ENV))
 
-$(PNR_TOP_DIR)/4_place.odb: flow/top/place.tcl $(PNR_TOP_DIR)/3_scan_swap.odb
+$(PNR_TOP_DIR)/4_place.odb: flow/top/place.tcl $(TOP_PLAN) $(PNR_TOP_DIR)/3_scan_swap.odb
 	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/place.tcl,4_place,$(TOP_ENV))
+	@grep -E '^placed' $(PNR_TOP_DIR)/4_place.log
 
-$(PNR_TOP_DIR)/5_groute.odb: flow/top/groute.tcl $(PNR_TOP_DIR)/4_place.odb
+$(PNR_TOP_DIR)/5_groute.odb: flow/top/groute.tcl $(TOP_PLAN) $(PNR_TOP_DIR)/4_place.odb
 	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/groute.tcl,5_groute,$(TOP_ENV))
 
 .PHONY: pnr-top-floorplan pnr-top-pdn pnr-top-scan pnr-top-place pnr-top-groute
@@ -30,6 +32,17 @@ pnr-top-pdn:       $(PNR_TOP_DIR)/2_pdn.odb
 pnr-top-scan:      $(PNR_TOP_DIR)/3_scan_swap.odb
 pnr-top-place:     $(PNR_TOP_DIR)/4_place.odb
 pnr-top-groute:    $(PNR_TOP_DIR)/5_groute.odb
+
+# ----------------------------------------------------------------------------
+# Route trial against the plan
+# ----------------------------------------------------------------------------
+# The trial keeps its figures either way. This target fails unless every
+# channel and strip is free of overflow and no channel is over its limit.
+.PHONY: check-top-groute
+check-top-groute: $(PNR_TOP_DIR)/5_groute.odb
+	@grep -E '^overflow' $(PNR_TOP_DIR)/5_groute.log
+	@grep -qx 'overflow verdict: within the plan' $(PNR_TOP_DIR)/5_groute.log \
+	  || { echo "pnr: the top's route trial is over the plan"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -41,7 +54,7 @@ $(PNR_TOP_DIR)/%.png: $(PNR_TOP_DIR)/%.odb flow/picture.tcl
 
 .PHONY: pnr-picture-top check-floorplan-top
 pnr-pictures: pnr-picture-top
-pnr-picture-top: $(PNR_TOP_DIR)/5_groute.png
+pnr-picture-top: $(PNR_TOP_DIR)/4_place.png
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -49,4 +62,4 @@ pnr-picture-top: $(PNR_TOP_DIR)/5_groute.png
 check-floorplan: check-floorplan-top
 check-floorplan-top: $(PNR_TOP_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --level top --def $(PNR_TOP_DIR)/4_place.def --plan flow/common/plan.tcl \
-	  --lef $(PNR_SLICE_DIR)/tdu_slice.lef
+	  --plan $(TOP_PLAN) --lef $(PNR_SLICE_DIR)/tdu_slice.lef

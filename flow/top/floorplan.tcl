@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/../common/procs.tcl
+source [file dirname [info script]]/plan_top.tcl
 
 read_views SS
 read_verilog $::env(PNR_NETLIST)
@@ -61,12 +62,89 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x 0 -halo_width_y $top_row_halo
 
 # ----------------------------------------------------------------------------
+# East strip
+# ----------------------------------------------------------------------------
+# Between the channels the east strip is kept free of cells, so that it keeps
+# its tracks for the wires to the texel pins. The blockages are soft, because
+# a hard one may not cover the end caps, which stay outside them as well.
+if {$top_east_strip_free} {
+  set cap_width [to_um [[$db findMaster $tap_master] getWidth]]
+  set x0 [expr {$die_width - $strip + $cap_width}]
+  set x1 [expr {$die_width - $cap_width}]
+  for {set row 0} {$row < $top_rows} {incr row} {
+    set y0 [expr {$die_height - ($row + 1) * ($slice_height + $top_channel)}]
+    create_blockage -region [list $x0 $y0 $x1 [expr {$y0 + $slice_height}]] -soft
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
+# Lane fields in edge order. Fields are given as port, lane width, first and
+# last bit, and the lanes are interleaved either by lane or by bit.
+proc lane_major {fields lanes} {
+  set names {}
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    foreach {port width first last} $fields {
+      for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend names "$port\[[expr {$lane * $width + $bit}]\]"
+      }
+    }
+  }
+  return $names
+}
+
+proc bit_major {fields lanes} {
+  set names {}
+  foreach {port width first last} $fields {
+    for {set bit $first} {$bit <= $last} {incr bit} {
+      for {set lane 0} {$lane < $lanes} {incr lane} {
+        lappend names "$port\[[expr {$lane * $width + $bit}]\]"
+      }
+    }
+  }
+  return $names
+}
+
+set ordered [dict create \
+  request [lane_major $top_request_order $top_lanes] \
+  texel   [bit_major $top_texel_order $top_lanes]]
+
+# The texel pins are cut into one run of whole bits per channel, south run to
+# the south channel, each spread over a band around its channel's middle.
+proc place_texel_bands {pins layer} {
+  set lanes $::top_lanes
+  set bits  [expr {[llength $pins] / $lanes}]
+  set die_height [to_um [[[ord::get_db_block] getDieArea] yMax]]
+  set pitch [expr {$die_height / $::top_rows}]
+  set first 0
+  for {set band 0} {$band < $::top_rows} {incr band} {
+    set row    [expr {$::top_rows - 1 - $band}]
+    set last   [expr {($band + 1) * $bits / $::top_rows}]
+    set middle [expr {($die_height - $row * $pitch - $::top_channel / 2) / $die_height}]
+    set low    [expr {max(0.0, $middle - $::top_texel_band)}]
+    set high   [expr {min(0.995, $middle + $::top_texel_band)}]
+    place_pin_group texel$row [lrange $pins [expr {$first * $lanes}] [expr {$last * $lanes - 1}]] \
+      east $layer $low $high
+    set first $last
+  }
+}
+
 set placed {}
 foreach {group side layer start end} $top_pin_groups {
   set pins [ports_matching [set top_${group}_pins]]
-  place_pin_group $group $pins $side $layer $start $end
+  if {[dict exists $ordered $group]} {
+    set order [dict get $ordered $group]
+    if {[lsort $order] ne [lsort $pins]} {
+      error "pin order of $group does not list its [llength $pins] ports"
+    }
+    set pins $order
+  }
+  if {$group eq "texel"} {
+    place_texel_bands $pins $layer
+  } else {
+    place_pin_group $group $pins $side $layer $start $end
+  }
   set placed [concat $placed $pins]
 }
 check_pins_placed $placed

@@ -35,12 +35,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ----------------------------------------------------------------------------
 # Slice grid
 # ----------------------------------------------------------------------------
-# The slice's M6 supply pins are joined from the M7 straps that cross it. The
+# The M7 straps of the core grid cross the slices and join their M6 supply
+# pins. The slice grid adds no straps of its own, because a second set would
+# take a quarter of M7 over the slices, which the north-south buses need. The
 # V6 cuts are spread to keep the via spacing rule.
 define_pdn_grid -name slice -macro -cells tdu_slice -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid slice -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/../common/procs.tcl
 source $flow_common_dir/scan.tcl
+source [file dirname [info script]]/plan_top.tcl
 
 load_stage 3_scan_swap
 
@@ -11,11 +12,230 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $top_signal_layers -] -clock [join $top_clock_layers -]
 set_max_fanout $max_fanout [current_design]
 
+set die        [$block getDieArea]
+set die_width  [to_um [$die xMax]]
+set die_height [to_um [$die yMax]]
+set strip      [to_um [[[$block findInst ${top_slice_prefix}0] getBBox] xMin]]
+set row_pitch  [expr {$die_height / $top_rows}]
+set east_edge  [expr {$die_width - $strip}]
+set column     [expr {$strip + [to_um [[[$block findInst ${top_slice_prefix}0] getBBox] dx]]}]
+set slice_count [expr {$top_rows * $top_columns}]
+
+# ----------------------------------------------------------------------------
+# Helpers for placing by hand
+# ----------------------------------------------------------------------------
+proc snap_to_row {y} {
+  return [expr {round($y / $::row_height) * $::row_height}]
+}
+
+# Cells placed here stay fixed through global placement
+proc fix_at {inst x y} {
+  $inst setLocation [to_dbu [snap_down $x 0.054]] [to_dbu [snap_to_row $y]]
+  $inst setPlacementStatus FIRM
+  lappend ::fixed $inst
+}
+
+# Registers in the fan-in of a port, through at most two cells of logic
+proc port_registers {port patterns} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          if {[name_matches [$inst getName] $patterns] && $inst ni $found} {
+            lappend found $inst
+          }
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# A register and the logic that drives it and nothing else
+proc private_cone {reg} {
+  set cone [dict create $reg 1]
+  set nets [list [[$reg findITerm D] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isOutputSignal] || [dict exists $cone $inst] || [$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      set private 1
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        if {[llength [[$output getNet] getBTerms]] > 0} {
+          set private 0
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {$load ne $output && ![dict exists $cone [$load getInst]]} {
+            set private 0
+          }
+        }
+      }
+      if {!$private} {
+        continue
+      }
+      dict set cone $inst 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $cone]
+}
+
+# Slice pin that feeds bit k of a crossbar input entry, whose fields are
+# {lane, tag, error, data}
+proc entry_pin {bit} {
+  if {$bit < 128} {
+    return "resp_data\[$bit\]"
+  } elseif {$bit == 128} {
+    return resp_error
+  } elseif {$bit < 137} {
+    return "resp_tag\[[expr {$bit - 129}]\]"
+  }
+  return "resp_lane\[[expr {$bit - 137}]\]"
+}
+
+# ----------------------------------------------------------------------------
+# Crossbar inputs
+# ----------------------------------------------------------------------------
+# The entries of each crossbar input stand under the response pins of their
+# slice. They fill columns of rows from the channel floor upward in the order
+# of the pins, so each bit's entries and head sit together and the response
+# runs no further along the channel than its own pins.
+set fixed {}
+set keep_clear {}
+for {set slice 0} {$slice < $slice_count} {incr slice} {
+  set slice_inst [$block findInst $top_slice_prefix$slice]
+  set patterns [string map [list g_input* g_input?$slice?] $top_input_registers]
+  set entries {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![[$inst getMaster] isSequential] || ![name_matches $name $patterns]
+        || ![regexp {\[(\d+)\][^\[]*$} $name -> bit]} {
+      continue
+    }
+    set pin_box [[$slice_inst findITerm [entry_pin $bit]] getBBox]
+    lappend entries [list [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] $inst]
+  }
+  if {[llength $entries] == 0} {
+    error "no crossbar input registers of slice $slice"
+  }
+  set entries [lsort -real -index 0 $entries]
+  set floor   [expr {[to_um [[$slice_inst getBBox] yMax]] + $top_row_halo}]
+  set pitch   [expr {[to_um [[[lindex $entries 0 1] getMaster] getWidth]] / $top_input_density}]
+  set count   [llength $entries]
+  set columns [expr {($count + $top_input_rows - 1) / $top_input_rows}]
+  set x0      [expr {[lindex $entries [expr {$count / 2}] 0] - $columns * $pitch / 2}]
+  set index 0
+  foreach entry $entries {
+    fix_at [lindex $entry 1] [expr {$x0 + ($index / $top_input_rows) * $pitch}] \
+      [expr {$floor + ($index % $top_input_rows) * $row_height}]
+    incr index
+  }
+  lappend keep_clear [list $x0 $floor [expr {$x0 + $columns * $pitch}] \
+    [expr {$floor + $top_input_rows * $row_height}]]
+}
+set input_count [llength $fixed]
+
+# ----------------------------------------------------------------------------
+# Lane outputs
+# ----------------------------------------------------------------------------
+# The texel pins stand in one band per channel. Each lane output register and
+# its private select logic form a cluster in the east half of the channel of
+# its band, so the crossbar's north-south wires run between channels, on M7
+# over the slices, and the east strip carries only the short wires to the
+# pins. Slots are taken east first, top band first, around the crossbar
+# inputs.
+set clusters {}
+foreach port [ports_matching $top_texel_pins] {
+  set pin_box [[$block findBTerm $port] getBBox]
+  set y [to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set row [expr {min($top_rows - 1, max(0, int(round(($die_height - $top_channel / 2 - $y) / $row_pitch))))}]
+  foreach inst [port_registers $port $top_output_registers] {
+    dict lappend clusters $row [list $y $inst]
+  }
+}
+set output_count 0
+set cone_count 0
+dict for {row members} $clusters {
+  set top   [expr {$die_height - $row * $row_pitch - $top_row_halo}]
+  set floor [expr {$top - $top_channel + 2 * $top_row_halo}]
+  set band  [expr {$top_cluster_rows * $row_height}]
+  set slots {}
+  for {set y0 [expr {$top - $band}]} {$y0 >= $floor - 1e-6} {set y0 [expr {$y0 - $band}]} {
+    for {set x0 [expr {$die_width - 0.3 - $top_cluster_width}]} {$x0 >= $column + $top_cluster_setback} \
+        {set x0 [expr {$x0 - $top_cluster_width}]} {
+      set clear 1
+      foreach box $keep_clear {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 + $top_cluster_width > $bx0 && $x0 < $bx1 && $y0 + $band > $by0 && $y0 < $by1} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        lappend slots [list $x0 $y0]
+      }
+    }
+  }
+  if {[llength $slots] < [llength $members]} {
+    error "channel $row: [llength $slots] slots for [llength $members] lane output registers"
+  }
+  set index 0
+  foreach member [lsort -real -index 0 $members] {
+    lassign [lindex $slots $index] x0 y0
+    incr index
+    set x $x0
+    set y [expr {$y0 + $band - $row_height}]
+    foreach inst [private_cone [lindex $member 1]] {
+      set width [to_um [[$inst getMaster] getWidth]]
+      if {$x + $width > $x0 + $top_cluster_width} {
+        set x $x0
+        set y [expr {$y - $row_height}]
+      }
+      fix_at $inst $x $y
+      set x [expr {$x + $width}]
+      incr cone_count
+    }
+    incr output_count
+  }
+}
+if {$output_count < [llength [ports_matching $top_texel_pins]]} {
+  error "only $output_count lane output registers found behind [llength [ports_matching $top_texel_pins]] texel pins"
+}
+puts [format "placed %d crossbar input registers under the slice pins, %d lane output registers in clusters of %d cells" \
+  $input_count $output_count $cone_count]
+
 # ----------------------------------------------------------------------------
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 global_placement -density $top_density
-set slice_count [expr {$top_rows * $top_columns}]
 stitch_chains $top_chains scan_in scan_out [expr {$slice_chains * $slice_count}] \
   $scan_band $sync_first_pattern $scan_out_buffer
 join_block_chains $top_slice_prefix $slice_count $slice_chains scan_out $scan_out_buffer
@@ -25,7 +245,12 @@ save_stage 4_global_place
 # ----------------------------------------------------------------------------
 # Timing-driven placement and repair at the slow corner
 # ----------------------------------------------------------------------------
+# The cells placed by hand are released for repair, which resizes them, and
+# the legalizer moves them no further than it must.
 global_placement -incremental -timing_driven -density $top_density
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -40,31 +265,24 @@ report_scan_enable scan_en
 # ----------------------------------------------------------------------------
 # Regions of the data flow
 # ----------------------------------------------------------------------------
-# The register groups are not fenced, because fences split them from their
-# logic and crowded the channels. Where the placer put them is reported.
-set die        [$block getDieArea]
-set die_width  [to_um [$die xMax]]
-set die_height [to_um [$die yMax]]
-set strip      [to_um [[[$block findInst ${top_slice_prefix}0] getBBox] xMin]]
-set row_pitch  [expr {$die_height / $top_rows}]
-set east_edge  [expr {$die_width - $strip}]
-
-set regions [list \
-  west  $top_west_cells  [list 0 0 $strip $die_height] \
-  east  $top_east_cells  [list $east_edge 0 $die_width $die_height] \
-  north $top_north_cells [list 0 [expr {$die_height - $top_channel}] $die_width $die_height]]
+# Where the register groups landed, against their planned areas
+set east_ends {}
+set inputs {}
 for {set row 0} {$row < $top_rows} {incr row} {
   set top [expr {$die_height - $row * $row_pitch}]
+  lappend east_ends [list $column [expr {$top - $top_channel}] $die_width $top]
   set patterns {}
-  for {set column 0} {$column < $top_columns} {incr column} {
-    lappend patterns "$top_input_cells\\\[[expr {$row * $top_columns + $column}]\\\].*"
+  for {set slice [expr {$row * $top_columns}]} {$slice < ($row + 1) * $top_columns} {incr slice} {
+    set patterns [concat $patterns [string map [list g_input* g_input?$slice?] $top_input_registers]]
   }
-  lappend regions input$row $patterns \
-    [list [expr {$east_edge - $top_input_length}] [expr {$top - $top_channel}] $die_width $top]
+  lappend inputs input$row $patterns [list [list $strip [expr {$top - $top_channel}] $east_edge $top]]
 }
+set regions [concat [list \
+  west  $top_west_cells  [list [list 0 0 $strip $die_height]] \
+  east  $top_output_registers $east_ends \
+  north $top_north_cells [list [list 0 [expr {$die_height - $top_channel}] $die_width $die_height]]] $inputs]
 
-foreach {name patterns box} $regions {
-  lassign $box x0 y0 x1 y1
+foreach {name patterns boxes} $regions {
   set members 0
   set inside 0
   foreach inst [$block getInsts] {
@@ -75,8 +293,12 @@ foreach {name patterns box} $regions {
     lassign [inst_center $inst] x y
     set x [to_um $x]
     set y [to_um $y]
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      incr inside
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        incr inside
+        break
+      }
     }
   }
   if {$members == 0} {

@@ -1,0 +1,289 @@
+.. ===========================================================================
+.. verification.rst  Top-level testbench and reference model
+.. ===========================================================================
+
+=================================
+Balistes-TDU top-level testbench
+=================================
+
+1. Design
+=========
+
+The testbench ``tdu_tb`` drives ``tdu_top`` (instance ``dut``) from its pins
+alone and checks every response against the reference model
+``tdu_model_pkg``. Both were written from the design specification and the
+interface specification, not from the RTL. The bench reaches nothing inside
+the design, overrides no parameter, uses no DPI and writes no file.
+
+The bench is built in four-state and two-state simulators alike. Each run is
+selected by one plusarg entry (``+test=NAME``, with ``+seed=N`` where given),
+and ``+period_ns=P`` sets the clock period (0.938 ns when absent). A run
+passes when its last line is ``BENCH PASS``. Every failed check prints a line
+that starts with ``FAIL`` and gives the time, the cycle and, for a request,
+its lane, tag, descriptor, block, quad origin, slice and accepting cycle, with
+the expected and the seen data. The run then ends with ``BENCH FAIL``.
+
+1.1 Components
+--------------
+
+The components are listed below.
+
+====================  =====================  ===================================================
+Component             File                   Function
+====================  =====================  ===================================================
+Clock and enable      ``tdu_tb.sv``          ``clk`` from ``+period_ns``, ``cfg_clk_en`` high on
+                                             every second cycle, asserted never high in two
+                                             cycles in a row
+Request lanes         ``tdu_tb.sv``          four valid and ready drivers, payload held while
+                                             refused, noise on idle lanes, a free tag per lane
+Texel monitor         ``tdu_tb.sv``          samples every lane in every cycle and hands each
+                                             response to the scoreboard
+Reset rules           ``tdu_tb.sv``          handshake outputs low from each reset's assertion,
+                                             ``m_axi_rready`` high outside reset
+AXI4 memory           ``tdu_tb_memory.sv``   AXI4 read slave, per-ID order, reordering between
+                                             IDs, programmable latency and ``ARREADY`` rate,
+                                             SLVERR and DECERR per address, held addresses,
+                                             outstanding-read count
+AXI4-Lite master      ``tdu_tb_lite.sv``     register writes and reads on ``lite_clk`` edges,
+                                             abandoned when ``cfg_rst_n`` falls
+Scoreboard            ``tdu_tb_pkg.sv``      requests in flight, descriptor history, failed
+                                             reads, memory contents, expected quads
+Reference model       ``tdu_model_pkg.sv``   block decode, slice, line, tag, address and quad
+====================  =====================  ===================================================
+
+Inputs are driven a quarter period after the clock edge, and outputs are
+sampled at the edge. The AXI4-Lite master drives and samples only on the core
+edges that end a cycle with ``cfg_clk_en`` high. The bench judges no output
+before the first assertion of the resets, so it can start from any state.
+Every variable of the bench is given a value before use.
+
+1.2 Memory contents
+-------------------
+
+Every 16-byte block of the memory holds a value derived from its address and
+the run's seed, so any 128-bit pattern can appear and every allocation code
+is exercised. A run can place chosen blocks at chosen addresses. The memory
+reset acts with ``rst_n``, as the interconnect's reset would, and drops the
+reads that it holds. Data of an error response is random, so that a design
+which decodes it is caught.
+
+2. Checks
+=========
+
+2.1 Responses
+-------------
+
+Each accepted request is recorded with its lane, tag and accepting cycle. The
+expected quad is ``model_quad`` of ``decode_block`` of the memory block at
+``model_address`` of the descriptor fields in force at acceptance (the fields
+copied by the last write that set ``ENABLE``). A response is checked against
+the rules below.
+
+==================================  ==============================================================
+Case                                Rule
+==================================  ==============================================================
+Response on a lane                  An outstanding request of that lane carries the tag. The
+                                    request is then closed, so a second response fails.
+Texels                              Equal to the expected quad, bit for bit.
+``tex_error``                       Data is zero. Allowed when the request's descriptor was
+                                    disabled, a configuration reset or an invalidation was in
+                                    progress at some time between acceptance and response, or a
+                                    read of the block from the request's slice returned SLVERR
+                                    or DECERR before the response and at most 128 cycles after
+                                    acceptance.
+Directed requests                   Marked for texels or for ``tex_error`` alone where the
+                                    specifications fix the outcome, which then must be met.
+``rst_n``                           Every outstanding request is closed without a response. A
+                                    later response with its tag fails.
+End of a run                        Every accepted request has been answered. A wait fails when
+                                    nothing is accepted or answered for 3,000 cycles.
+==================================  ==============================================================
+
+2.2 Memory port
+---------------
+
+Each read must name the block of an outstanding request, with ``ARADDR``
+equal to ``model_address`` and ``ARID`` equal to ``model_slice`` of that
+request, and a descriptor that is enabled or was disabled at most 16 cycles
+before the read was first offered. ``ARLEN`` must be 0, ``ARSIZE`` 4, ``ARBURST`` 1, ``ARCACHE`` 2 and
+``ARPROT`` 0, and the address 16-byte aligned. No ID may have more than 16
+reads outstanding. ``m_axi_rready`` must rise within 16 cycles of the release
+of ``rst_n`` and stay high until the next assertion.
+
+2.3 Resets
+----------
+
+At every edge while ``rst_n`` is low, and 1 ps after it falls, ``req_ready``,
+``tex_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` must be low. The same
+holds for ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+``s_axil_arready`` and ``s_axil_rvalid`` while ``cfg_rst_n`` is low. During
+resets the bench offers requests on every lane and every AXI4-Lite channel, and
+any acceptance fails.
+
+3. Runs
+=======
+
+The runs are listed below. The times are those of the two-state build on the
+RTL, about 7 s for the eleven runs together.
+
+======================  ==========================================================  ======
+Run                     Content                                                     Time
+======================  ==========================================================  ======
+``test=workload``       128 blocks cached over all eight slices and four            0.4 s
+                        descriptors, then four lanes of hits, lane ``l`` to slices
+                        ``l`` and ``l+4`` in turn. No read is allowed during the
+                        stream. Prints ``hit_quads_per_cycle``.
+``test=latency``        Misses one at a time, then 96 hits one at a time on every   0.3 s
+                        lane and slice. Each hit must take 7 cycles. Prints
+                        ``hit_latency_cycles``.
+``test=fill_stream``    192 new blocks into slice 3 from one lane at one beat a     0.2 s
+                        cycle, then misses into all slices at a memory latency of
+                        100 cycles, which must fill one block a cycle. Prints
+                        ``decode_cycles_per_block``.
+``test=pinned``         As ``workload``, with lane ``l`` pinned to slice ``l``.     0.4 s
+                        Must reach 3.95 quads a cycle.
+``test=random``         3,600 requests on four lanes, half in a small footprint     1.2 s
+                        and half in one that conflicts, six descriptors of which
+                        three share a base, memory latency 2 to 90 cycles,
+                        reordering between IDs, ``ARREADY`` at 70%.
+``test=random``         The same with seed 2 (``+seed=2``).                         1.2 s
+``test=errors``         Directed error sequences, ``STATUS`` and ``ERROR_INFO``,    0.4 s
+                        then 1,200 requests with 15% of reads failing.
+``test=config``         Register map, descriptor use, rewrite, invalidation and     1.1 s
+                        configuration resets under traffic.
+``test=codes``          128 blocks built from every allocation code in every        0.1 s
+                        subblock, every transform and code sequences that run past
+                        bit 127, each read in six quads.
+``test=resets``         Each reset alone, both together, at minimum length, in      1.2 s
+                        each phase of ``cfg_clk_en``, in each cycle of an
+                        AXI4-Lite transfer and with ``cfg_clk_en`` held low.
+``test=conflict``       Directed cases of the design review.                        0.4 s
+======================  ==========================================================  ======
+
+3.1 Figures
+-----------
+
+The runs print the figures below.
+
+==============================  ==================  ============================================  =====
+Figure                          Run                 Definition                                    Goal
+==============================  ==================  ============================================  =====
+``hit_quads_per_cycle``         workload, pinned    Responses over a window of 2,000 cycles that  3.95
+                                                    starts 100 cycles into the hit stream,
+                                                    divided by 2,000
+``hit_latency_cycles``          latency             Largest count of edges from the accepting     10
+                                                    edge to the edge that samples ``tex_valid``
+                                                    high, over uncontended hits
+``decode_cycles_per_block``     fill_stream         Cycles between the responses of blocks 32     4.0
+                                                    and 191 of the stream, divided by 159
+==============================  ==================  ============================================  =====
+
+The hit latency is counted as in the stage map of the design specification
+(section 5.1), where the filter samples ``tex_valid`` at edge 7.
+
+3.2 Directed sequences
+----------------------
+
+The directed sequences below cover the findings of the design review. A held
+address is one whose read the memory answers only when the sequence lets it.
+
+=====  ==================  ====================================================================
+Case   Run                 Sequence and check
+=====  ==================  ====================================================================
+1      conflict            A and B share a line of slice 1. A1 misses with A's read held, B is
+                           parked, A2 follows. All three get their own block's texels.
+2      conflict            P's read is held in slice 0 and Q misses on disabled descriptor 6.
+                           Q gets ``tex_error``, not before P's read returns, and P its texels.
+                           Q's block, once enabled, is fetched and then hit with Q's texels.
+2      conflict            A (held), B on A's line and C on another line of slice 5. The
+                           reads must go out A, C, B, and each gets its own texels.
+3      config              Descriptor 0 caches texture X, ``cfg_rst_n`` is pulsed alone,
+                           descriptor 0 is written with texture Y and enabled, before and after
+                           the invalidation ends. Requests at the cached coordinates get Y.
+4      pinned              Four lanes pinned to four slices, at least 3.95 quads a cycle.
+5      fill_stream         One slice, one request a block, no hits, at most 4.0 cycles a block.
+6      conflict            R1 (line 10, tag T), R2 (line 10, tag T'), R3 (line 2, tag T) with
+                           line 2 holding another block and R1's read held. R3 is fetched and
+                           every request gets its own texels.
+7      conflict            A miss and three requests for its block under four lanes of hits
+                           into the same slice. Each is answered within the memory latency
+                           plus 80 cycles.
+8      conflict            Two and then four descriptors at 16 equal coordinates. After
+                           warm-up every request hits in 7 cycles with no read.
+R7     errors              SLVERR for A with a secondary of A behind primary P, then DECERR on
+                           A's next read with a secondary behind primary Q, then a third read
+                           that succeeds with a conflict B parked behind it. A fill that fails
+                           with two conflicts parked on its line.
+R8     config              ``cfg_rst_n`` alone with misses waiting for fill credits, and
+                           ``rst_n`` released about 140 cycles before ``cfg_rst_n`` with requests
+                           offered from the first cycle after ``rst_n``.
+=====  ==================  ====================================================================
+
+4. Coverage of the interface
+============================
+
+The table below maps each case of the interface specification's section 8 to
+the runs that check it.
+
+==========================================  =========================================================
+Case                                        Runs and check
+==========================================  =========================================================
+Two lanes aim at one slice in one cycle     random, conflict case 7 and workload: any order between
+                                            lanes, every response once
+Two requests for one block                  codes (six a block), conflict case 1, random
+A hit and a fill on one bank                conflict case 7 (bounded answer under a full hit stream),
+                                            fill_stream
+A request and a fill on one tag index       conflict cases 1 and 6, errors (secondaries), random
+Requests for two blocks of one line         conflict cases 1, 2 and 6, errors (B after A), random
+A descriptor write during use               config: staging writes ignored, hits after disable still
+                                            answered, misses after disable answered ``tex_error``
+An invalidation with misses outstanding     config: no acceptance while ``CTRL.INVALIDATE`` reads 1,
+                                            every request answered, a cached block read again
+``rst_n`` in mid-traffic                    resets: no response for dropped requests, descriptors
+                                            kept, a cached block read again; a stale read response
+                                            after the release is dropped
+``cfg_rst_n`` in mid-traffic                resets, config: accepted requests answered, texels of
+                                            the old fields or ``tex_error``, an invalidation follows
+An AXI4 error for a block                   errors: waiting requests answered ``tex_error``, a later
+                                            request reads the block again
+==========================================  =========================================================
+
+The register map (section 6.2) is checked in the config run: ``ID``, reset
+values, reserved bits, byte strobes, SLVERR for unmapped offsets with no
+effect, ``STATUS`` bits set and cleared by writing 1, ``ERROR_INFO`` after
+SLVERR and DECERR, and ``BUSY`` during an invalidation.
+
+5. Running
+==========
+
+The make include ``tests/bench/bench.mk`` provides the targets below.
+
+=================  ==================================================================
+Target             Action
+=================  ==================================================================
+``bench-model``    Builds and runs the model's self-test: the fold properties over
+                   every block of 256 x 256 (every block for the inverse), and
+                   hand-computed decode, address and quad examples
+``bench-build``    Builds the testbench as the sign-off check does
+``bench-runs``     Runs every entry of ``BENCH_RUNS`` and prints the figures
+=================  ==================================================================
+
+The simulator's own four-state runs are in the tools folder.
+The stepping B0 meaning of code 7 is selected by the define ``STEPPING_B0``
+or the plusarg ``+stepping=B0``.
+
+6. Not tested
+=============
+
+The following are not checked by this testbench:
+
+* Mode ``shift``: ``test_mode`` and ``scan_en`` are held at 0 and
+  ``scan_out`` is not judged.
+* That ``req_ready`` does not depend on ``req_valid`` in the same cycle.
+* The exact cycles of an invalidation and of the reset pipelines, beyond the
+  rules of section 2.3.
+* Writes to the read-only registers ``ID`` and ``ERROR_INFO``, whose response
+  the interface does not give, and the staging registers after ``cfg_rst_n``.
+* Descriptor rewrites that break the order of the interface specification
+  (section 6.3), whose outcome is not defined.
+* Random start states, which the sign-off check applies to the netlists.

@@ -23,6 +23,8 @@ include mk/model.mk
 include tests/decoder/decoder.mk
 include tests/slice/slice.mk
 include tests/top/top.mk
+include tests/bench/bench.mk
+include tools/bench_sim.mk
 include tools/top_sim.mk
 include tools/checks.mk
 

@@ -46,7 +46,33 @@
    "sync": false
   }
  ],
- "bench": null,
+ "bench": {
+  "top": "tdu_tb",
+  "files": [
+   "model/tdu_model_pkg.sv",
+   "tb/tdu_tb_pkg.sv",
+   "tb/tdu_tb_memory.sv",
+   "tb/tdu_tb_lite.sv",
+   "tb/tdu_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=fill_stream",
+   "+test=pinned",
+   "+test=random",
+   "+test=random +seed=2",
+   "+test=errors",
+   "+test=config",
+   "+test=codes",
+   "+test=resets",
+   "+test=conflict"
+  ]
+ },
  "spec": "doc/spec.rst",
  "model": "model/tdu_model_pkg.sv",
  "macros": [

@@ -29,7 +29,44 @@
   "active": "low",
   "sync": true
  },
- "bench": null,
+ "bench": {
+  "top": "tdu_tb",
+  "files": [
+   "rtl/tdu_reset_sync.sv",
+   "rtl/tdu_sync.sv",
+   "rtl/tdu_req_lane.sv",
+   "rtl/tdu_req_dist.sv",
+   "rtl/tdu_fetch.sv",
+   "rtl/tdu_cfg_regs.sv",
+   "rtl/tdu_resp_xbar.sv",
+   "rtl/tdu_clk_rst.sv",
+   "rtl/tdu_ctrl.sv",
+   "rtl/tdu_top.sv",
+   "model/tdu_model_pkg.sv",
+   "tb/tdu_tb_pkg.sv",
+   "tb/tdu_tb_memory.sv",
+   "tb/tdu_tb_lite.sv",
+   "tb/tdu_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "instance": "dut.u_slice_0",
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=fill_stream",
+   "+test=pinned",
+   "+test=random",
+   "+test=random +seed=2",
+   "+test=errors",
+   "+test=config",
+   "+test=codes",
+   "+test=resets",
+   "+test=conflict"
+  ]
+ },
  "spec": "doc/spec.rst",
  "model": "model/tdu_model_pkg.sv",
  "macros": [

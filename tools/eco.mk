@@ -1,0 +1,78 @@
+# ============================================================================
+# eco.mk  Stepping B0 change on the routed slice
+# ============================================================================
+# Needs synth.mk and pnr.mk ahead of it.
+
+ECO_B0_DIR     ?= build/eco/b0
+ECO_B0_PATCH   := eco/b0_code7_flat.patch
+ECO_B0_LIMIT   ?= 300
+ECO_B0_RTL     := $(ECO_B0_DIR)/rtl
+ECO_B0_SYNTH   := $(ECO_B0_DIR)/synth
+ECO_B0_PNR     := $(ECO_B0_DIR)/pnr
+ECO_B0_START   := $(PNR_SLICE_DIR)/9_final.odb
+ECO_B0_SCRIPTS := flow/eco/patch.tcl flow/eco/signatures.tcl
+
+.PHONY: eco-b0 eco-b0-synth signoff-b0
+
+# ----------------------------------------------------------------------------
+# Patched RTL and its synthesis
+# ----------------------------------------------------------------------------
+# The frozen rtl/ stays as it is. The copy takes the whole folder, because
+# synthesis reads every file of it, as it does for stepping A0.
+$(ECO_B0_RTL)/.patched: $(SYNTH_RTL) $(ECO_B0_PATCH)
+	rm -rf $(ECO_B0_RTL)
+	mkdir -p $(ECO_B0_RTL)
+	cp rtl/*.sv $(ECO_B0_RTL)/
+	patch -p1 --batch --forward -d $(ECO_B0_DIR) -i $(CURDIR)/$(ECO_B0_PATCH)
+	touch $@
+
+# The synthesis script reads rtl/ from the folder that it runs in, so it runs
+# in the B0 folder with the frozen constraints named in full.
+$(ECO_B0_SYNTH)/synth.v: $(ECO_B0_RTL)/.patched tools/synth.tcl $(SYNTH_SDC)
+	mkdir -p $(@D)
+	cd $(ECO_B0_DIR) && gatesyn --run-record synth/run.json $(CURDIR)/tools/synth.tcl tdu_slice synth \
+	  $(CURDIR)/constraints/tdu_slice.func.sdc > synth/synth.log 2>&1 \
+	  || { rm -f synth/synth.v; tail -20 synth/synth.log; exit 1; }
+	grep "FLOW-040" $(ECO_B0_SYNTH)/synth.log
+
+eco-b0-synth: $(ECO_B0_SYNTH)/synth.v
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+ECO_B0_ENV = PNR_SDC=$(SLICE_SDC) PNR_NETLIST=$(ECO_B0_SYNTH)/synth.v ECO_START=$(ECO_B0_START) \
+             ECO_NETLIST=$(ECO_B0_SYNTH)/synth.v ECO_CELL_LIMIT=$(ECO_B0_LIMIT)
+
+$(ECO_B0_PNR)/eco_patch.odb: $(ECO_B0_SCRIPTS) $(PNR_COMMON) $(ECO_B0_SYNTH)/synth.v $(ECO_B0_START) $(SLICE_SDC)
+	$(call pnr_stage,$(ECO_B0_PNR),flow/eco/patch.tcl,eco_patch,$(ECO_B0_ENV))
+	@grep -E '^eco:' $(ECO_B0_PNR)/eco_patch.log
+
+$(ECO_B0_PNR)/8_route.odb: flow/eco/route.tcl $(ECO_B0_PNR)/eco_patch.odb
+	$(call pnr_stage,$(ECO_B0_PNR),flow/eco/route.tcl,8_route,$(ECO_B0_ENV))
+
+# Fill, database, netlist, parasitics and GDS, with the slice's own stage
+ECO_B0_FINAL := $(addprefix $(ECO_B0_PNR)/,9_final.odb 9_final.def tdu_slice.gds tdu_slice.v tdu_slice.spef tdu_slice.sdc)
+
+$(ECO_B0_FINAL) &: flow/slice/finish.tcl flow/common/merge_gds.py $(ECO_B0_PNR)/8_route.odb
+	$(call pnr_stage,$(ECO_B0_PNR),flow/slice/finish.tcl,9_final,$(ECO_B0_ENV))
+
+# Views, one corner a session
+ECO_B0_VIEW_ENV  = PNR_SDC=$(SLICE_VIEW_SDC) PNR_NETLIST=$(ECO_B0_SYNTH)/synth.v
+ECO_B0_VIEW_DEPS = flow/slice/views.tcl $(SLICE_VIEW_SDC) $(ECO_B0_PNR)/9_final.odb
+
+$(ECO_B0_PNR)/tdu_slice_ss.lib $(ECO_B0_PNR)/tdu_slice.lef &: $(ECO_B0_VIEW_DEPS)
+	$(call pnr_stage,$(ECO_B0_PNR),flow/slice/views.tcl,10_views_ss,$(ECO_B0_VIEW_ENV) PNR_VIEW_CORNER=SS)
+
+$(ECO_B0_PNR)/tdu_slice_tt.lib: $(ECO_B0_VIEW_DEPS)
+	$(call pnr_stage,$(ECO_B0_PNR),flow/slice/views.tcl,10_views_tt,$(ECO_B0_VIEW_ENV) PNR_VIEW_CORNER=TT)
+
+$(ECO_B0_PNR)/tdu_slice_ff.lib: $(ECO_B0_VIEW_DEPS)
+	$(call pnr_stage,$(ECO_B0_PNR),flow/slice/views.tcl,10_views_ff,$(ECO_B0_VIEW_ENV) PNR_VIEW_CORNER=FF)
+
+eco-b0: $(ECO_B0_FINAL) $(addprefix $(ECO_B0_PNR)/,tdu_slice.lef tdu_slice_ss.lib tdu_slice_tt.lib tdu_slice_ff.lib)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+signoff-b0: eco-b0
+	signoff run signoff/tdu_slice_b0.toml -j 4 --out build/signoff/tdu_slice_b0

@@ -557,12 +557,14 @@ gate's test enable is ``scan_en``, so shift clocks every register.
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
 a two-stage ``tdu_reset_sync`` on their own clock. Its output feeds a
 two-stage reset pipeline, whose last stages drive the synchronous resets of
-the top's units and the slices' ``rst_n``. The request, AXI4 read and texel
+the top's units and the slices' ``rst_n``. The pipeline stages assert with
+the reset port, like the synchronizer, and stay out of the scan chains, so
+no logic leaves a reset early from a stale pipeline state. The request, AXI4 read and texel
 port groups each have their own core reset synchronizer and their own copy
 of the last pipeline stage, placed with the port registers. They assert
 asynchronously and release on the same edge as the core reset. Each slice registers ``rst_n`` at
-its port like every other input, which adds a third pipeline stage for the
-slice's own registers. All other registers take a
+its port like every other input, in a register that asserts with the port,
+which adds a third pipeline stage for the slice's own registers. All other registers take a
 synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
 
 The handshake outputs of each port are gated by the asynchronous output of

@@ -52,11 +52,19 @@ module tdu_clk_rst
     .reset_out_n (core_sync_n)
   );
 
-  // Each slice row gets its own copy of the last stage to limit fanout
-  always_ff @(posedge clk) begin
-    core_stage_n <= core_sync_n;
-    core_rst_n   <= core_stage_n;
-    row_rst_n    <= {(NUM_SLICES/2){core_stage_n}};
+  // Each slice row gets its own copy of the last stage to limit fanout. The
+  // pipeline asserts with the reset port, like the synchronizer, so that no
+  // stage holds a stale release while the port is low.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_stage_n <= 1'b0;
+      core_rst_n   <= 1'b0;
+      row_rst_n    <= '0;
+    end else begin
+      core_stage_n <= core_sync_n;
+      core_rst_n   <= core_stage_n;
+      row_rst_n    <= {(NUM_SLICES/2){core_stage_n}};
+    end
   end
 
   // ==========================================================================
@@ -87,8 +95,12 @@ module tdu_clk_rst
       .reset_out_n (sync_n)
     );
 
-    always_ff @(posedge clk) begin
-      release_n <= core_stage_n;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        release_n <= 1'b0;
+      end else begin
+        release_n <= core_stage_n;
+      end
     end
 
     // The ports open only once the pipeline has released too. Its stages
@@ -117,9 +129,14 @@ module tdu_clk_rst
     .reset_out_n (lite_sync_n)
   );
 
-  always_ff @(posedge lite_clk) begin
-    lite_stage_n <= lite_sync_n;
-    lite_rst_n   <= lite_stage_n;
+  always_ff @(posedge lite_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      lite_stage_n <= 1'b0;
+      lite_rst_n   <= 1'b0;
+    end else begin
+      lite_stage_n <= lite_sync_n;
+      lite_rst_n   <= lite_stage_n;
+    end
   end
 
   assign lite_port_enable = lite_sync_n && lite_rst_n;

@@ -12,7 +12,7 @@ module tdu_reset_sync (
   logic first_n;
   logic second_n;
 
-  // These two flops are the only asynchronous resets in the design
+  // Asynchronous assertion, synchronous release
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
       first_n  <= 1'b0;

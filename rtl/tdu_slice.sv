@@ -79,11 +79,16 @@ module tdu_slice
 
   // Reset port register
   // The reset enters through a register of its own like every other port, so
-  // its fanout tree inside the slice gets a whole cycle.
+  // its fanout tree inside the slice gets a whole cycle. It asserts with the
+  // port, so that the slice is held from the first edge of a reset.
   logic reset_n;
 
-  always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_n <= 1'b0;
+    end else begin
+      reset_n <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin

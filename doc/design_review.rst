@@ -107,3 +107,31 @@ S4     Two credits a link gave two transfers in    Serious   Four entries and cr
 S5     Single-port banks needed five cycles a      Serious   The primary's quad is captured from  ``test=fill_stream``
        block in a fill stream                                the decoder output; no bank read
 =====  ==========================================  ========  ===================================  ==========================================
+
+5. Found in layout
+==================
+
+The cases below were found by the first layouts of the fixed plan.
+
+=====  ==========================================  ========  ===================================  ==========================================
+No.    Failing case                                Severity  Fix or reason for none               Test or run
+=====  ==========================================  ========  ===================================  ==========================================
+L1     Every row channel carries 343 wires across  Serious   None yet. Texel pins by bit, the     Global route of the top (runs groute-2
+       the boundary between the slice columns                crossbar inputs under their slices   and groute-3): channels 114% to 137%,
+       (a west slice's response, an east slice's             and an empty east strip cut the      router overflow 64,100 tracks. The top
+       request and miss, the row's fill bus)                 overflow by a quarter. Two           stays open until the plan changes.
+       before any local wiring, 85% of its 405               crossbar entries or a fill bus
+       usable tracks against the plan's 75%, so              shared by two rows still leave the
+       the top cannot route on its first                     channels at 99% to 114%.
+       floorplan
+L2     Four-entry crossbar inputs (case S4) make   Minor     Accepted: the round trip needs the   Top synthesis (22,870 cells)
+       the response crossbar 12,400 cells, twice             entries; the top's estimate is
+       its plan                                              raised to 22,500
+L3     Reset pipeline stages without an            Serious   The pipeline stages and the slice's  Gate-level runs of sign-off from random
+       asynchronous assertion held a stale                   reset port register assert with the  and all-ones starts
+       release at power-up, so logic behind them             reset port
+       ran before the reset reached it
+L4     Holding misses during an invalidation       Serious   Misses are fetched under the         Message model with the rule removed
+       deadlocks the drain, because an accepted              enables in force; an enable set      (deadlock); ``test=config``
+       miss is never answered                                meanwhile waits for the end
+=====  ==========================================  ========  ===================================  ==========================================

@@ -304,28 +304,52 @@ Crossbar inputs of row ``r``          channel ``r``                      100.0%
 
 Every flip-flop is swapped for its scan twin after the floorplan (DFFHQN to
 SDFH of the same drive and threshold voltage). SDFH has only an inverted
-output, so each chain inverts at every stage. The two reset synchronizer
-flip-flops of each domain have an asynchronous reset and no scan twin, and
-stay out of the chains. The clock gates keep their test enable on
-``scan_en`` as the RTL connects it.
+output, so each chain inverts at every stage. The flip-flops with an
+asynchronous reset have no scan twin and stay out of the chains. These are
+the reset synchronizers, the reset pipeline stages and the release copies
+of the port groups at the top (21 flip-flops), and the reset port register
+of the slice. The clock gates keep their test enable on ``scan_en`` as the
+RTL connects it.
 
 After a first global placement the flip-flops are split by x into four
 chains of equal length. Each chain runs down the west half of its column
 band in 5 um bands and back up the east half, so it starts and ends near the
 north edge, where the scan ports are. No chain ends on the first stage of a
 synchronizer. Each slice has four chains, ``scan_in[c]`` to ``scan_out[c]``.
-The top has four of its own on ``scan_in[35:32]`` and ``scan_out[35:32]``,
-and joins chain ``c`` of slice ``n`` to ``scan_out[4n+c]``. ``scan_en`` gets
-a buffer tree with a fanout of at most 24.
+The top has four of its own on ``scan_in[35:32]`` and ``scan_out[35:32]``.
+``scan_en`` gets a buffer tree with a fanout of at most 24.
 
-The chains of the first floorplan are listed below.
+The top joins chain ``c`` of slice ``n`` to ``scan_in[4n+c]`` and, through
+one terminal flip-flop of its own, to ``scan_out[4n+c]``. The terminal
+flip-flop (``scan_terminal_<port>``, ``SDFHx1_ASAP7_75t_R``) takes the
+slice's chain end on both ``SI`` and ``D``, so it samples that end in every
+cycle of either mode. Its ``SE`` is on ``scan_en`` and its clock on the
+top's core clock net, so the tree builder balances it with the other
+flip-flops of the top. Its ``QN`` drives the port through the port buffer.
+Each joined chain therefore gains one stage and one inversion, which the
+scan shift check reads from the netlist. The terminal flip-flops are placed
+in the top row of the north channel under their ports, held through global
+placement and then legalized with the other cells placed by hand.
 
-=======  =====================  ==========================================
-Level    Flip-flops             Chains
-=======  =====================  ==========================================
-Slice    6,810                  1,702, 1,703, 1,702, 1,703
-Top      8,109                  2,027, 2,027, 2,027, 2,028
-=======  =====================  ==========================================
+The terminal stage is needed because the path from a slice's last
+flip-flop to ``scan_out`` would hold two budgets in one cycle. The slice may
+take 938 - 30 - 400 = 508 ps to its output pin, and the port must be reached
+within 938 - 30 - 375 = 533 ps, which leaves 25 ps for up to 310 um of wire
+from a lower row to the north edge. With the flip-flop at the port the
+slice's chain end is an ordinary path from a slice output to a top register,
+with the slice's whole outside budget for the wire, and the path from the
+flip-flop to its port takes about 130 ps.
+
+The chains of the current netlists are listed below.
+
+=============  =====================  ==========================================
+Chains         Flip-flops             Length
+=============  =====================  ==========================================
+Slice          6,810                  1,702, 1,703, 1,702, 1,703
+Top            8,098                  2,024, 2,025, 2,024, 2,025
+Joined         32 x (slice chain      1,703, 1,704, 1,703, 1,704 for every
+               + 1)                   slice
+=============  =====================  ==========================================
 
 10. Layers
 ==========
@@ -420,10 +444,36 @@ four channels over their tracks and the west strip at 110% to 117%. No trial rea
 the plan's 75% in a channel. These figures rest on the slice abstract and
 are estimates.
 
-The top's placed timing at the slow corner misses by 88.1 ps (total
--303.4 ps), on the slice scan outputs of rows 2 and 3 to the ``scan_out``
-ports on the north edge and on the reset gate of ``m_axi_arvalid``. The
-path from a crossbar input to a lane output register has +0.9 ps, from the
-lane field of a west slice's head register in channel 0, and the path from a
-slice's response pin to its crossbar input has +604 ps.
-Clock tree, detailed routing and timing after routing were not run.
+11.2 Top placement timing
+-------------------------
+
+The top is placed with the abstract and the slow-corner view of the placed
+slice and with ideal clocks. Before the terminal scan flip-flops of
+section 9, the worst paths ran from the scan outputs of the slices in rows
+2 and 3 to the ``scan_out`` ports on the north edge. The table below gives
+the placed timing at the slow corner with and without those flip-flops, on
+the netlist of the route trials and on the current one (whose reset
+pipeline stages have an asynchronous reset), both with the same slice view.
+The scan flip-flops of each netlist are counted in parentheses.
+
+=============================  ===================  ===================
+Netlist                        Without terminal     With terminal
+                               flip-flops           flip-flops
+=============================  ===================  ===================
+Route trials (8,109)           -67.5 ps,            +63.1 ps,
+                               total -227.1 ps      total 0 ps
+Current (8,098)                -42.4 ps,            +47.6 ps,
+                               total -126.9 ps      total 0 ps
+=============================  ===================  ===================
+
+The route trials recorded -88.1 ps (total -303.4 ps) on their netlist with
+an earlier view of the slice. With the terminal flip-flops the worst paths
+run inside the fetch generator, from ``u_fetch.field_block_y`` to
+``u_fetch.part_low`` (+47.6 ps). The slice chain ends reach their terminal
+flip-flops with at least +219 ps, the flip-flops reach their ports with
++401 ps, and the reset gate of ``m_axi_arvalid`` has +135 ps. The scan
+inputs of the row 3 slices still cross the die from the north edge within
+the input budgets alone and have +68.5 ps. The path from a crossbar input to
+a lane output register has +82.7 ps. These figures rest on the slice
+abstract and are estimates. Clock tree, detailed routing and timing after
+routing were not run.

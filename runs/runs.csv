@@ -13,3 +13,4 @@ groute-3,2026-12-24,tdu_top,global route,-19.2,,,30158,,113934,,trial RTL copy: 
 groute-3,2026-12-24,tdu_top,global route,-17.2,,,30425,,113934,,trial RTL copy: plus fill bus per row pair; channels 99-114%
 eco-b0-1,2026-12-24,tdu_slice_b0,ECO patch,,,,,,,54f37a5,cone copy of 204 changed endpoints counts 488 cells; over the 300 limit; not applied
 eco-b0-2,2026-12-24,tdu_slice_b0,sign-off,23.7,0,8.3,0,0,11759,54f37a5,71 cells added 24 removed 0 moved 36 swapped; 192 nets rerouted; loop +45.7 ps at SS; bench checks not run
+place-3,2026-12-24,tdu_top,placement,47.6,0,,,,113934,,terminal scan flops on 32 slice chains; before -42.4/-126.9 on the same netlist

@@ -206,6 +206,12 @@ def reachable_sinks(design, by_pin, net, seen=None):
     return sinks
 
 
+def net_loads(design, by_pin, net, driver):
+    """Loads of a net, looking through buffers and inverters, without their drivers."""
+    return [sink for sink in reachable_sinks(design, by_pin, net)
+            if sink != driver and not (is_repeater(design, sink[0]) and sink[1] == "Y")]
+
+
 def trace_chain(design, by_pin, scan_in, scan_out):
     """Flops of one chain from an input port to an output port, or a reason."""
     start = by_pin.get(("PIN", scan_in))
@@ -231,7 +237,7 @@ def trace_chain(design, by_pin, scan_in, scan_out):
             return chain, f"{flop} has no QN net"
 
 
-def check_chains(checks, design, plan, chain_ports, label):
+def check_chains(checks, design, plan, chain_ports, label, terminals=frozenset()):
     by_pin = net_index(design)
     flops = {name for name, component in design["components"].items()
              if component["master"].startswith("SDFH")}
@@ -259,8 +265,9 @@ def check_chains(checks, design, plan, chain_ports, label):
     checks.expect(not problems and len(lengths) == len(chain_ports),
                   f"{label} chains", f"{len(lengths)} of {len(chain_ports)} traced port to port"
                   + (f"; {problems[0]}" if problems else ""))
-    missing = flops - on_chain
-    checks.expect(not missing, f"{label} flops on chains", f"{len(on_chain)} of {len(flops)}")
+    missing = flops - on_chain - terminals
+    checks.expect(not missing, f"{label} flops on chains", f"{len(on_chain)} of {len(flops)}"
+                  + (f", {len(terminals)} ending slice chains" if terminals else ""))
     if lengths:
         spread = max(lengths) - min(lengths)
         checks.expect(spread <= max(1, max(lengths) // 100), f"{label} chain balance",
@@ -540,25 +547,48 @@ def check_top(checks, design, plan, masters):
     checks.expect({"M1", "M2", "M3", "M4", "M5", "M6"} <= closed and "M7" not in closed, "slice abstract",
                   f"closed on {', '.join(sorted(closed, key=layer_index))}")
 
-    # Chains: the top's own, and each slice's chains reaching its ports
+    # Chains: the top's own, and each slice chain joined to its ports. A slice
+    # chain ends on one flop of the top in the north channel, whose scan and
+    # data inputs both take the slice's chain end and whose output drives the
+    # port through buffers alone.
     slice_chains = int(plan["slice_chains"])
     first = slice_chains * len(slices)
-    count = int(plan["top_chains"])
-    check_chains(checks, design, plan,
-                 [(f"scan_in[{first + chain}]", f"scan_out[{first + chain}]") for chain in range(count)], "top")
+    channel_floor = die_y1 - number(plan, "top_channel")
     by_pin = net_index(design)
+    terminals = set()
     unjoined = []
     for index, name in enumerate(slices):
         for chain in range(slice_chains):
             port = index * slice_chains + chain
+            label = f"{plain(name)} chain {chain}"
             into = reachable_sinks(design, by_pin, by_pin.get(("PIN", f"scan_in[{port}]")))
+            if (name, f"scan_in[{chain}]") not in into:
+                unjoined.append(f"{label} not fed from scan_in[{port}]")
+                continue
             out_net = by_pin.get((name, f"scan_out[{chain}]"))
-            out = reachable_sinks(design, by_pin, out_net) if out_net else []
-            if (name, f"scan_in[{chain}]") not in into or ("PIN", f"scan_out[{port}]") not in out:
-                unjoined.append(f"{plain(name)} chain {chain}")
+            out = set(net_loads(design, by_pin, out_net, (name, f"scan_out[{chain}]"))) if out_net else set()
+            ends = {inst for inst, _pin in out}
+            flop = next(iter(ends)) if len(ends) == 1 else None
+            if flop is None or out != {(flop, "SI"), (flop, "D")} \
+                    or not design["components"][flop]["master"].startswith("SDFH"):
+                unjoined.append(f"{label} does not end on one top flop")
+                continue
+            if net_loads(design, by_pin, by_pin.get((flop, "QN")), (flop, "QN")) != [("PIN", f"scan_out[{port}]")]:
+                unjoined.append(f"{label} ends on {plain(flop)}, which does not drive scan_out[{port}] alone")
+                continue
+            y = design["components"][flop]["y"]
+            if y is None or y < channel_floor:
+                unjoined.append(f"{label} ends on {plain(flop)} outside the north channel")
+                continue
+            terminals.add(flop)
+
+    count = int(plan["top_chains"])
+    check_chains(checks, design, plan,
+                 [(f"scan_in[{first + chain}]", f"scan_out[{first + chain}]") for chain in range(count)], "top",
+                 terminals)
     checks.expect(not unjoined, "slice chains at the top ports",
-                  f"{len(slices) * slice_chains - len(unjoined)} of {len(slices) * slice_chains}"
-                  + (f", not {unjoined[0]}" if unjoined else ""))
+                  f"{len(slices) * slice_chains - len(unjoined)} of {len(slices) * slice_chains} "
+                  f"through a top flop in the north channel" + (f", not {unjoined[0]}" if unjoined else ""))
 
 
 def texel_order(plan, signal_pins):

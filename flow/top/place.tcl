@@ -239,6 +239,7 @@ global_placement -density $top_density
 stitch_chains $top_chains scan_in scan_out [expr {$slice_chains * $slice_count}] \
   $scan_band $sync_first_pattern $scan_out_buffer
 join_block_chains $top_slice_prefix $slice_count $slice_chains scan_out $scan_out_buffer
+source [file dirname [info script]]/scan_out.tcl
 check_stage 4_global_place
 save_stage 4_global_place
 

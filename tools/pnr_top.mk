@@ -19,7 +19,7 @@ $(PNR_TOP_DIR)/2_pdn.odb: flow/top/pdn.tcl $(PNR_TOP_DIR)/1_floorplan.odb
 $(PNR_TOP_DIR)/3_scan_swap.odb: flow/top/scan_swap.tcl $(PNR_TOP_DIR)/2_pdn.odb
 	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/scan_swap.tcl,3_scan_swap,$(TOP_ENV))
 
-$(PNR_TOP_DIR)/4_place.odb: flow/top/place.tcl $(TOP_PLAN) $(PNR_TOP_DIR)/3_scan_swap.odb
+$(PNR_TOP_DIR)/4_place.odb: flow/top/place.tcl flow/top/scan_out.tcl $(TOP_PLAN) $(PNR_TOP_DIR)/3_scan_swap.odb
 	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/place.tcl,4_place,$(TOP_ENV))
 	@grep -E '^placed' $(PNR_TOP_DIR)/4_place.log
 

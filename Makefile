@@ -34,11 +34,12 @@ include tools/checks.mk
 
 bench: bench-slice bench-top
 
+# Mutants run from the first testbench that passed
 bench-slice:
-	signoff run signoff/tdu_slice.toml --only lock,design,bench --out build/signoff_bench/tdu_slice
+	signoff run signoff/tdu_slice.toml -j 4 --only lock,design,bench,mutants --out build/signoff_bench/tdu_slice
 
 bench-top:
-	signoff run signoff/tdu_top.toml --only lock,design,bench --out build/signoff_bench/tdu_top
+	signoff run signoff/tdu_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff_bench/tdu_top
 
 # ----------------------------------------------------------------------------
 # Tests

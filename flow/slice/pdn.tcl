@@ -28,14 +28,24 @@ add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
-# SRAM grid
+# SRAM grids
 # ----------------------------------------------------------------------------
 # The SRAM supply pins are M4 bars across the macro, reached from the M5 straps.
 # Its halo is half the row halo, so that the rails next to a macro keep vias.
-define_pdn_grid -name sram -macro -cells [list $bank_master $tag_master] \
-  -halo [lrepeat 4 [expr {$macro_halo / 2}]] -voltage_domains CORE
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+set sram_halo [lrepeat 4 [expr {$macro_halo / 2}]]
+
+define_pdn_grid -name banks -macro -cells [list $bank_master] -halo $sram_halo -voltage_domains CORE
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+# The tag SRAM draws about four times a bank's current for its area, and the
+# core pitch lands only two VDD straps on its 5.5 um width. It gets its own M5
+# straps at half that pitch, five of each net, which replace the core straps
+# over it and its halo.
+define_pdn_grid -name tag -macro -cells [list $tag_master] -halo $sram_halo -voltage_domains CORE
+add_pdn_stripe -grid tag -layer M5 -width 0.12 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid tag -layers {M4 M5}
+add_pdn_connect -grid tag -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

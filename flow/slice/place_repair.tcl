@@ -14,6 +14,11 @@ set_max_fanout $max_fanout [current_design]
 # ----------------------------------------------------------------------------
 global_placement -incremental -timing_driven -density $slice_density
 
+# Cells keep one free site on each side while they are legalized here. The
+# miss queue's AO32 and AO33 muxes between banks 0 and 1 had otherwise packed
+# tightly enough to leave the global route one track short on M3.
+set_placement_padding -global -left 1 -right 1
+
 # ----------------------------------------------------------------------------
 # Repair at the slow corner
 # ----------------------------------------------------------------------------

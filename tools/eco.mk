@@ -12,14 +12,14 @@ ECO_B0_PNR     := $(ECO_B0_DIR)/pnr
 ECO_B0_START   := $(PNR_SLICE_DIR)/9_final.odb
 ECO_B0_SCRIPTS := flow/eco/patch.tcl flow/eco/signatures.tcl
 
-.PHONY: eco-b0 eco-b0-synth signoff-b0
+.PHONY: eco-b0 eco-b0-synth eco-b0-frozen eco-b0-frozen-check signoff-b0
 
 # ----------------------------------------------------------------------------
 # Patched RTL and its synthesis
 # ----------------------------------------------------------------------------
 # The frozen rtl/ stays as it is. The copy takes the whole folder, because
 # synthesis reads every file of it, as it does for stepping A0.
-$(ECO_B0_RTL)/.patched: $(SYNTH_RTL) $(ECO_B0_PATCH)
+$(ECO_B0_RTL)/.patched: $(wildcard rtl/*.sv) $(ECO_B0_PATCH)
 	rm -rf $(ECO_B0_RTL)
 	mkdir -p $(ECO_B0_RTL)
 	cp rtl/*.sv $(ECO_B0_RTL)/
@@ -28,7 +28,7 @@ $(ECO_B0_RTL)/.patched: $(SYNTH_RTL) $(ECO_B0_PATCH)
 
 # The synthesis script reads rtl/ from the folder that it runs in, so it runs
 # in the B0 folder with the frozen constraints named in full.
-$(ECO_B0_SYNTH)/synth.v: $(ECO_B0_RTL)/.patched tools/synth.tcl $(SYNTH_SDC)
+$(ECO_B0_SYNTH)/synth.v: $(ECO_B0_RTL)/.patched tools/synth.tcl $(SYNTH_SLICE_SDC)
 	mkdir -p $(@D)
 	cd $(ECO_B0_DIR) && gatesyn --run-record synth/run.json $(CURDIR)/tools/synth.tcl tdu_slice synth \
 	  $(CURDIR)/constraints/tdu_slice.func.sdc > synth/synth.log 2>&1 \
@@ -72,7 +72,21 @@ $(ECO_B0_PNR)/tdu_slice_ff.lib: $(ECO_B0_VIEW_DEPS)
 eco-b0: $(ECO_B0_FINAL) $(addprefix $(ECO_B0_PNR)/,tdu_slice.lef tdu_slice_ss.lib tdu_slice_tt.lib tdu_slice_ff.lib)
 
 # ----------------------------------------------------------------------------
+# Frozen exceptions
+# ----------------------------------------------------------------------------
+# The registers with new cones and the removed A0 gates follow the patch, so
+# their part of the sign-off configuration is written from its cell report.
+ECO_B0_CONFIG  := signoff/tdu_slice_b0.toml
+ECO_B0_CELLS   := $(ECO_B0_PNR)/eco_patch.cells.rpt
+
+eco-b0-frozen: $(ECO_B0_PNR)/eco_patch.odb
+	tclsh flow/eco/frozen_except.tcl $(ECO_B0_CELLS) $(ECO_B0_CONFIG)
+
+eco-b0-frozen-check: $(ECO_B0_PNR)/eco_patch.odb
+	tclsh flow/eco/frozen_except.tcl $(ECO_B0_CELLS) $(ECO_B0_CONFIG) -check
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff-b0: eco-b0
+signoff-b0: eco-b0 eco-b0-frozen-check
 	signoff run signoff/tdu_slice_b0.toml -j 4 --out build/signoff/tdu_slice_b0

@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all test bench ci handoff signoff signoff-slice clean
+.PHONY: all test bench ci handoff signoff signoff-slice signoff-top clean
 
 all: handoff
 
@@ -19,6 +19,7 @@ include tools/signoff_early.mk
 include tools/b0_cell_diff.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
+include tools/eco.mk
 include mk/model.mk
 include tests/decoder/decoder.mk
 include tests/slice/slice.mk
@@ -51,12 +52,16 @@ test: decoder-check test-slice bench
 # Hand-off views and sign-off
 # ----------------------------------------------------------------------------
 
-handoff: pnr-slice-handoff
+handoff: pnr-slice-handoff eco-b0
 
-signoff: signoff-slice checks
+signoff: signoff-slice signoff-b0 signoff-top checks
 
 signoff-slice: pnr-slice-handoff
 	signoff run signoff/tdu_slice.toml -j 4 --out build/signoff/tdu_slice
+
+# The top has no routed layout yet; its run judges what exists and lists the rest
+signoff-top: synth-top pnr-top-groute
+	signoff run signoff/tdu_top.toml -j 4 --out build/signoff/tdu_top
 
 # The slice is the main partition: CI takes it through placement and holds
 # it to the floorplan, and judges the top's constraints on its netlist.

@@ -27,9 +27,46 @@
  "reset": {
   "port": "rst_n",
   "active": "low",
-  "sync": true
+  "sync": false
  },
- "bench": null,
+ "bench": {
+  "top": "tdu_tb",
+  "files": [
+   "rtl/tdu_reset_sync.sv",
+   "rtl/tdu_sync.sv",
+   "rtl/tdu_req_lane.sv",
+   "rtl/tdu_req_dist.sv",
+   "rtl/tdu_fetch.sv",
+   "rtl/tdu_cfg_regs.sv",
+   "rtl/tdu_resp_xbar.sv",
+   "rtl/tdu_clk_rst.sv",
+   "rtl/tdu_ctrl.sv",
+   "rtl/tdu_top.sv",
+   "model/tdu_model_pkg.sv",
+   "tb/tdu_tb_pkg.sv",
+   "tb/tdu_tb_memory.sv",
+   "tb/tdu_tb_lite.sv",
+   "tb/tdu_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "instance": "dut.u_slice_0",
+  "plusargs": [
+   "+test=workload +stepping=B0",
+   "+test=latency +stepping=B0",
+   "+test=fill_stream +stepping=B0",
+   "+test=pinned +stepping=B0",
+   "+test=random +stepping=B0",
+   "+test=random +seed=2 +stepping=B0",
+   "+test=errors +stepping=B0",
+   "+test=config +stepping=B0",
+   "+test=codes +stepping=B0",
+   "+test=resets +stepping=B0",
+   "+test=conflict +stepping=B0"
+  ]
+ },
  "spec": "doc/spec.rst",
  "model": "model/tdu_model_pkg.sv",
  "macros": [

@@ -292,8 +292,9 @@ slice boundary unless the table says otherwise.
 Port                     Dir  Width  Description
 =======================  ===  =====  =========================================
 ``clk``                  in   1      Core clock
-``rst_n``                in   1      Synchronous reset, active low, from the
-                                     top's reset pipeline
+``rst_n``                in   1      Reset, active low, from the
+                                     top's reset pipeline, asserted
+                                     asynchronously
 ``scan_en``              in   1      Shift enable
 ``scan_in``              in   4      Chain inputs
 ``scan_out``             out  4      Chain outputs

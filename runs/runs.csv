@@ -16,3 +16,4 @@ eco-b0-2,2026-12-24,tdu_slice_b0,sign-off,23.7,0,8.3,0,0,11759,54f37a5,71 cells 
 place-3,2026-12-24,tdu_top,placement,47.6,0,,,,113934,,terminal scan flops on 32 slice chains; before -42.4/-126.9 on the same netlist
 groute-4,2026-12-24,tdu_top,global route,47.6,0,,75946,,113934,c212472,current RTL with terminal scan flops; channels 113-142%; west strip 115%; east strip 46%
 signoff-a0-1,2026-12-24,tdu_slice,sign-off,61.9,0,7.0,0,0,11759,c212472,SIGNOFF PASS; IR 0.275%; utilization 49.8%; power 30.5 mW
+signoff-b0-1,2026-12-24,tdu_slice_b0,sign-off,27.5,0,7.0,0,0,11759,c212472,SIGNOFF PASS; 82 cells added 30 removed 0 moved 13 swapped; 222 nets rerouted; loop +46.8 ps at SS (A0 +92.4); IR 0.275%

@@ -80,7 +80,7 @@ routing ended without a violation.
 ==========
 
 The figures of sign-off before and after are compared below. The loop figure
-is the bit pointer's path to itself at SS, timed on sign-off's own
+is the bit pointer's path to itself at SS, timed on sign-off's
 parasitics and constraints.
 
 =======================================  ==================  ==================

@@ -58,22 +58,25 @@ load_ff   = 8.0
 start  = "build/pnr/slice/9_final.def"
 keep   = ["pins", "outline", "clock_tree", "placement", "logic"]
 except = [
-  # Bit pointer and its copy, bits 2 to 7: lengths 3 and 39 agree in bits 0 and 1
+  # Predicted texels, which take the zero residuals of a flat subblock
+  "u_decoder.u_predict.value*", "u_decoder.u_predict.texel_0_1*", "u_decoder.u_predict.texel_2_1*",
+  # Written from the patch's cell report by flow/eco/frozen_except.tcl
+  # Registers given a new cone
   "u_decoder.u_unpacker.pointer[2]", "u_decoder.u_unpacker.pointer[3]",
   "u_decoder.u_unpacker.pointer[4]", "u_decoder.u_unpacker.pointer[5]",
   "u_decoder.u_unpacker.pointer[6]", "u_decoder.u_unpacker.pointer[7]",
   "u_decoder.u_unpacker.shift_pointer[2]", "u_decoder.u_unpacker.shift_pointer[3]",
   "u_decoder.u_unpacker.shift_pointer[4]", "u_decoder.u_unpacker.shift_pointer[5]",
   "u_decoder.u_unpacker.shift_pointer[6]", "u_decoder.u_unpacker.shift_pointer[7]",
-  # Predicted texels, which take the zero residuals of a flat subblock
-  "u_decoder.u_predict.value*", "u_decoder.u_predict.texel_0_1*", "u_decoder.u_predict.texel_2_1*",
-  # Gates of the A0 pointer cones, removed once nothing reads them
-  "remap2924", "remap2925", "remap2926", "remap2927",
-  "u_decoder._3729_", "u_decoder._3731_", "u_decoder._3740_", "u_decoder._3742_",
-  "u_decoder._3743_", "u_decoder._3759_", "u_decoder._3761_", "u_decoder._3779_",
-  "u_decoder._3784_", "u_decoder._3785_", "u_decoder._3799_", "u_decoder._3801_",
-  "u_decoder._3813_", "u_decoder._3815_", "u_decoder._3818_", "u_decoder._3819_",
-  "u_decoder._3820_", "u_decoder._3821_", "u_decoder._3822_", "u_decoder._3823_"
+  # Gates of the A0 cones, removed once nothing reads them
+  "u_decoder._3648_", "u_decoder._3649_", "u_decoder._3651_", "u_decoder._3652_",
+  "u_decoder._3660_", "u_decoder._3663_", "u_decoder._3664_", "u_decoder._3673_",
+  "u_decoder._3674_", "u_decoder._3679_", "u_decoder._3680_", "u_decoder._3681_",
+  "u_decoder._3699_", "u_decoder._3702_", "u_decoder._3703_", "u_decoder._3712_",
+  "u_decoder._3713_", "u_decoder._3719_", "u_decoder._3720_", "u_decoder._3725_",
+  "u_decoder._3726_", "u_decoder._3730_", "u_decoder._3731_", "u_decoder._3732_",
+  "u_decoder._3735_", "u_decoder._3736_", "u_decoder._3737_", "u_decoder._3738_",
+  "u_decoder._3739_", "u_decoder._3740_"
 ]
 reason = "stepping B0 decodes allocation code 7 as a flat subblock: the bit pointer advances by 3 and every residual is zero, so these registers take new logic and the A0 pointer gates that nothing reads are removed"
 

@@ -76,8 +76,10 @@ which decodes it is caught.
 Each accepted request is recorded with its lane, tag and accepting cycle. The
 expected quad is ``model_quad`` of ``decode_block`` of the memory block at
 ``model_address`` of the descriptor fields in force at acceptance (the fields
-copied by the last write that set ``ENABLE``). A response is checked against
-the rules below.
+copied by the last write that set ``ENABLE``). A write that sets ``ENABLE``
+while an invalidation is requested or running takes effect in this history
+when the invalidation ends, with the fields staged at the write. A response is
+checked against the rules below.
 
 ==================================  ==============================================================
 Case                                Rule
@@ -86,13 +88,17 @@ Response on a lane                  An outstanding request of that lane carries 
                                     request is then closed, so a second response fails.
 Texels                              Equal to the expected quad, bit for bit.
 ``tex_error``                       Data is zero. Allowed when the request's descriptor was
-                                    disabled, a configuration reset or an invalidation was in
-                                    progress at some time between acceptance and response, or a
-                                    read of the block from the request's slice returned SLVERR
-                                    or DECERR before the response and at most 128 cycles after
-                                    acceptance.
+                                    disabled at some time between acceptance and response (a
+                                    configuration reset disables every descriptor), or a read of
+                                    the block from the request's slice returned SLVERR or DECERR
+                                    before the response and at most 128 cycles after acceptance.
+                                    An invalidation alone never allows it.
 Directed requests                   Marked for texels or for ``tex_error`` alone where the
                                     specifications fix the outcome, which then must be met.
+Invalidation end                    From the cycle in which ``CTRL.INVALIDATE`` is read as 1
+                                    after a write, or 6 cycles after ``cfg_rst_n`` falls, the
+                                    first cycle with ``req_ready`` high on any lane must find
+                                    every request accepted before it answered.
 ``rst_n``                           Every outstanding request is closed without a response. A
                                     later response with its tag fails.
 End of a run                        Every accepted request has been answered. A wait fails when
@@ -118,13 +124,16 @@ At every edge while ``rst_n`` is low, and 1 ps after it falls, ``req_ready``,
 holds for ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
 ``s_axil_arready`` and ``s_axil_rvalid`` while ``cfg_rst_n`` is low. During
 resets the bench offers requests on every lane and every AXI4-Lite channel, and
-any acceptance fails.
+any acceptance fails. With ``cfg_clk_en`` held low, ``req_ready`` must be low
+on every lane from the 8th to the 47th cycle after ``cfg_rst_n`` falls, because
+the core domain sees that reset within 4 cycles even while ``lite_clk`` is
+stopped.
 
 3. Runs
 =======
 
 The runs are listed below. The times are those of the two-state build on the
-RTL, about 7 s for the eleven runs together.
+RTL, about 9 s for the eleven runs together.
 
 ======================  ==========================================================  ======
 Run                     Content                                                     Time
@@ -149,15 +158,18 @@ Run                     Content                                                 
 ``test=random``         The same with seed 2 (``+seed=2``).                         1.2 s
 ``test=errors``         Directed error sequences, ``STATUS`` and ``ERROR_INFO``,    0.4 s
                         then 1,200 requests with 15% of reads failing.
-``test=config``         Register map, descriptor use, rewrite, invalidation and     1.1 s
-                        configuration resets under traffic.
+``test=config``         Register map, descriptor use, rewrite, invalidation and     1.5 s
+                        configuration resets under traffic, and the invalidation
+                        sequences of section 3.4.
 ``test=codes``          128 blocks built from every allocation code in every        0.1 s
                         subblock, every transform and code sequences that run past
                         bit 127, each read in six quads.
 ``test=resets``         Each reset alone, both together, at minimum length, in      1.2 s
                         each phase of ``cfg_clk_en``, in each cycle of an
                         AXI4-Lite transfer and with ``cfg_clk_en`` held low.
-``test=conflict``       Directed cases of the design review.                        0.4 s
+``test=conflict``       Directed cases of the design review, the protocol models'   1.8 s
+                        counterexamples, and the fairness and fill stream
+                        sequences of section 3.4.
 ======================  ==========================================================  ======
 
 3.1 Figures
@@ -191,7 +203,8 @@ address is one whose read the memory answers only when the sequence lets it.
 Case   Run                 Sequence and check
 =====  ==================  ====================================================================
 1      conflict            A and B share a line of slice 1. A1 misses with A's read held, B is
-                           parked, A2 follows. All three get their own block's texels.
+                           parked, A2 follows. All three get their own block's texels, and
+                           the reads go out A, B, A.
 2      conflict            P's read is held in slice 0 and Q misses on disabled descriptor 6.
                            Q gets ``tex_error``, not before P's read returns, and P its texels.
                            Q's block, once enabled, is fetched and then hit with Q's texels.
@@ -205,9 +218,10 @@ Case   Run                 Sequence and check
 6      conflict            R1 (line 10, tag T), R2 (line 10, tag T'), R3 (line 2, tag T) with
                            line 2 holding another block and R1's read held. R3 is fetched and
                            every request gets its own texels.
-7      conflict            A miss and three requests for its block under four lanes of hits
-                           into the same slice. Each is answered within the memory latency
-                           plus 80 cycles.
+7      conflict            In every slice, a miss and three requests for its block under
+                           four lanes of hits into that slice. Each is answered within the
+                           memory latency plus 80 cycles, the block then reads back whole
+                           with its own texels, and the only read is that of the miss.
 8      conflict            Two and then four descriptors at 16 equal coordinates. After
                            warm-up every request hits in 7 cycles with no read.
 R7     errors              SLVERR for A with a secondary of A behind primary P, then DECERR on
@@ -218,6 +232,120 @@ R8     config              ``cfg_rst_n`` alone with misses waiting for fill cred
                            ``rst_n`` released about 140 cycles before ``cfg_rst_n`` with requests
                            offered from the first cycle after ``rst_n``.
 =====  ==================  ====================================================================
+
+3.3 Protocol model counterexamples
+----------------------------------
+
+Each counterexample of the protocol model chapter (section 7) is a named
+sequence below. In every one, each request is marked for texels or for
+``tex_error`` and must get exactly that, with its own block's texels. A failure
+line carries the sequence's name. Blocks are written as descriptor and
+(``bx``, ``by``), and A and B always share a line with different tags.
+
+=======  ================================  ========  =====================================================
+Section  Name                              Run       Sequence and check
+=======  ================================  ========  =====================================================
+7.1      ``relookup_secondary``            conflict  Case 1 of section 3.2: A1 with A's read held, B
+                                                     parked, A2 parked behind B. Reads go out A, B, A.
+7.2      ``valid_locked_secondary``        conflict  Memory latency 2. A1 misses with its read held,
+                                                     which is then released at a known edge. B is
+                                                     accepted 0 to 8 cycles after A's fill beat and A2
+                                                     1 to 3 cycles after B, all 27 pairs, each on new
+                                                     tags of line 0 of slice 0.
+7.3      ``fill_order_disabled``           conflict  Descriptor 1 disabled. As found: A 1 (0, 0) and
+                                                     C 1 (0, 4) get ``tex_error`` and B 0 (13, 0) its
+                                                     texels. Then with P's read held between A and C in
+                                                     slice 1, so that C's answer arrives after B is
+                                                     issued from the head, and C must not be answered
+                                                     while P is held. Then with data: A's and C's reads
+                                                     held, C released once B's read is out. Reads go
+                                                     out A, C, B.
+7.4      ``invalidation_unfetched_miss``   config    ``ARREADY`` is held low. A misses in slice 3 and
+                                                     its read is offered, with R on disabled descriptor
+                                                     6 behind it in the same slice.
+                                                     ``CTRL.INVALIDATE`` is written, then descriptor 6
+                                                     is staged and enabled, which reads back at once.
+                                                     After 60 cycles A is unanswered and ``CTRL`` and
+                                                     ``STATUS.BUSY`` read 1. ``ARREADY`` is raised: A is
+                                                     read once and gets its texels, R gets
+                                                     ``tex_error``, the invalidation ends and
+                                                     ``req_ready`` rises. A's memory block is then
+                                                     changed: A is read again with the new contents,
+                                                     and R's block is fetched under the new fields.
+7.5      ``lookup_at_primary_decision``    conflict  A 0 (0, 0) is cached. B (first 0 (32, 0), then new
+                                                     tags) and A2 follow on one lane, A2 accepted 1 to
+                                                     4 cycles after B. Reads go out B, A.
+7.6      ``relookup_filling_block``        conflict  A1, A2, B and A3 on one lane with A's read held:
+                                                     A2 is a secondary, B and A3 are parked. Reads go
+                                                     out A, B, A.
+=======  ================================  ========  =====================================================
+
+3.4 Invalidation and fairness sequences
+---------------------------------------
+
+The named sequences below check the invalidation rule of the interface
+specification (section 6.5) and a few outcomes that only long streams show.
+
+================================  ========  ======================================================
+Name                              Run       Sequence and check
+================================  ========  ======================================================
+``invalidation_under_traffic``    config    800 requests on four lanes at a memory latency of 30
+                                            to 90 cycles, ``CTRL.INVALIDATE`` written after 150
+                                            cycles. Every request gets its texels, and none is
+                                            accepted while ``CTRL`` reads 1.
+``invalidation_drain``            config    Reads of four blocks held in four slices, with a
+                                            secondary for each, conflicts parked on two of their
+                                            lines, and 480 requests kept off those lines, so that
+                                            requests wait in the lanes, the slices, the fetch
+                                            generator and memory. ``CTRL.INVALIDATE`` is written
+                                            once the held reads are out. For 100 cycles nothing is
+                                            accepted and no held block is answered. After the holds
+                                            are released and the invalidation ends, the memory
+                                            blocks of the held and parked blocks are changed, and
+                                            each must be read exactly once more and return the new
+                                            texels, so a tag written valid after the clear is seen.
+``config_reset_clock_stopped``    resets    A block is cached, ``cfg_clk_en`` is held low and
+                                            ``cfg_rst_n`` falls alone. ``req_ready`` must be low
+                                            from cycle 8 to cycle 47. After the invalidation the
+                                            block's memory is changed and the new texels must be
+                                            returned.
+``response_fairness``             conflict  For every lane and slice, a miss into the slice is
+                                            followed on the same lane by 60 hits from the three
+                                            slices numbered below it, cyclically. The miss must be
+                                            answered within 16 cycles of its latency alone, and the
+                                            only read is its own.
+``fill_stream_under_hits``        conflict  In every slice, 16 new blocks on one lane at a memory
+                                            latency of 4 while three lanes stream hits into the
+                                            same slice. Every new block is then read whole with
+                                            its own texels, and the only reads are the 16 misses.
+================================  ========  ======================================================
+
+3.5 Mutants
+-----------
+
+The sign-off mutant check on the top was answered with the sequences above:
+``config_reset_clock_stopped`` for a synchronizer of ``cfg_rst_n`` held
+released, case 7 in every slice for a fill that wrote a wrong tag, and
+``response_fairness`` for a round-robin mask bit held at 0. The survivors
+below show nothing at the ports that the specifications fix. In every run
+their handshakes are cycle-identical to the design's, except where the table
+says otherwise, and every response passes its checks.
+
+=======================================  ==========================================================
+Mutant                                   Reason it is not seen
+=======================================  ==========================================================
+Core reset synchronizer, second stage    The core logic leaves reset two cycles earlier, so
+held released                            ``req_ready`` rises two cycles earlier. The port groups
+                                         keep their own synchronizers, and the interface fixes only
+                                         the minimum reset length and that ``req_ready`` waits for
+                                         the tag clear.
+Texel banks, reset of the write valid    No handshake differs in any run, ``fill_stream_under_hits``
+inverted                                 included.
+Texel banks, reset of the write age      In ``fill_stream_under_hits`` a few responses move by a
+held                                     cycle, with the same data. A lone fill under hits (case 7)
+                                         completes as before.
+Fill owner valid held at 1               No handshake differs in any run.
+=======================================  ==========================================================
 
 4. Coverage of the interface
 ============================
@@ -238,12 +366,16 @@ Requests for two blocks of one line         conflict cases 1, 2 and 6, errors (B
 A descriptor write during use               config: staging writes ignored, hits after disable still
                                             answered, misses after disable answered ``tex_error``
 An invalidation with misses outstanding     config: no acceptance while ``CTRL.INVALIDATE`` reads 1,
-                                            every request answered, a cached block read again
+                                            every request answered with its texels before
+                                            ``req_ready`` rises, misses fetched while it waits,
+                                            enables set meanwhile applied at its end, blocks filled
+                                            meanwhile read again afterwards (sections 3.3 and 3.4)
 ``rst_n`` in mid-traffic                    resets: no response for dropped requests, descriptors
                                             kept, a cached block read again; a stale read response
                                             after the release is dropped
 ``cfg_rst_n`` in mid-traffic                resets, config: accepted requests answered, texels of
-                                            the old fields or ``tex_error``, an invalidation follows
+                                            the old fields or ``tex_error``, an invalidation follows,
+                                            also with ``lite_clk`` stopped
 An AXI4 error for a block                   errors: waiting requests answered ``tex_error``, a later
                                             request reads the block again
 ==========================================  =========================================================
@@ -282,6 +414,10 @@ The following are not checked by this testbench:
 * That ``req_ready`` does not depend on ``req_valid`` in the same cycle.
 * The exact cycles of an invalidation and of the reset pipelines, beyond the
   rules of section 2.3.
+* The order of responses from different slices on one lane, beyond the bound
+  of ``response_fairness``, and the cycle in which a fill word that waits
+  behind hits is written. The interface leaves the first free, and no port
+  shows the second except through the bound of case 7.
 * Writes to the read-only registers ``ID`` and ``ERROR_INFO``, whose response
   the interface does not give, and the staging registers after ``cfg_rst_n``.
 * Descriptor rewrites that break the order of the interface specification

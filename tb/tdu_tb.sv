@@ -346,8 +346,10 @@ module tdu_tb;
   // Texel lanes
   // ==========================================================================
 
-  int responses_in_window = 0;
-  bit window_open = 1'b0;
+  int     responses_in_window = 0;
+  bit     window_open = 1'b0;
+  bit     invalidation_armed = 1'b0;
+  int     invalidations_checked = 0;
 
   always @(posedge clk) begin
     if (judging) begin
@@ -359,6 +361,17 @@ module tdu_tb;
           if (window_open)
             responses_in_window++;
         end
+      end
+
+      // End of an invalidation: req_ready rises only once every request accepted before it is answered.
+      // Requests accepted at this edge are excluded, since the lane driver may have run first.
+      if (invalidation_armed && rst_n && req_ready != '0) begin
+        if (unanswered_before(cycle) != 0)
+          fail($sformatf("req_ready %b rose at the end of an invalidation with %0d requests unanswered",
+                         req_ready, unanswered_before(cycle)));
+        invalidation_armed = 1'b0;
+        invalidations_checked++;
+        invalidation_end();
       end
     end
   end
@@ -439,12 +452,17 @@ module tdu_tb;
     end
   end
 
+  // The core domain sees cfg_rst_n within 4 cycles, so the end-of-invalidation check starts after 6
   always @(negedge cfg_rst_n) begin
     if (judging) begin
       descriptor_disable_all();
-      global_window_open();
+      invalidation_start();
       #(0.001);
       check_lite_outputs_idle("just after cfg_rst_n fell");
+      repeat (6)
+        @(posedge clk);
+      if (invalidation_busy)
+        invalidation_armed = 1'b1;
     end
   end
 
@@ -538,6 +556,48 @@ module tdu_tb;
     end
   endtask
 
+  task automatic wait_read(logic [39:0] address, longint since, int timeout = 500);
+    longint start;
+    start = cycle;
+    while (reads_of(address, since) == 0) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("no read of %h in %0d cycles", address, timeout));
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [39:0] address_of(logic [24:0] block);
+    return block_address(block[24:22], block[21:11], block[10:0]);
+  endfunction
+
+  // Reads of the listed addresses since a cycle, in the order they went out, must match the list
+  function automatic void check_read_order(logic [39:0] expected [$], longint since);
+    logic [39:0] seen [$];
+    string       text;
+    bit          listed;
+    foreach (read_log[i]) begin
+      listed = 1'b0;
+      foreach (expected[k])
+        if (read_log[i].address == expected[k])
+          listed = 1'b1;
+      if (listed && read_log[i].cycle >= since)
+        seen.push_back(read_log[i].address);
+    end
+    listed = seen.size() == expected.size();
+    foreach (seen[i])
+      if (listed && seen[i] != expected[i])
+        listed = 1'b0;
+    if (!listed) begin
+      text = "";
+      foreach (seen[i])
+        text = {text, $sformatf(" %h", seen[i])};
+      fail($sformatf("reads went out as%s, expected %0d reads starting with %h", text, expected.size(),
+                     expected[0]));
+    end
+  endfunction
+
   // ==========================================================================
   // Register access
   // ==========================================================================
@@ -605,12 +665,23 @@ module tdu_tb;
       end
     end while (data[0]);
     lite_expect(STATUS, 32'h0, 32'h100);
-    global_window_close();
+    invalidation_end();
+  endtask
+
+  // Writes CTRL.INVALIDATE and arms the end check once CTRL reads 1
+  task automatic start_invalidation();
+    logic [31:0] data;
+    invalidation_start();
+    lite_write(CTRL, 32'h1);
+    lite_read(CTRL, data);
+    if (data[0])
+      invalidation_armed = 1'b1;
+    else
+      fail("CTRL.INVALIDATE reads 0 right after it was written");
   endtask
 
   task automatic invalidate();
-    global_window_open();
-    lite_write(CTRL, 32'h1);
+    start_invalidation();
     wait_invalidation();
   endtask
 
@@ -655,7 +726,7 @@ module tdu_tb;
     rst_n     = 1'b0;
     cfg_rst_n = 1'b0;
     judging   = 1'b1;
-    global_window_open();
+    invalidation_start();
     #(period * 12);
     rst_n     = 1'b1;
     cfg_rst_n = 1'b1;
@@ -1079,6 +1150,296 @@ module tdu_tb;
   endtask
 
   // ==========================================================================
+  // Protocol model counterexamples
+  // ==========================================================================
+
+  // Secondary on a valid locked line: B parked while A fills, A2 after A's tag word is valid
+  task automatic valid_locked_secondary();
+    logic [24:0] block_a;
+    logic [24:0] block_b;
+    logic [39:0] address_a;
+    longint      since;
+    longint      fill_cycle;
+    int          b;
+    int          point;
+    int          offset;
+    int          first_offset;
+    int          last_offset;
+
+    sequence_name = "valid_locked_secondary";
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 2;
+    point        = 0;
+    first_offset = 1 << 30;
+    last_offset  = -(1 << 30);
+
+    /*verilator unroll_disable*/
+    for (int b_delay = 0; b_delay <= 8; b_delay++) begin
+      /*verilator unroll_disable*/
+      for (int a2_delay = 1; a2_delay <= 3; a2_delay++) begin
+        block_a   = block_in(0, 0, 3'd0, free_tag(200 + 2 * point));
+        block_b   = block_in(0, 0, 3'd0, free_tag(201 + 2 * point));
+        address_a = address_of(block_a);
+        u_memory.hold(address_a);
+        since = cycle;
+        void'(send_block(0, block_a, 2'd0, 2'd0, EXPECT_DATA));
+        wait_read(address_a, since);
+        cycles(2);
+
+        // A beat released at a falling edge is taken two edges later, and so is a request queued there
+        @(negedge clk);
+        /*verilator unroll_disable*/
+        for (int step = 0; step <= b_delay + a2_delay; step++) begin
+          if (step == 0)
+            u_memory.release_hold(address_a);
+          if (step == b_delay)
+            b = send_block(1, block_b, 2'd1, 2'd1, EXPECT_DATA);
+          if (step == b_delay + a2_delay)
+            void'(send_block(1, block_a, 2'd2, 2'd2, EXPECT_DATA));
+          @(negedge clk);
+        end
+        fill_cycle = u_memory.last_beat[address_a];
+        drain();
+
+        offset = int'(requests[b].accept_cycle - fill_cycle);
+        if (offset < first_offset)
+          first_offset = offset;
+        if (offset > last_offset)
+          last_offset = offset;
+        point++;
+      end
+    end
+    $display("BENCH %s: %0d points, B accepted %0d to %0d cycles after A's fill beat", sequence_name, point,
+             first_offset, last_offset);
+    sequence_name = "";
+  endtask
+
+  // Lookup in the cycle of a primary decision: B and A2 back to back on a line valid for A
+  task automatic lookup_at_primary_decision();
+    logic [24:0] block_a;
+    logic [24:0] block_b;
+    logic [39:0] address_a;
+    longint      since;
+    int          a2, b;
+
+    sequence_name = "lookup_at_primary_decision";
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 4;
+    block_a   = {3'd0, 11'd0, 11'd0};
+    address_a = address_of(block_a);
+    void'(send_block(0, block_a, 2'd0, 2'd0, EXPECT_DATA));
+    drain();
+
+    /*verilator unroll_disable*/
+    for (int gap = 0; gap < 4; gap++) begin
+      block_b = gap == 0 ? {3'd0, 11'd32, 11'd0} : block_in(0, 0, 3'd0, free_tag(300 + gap));
+      since = cycle;
+      b  = send_block(0, block_b, 2'd1, 2'd1, EXPECT_DATA);
+      a2 = send_block(0, block_a, 2'd2, 2'd2, EXPECT_DATA, gap);
+      drain();
+      if (requests[a2].accept_cycle - requests[b].accept_cycle != gap + 1)
+        fail($sformatf("A2 accepted %0d cycles after B, not %0d", requests[a2].accept_cycle - requests[b].accept_cycle,
+                       gap + 1));
+      check_read_order('{address_of(block_b), address_a}, since);
+    end
+    sequence_name = "";
+  endtask
+
+  // Re-lookup of the filling block: A1 primary, A2 secondary, B parked, A3 parked behind B
+  task automatic relookup_filling_block();
+    logic [24:0] block_a;
+    logic [24:0] block_b;
+    logic [39:0] address_a;
+    longint      since;
+    int          a3;
+
+    sequence_name = "relookup_filling_block";
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 4;
+    block_a   = block_in(0, 0, 3'd0, free_tag(400));
+    block_b   = block_in(0, 0, 3'd0, free_tag(401));
+    address_a = address_of(block_a);
+    u_memory.hold(address_a);
+    since = cycle;
+    void'(send_block(0, block_a, 2'd0, 2'd0, EXPECT_DATA));
+    void'(send_block(0, block_a, 2'd1, 2'd2, EXPECT_DATA));
+    void'(send_block(0, block_b, 2'd2, 2'd1, EXPECT_DATA));
+    a3 = send_block(0, block_a, 2'd3, 2'd3, EXPECT_DATA);
+    wait_accepted(a3);
+    cycles(30);
+    u_memory.release_hold(address_a);
+    drain();
+    check_read_order('{address_a, address_of(block_b), address_a}, since);
+    sequence_name = "";
+  endtask
+
+  // Fills matched by send order when a disabled answer or a read comes back after a primary issued from the head
+  task automatic fill_order_disabled();
+    logic [24:0] block_a;
+    logic [24:0] block_b;
+    logic [24:0] block_c;
+    logic [24:0] block_p;
+    logic [39:0] address_p;
+    logic [39:0] address_c;
+    logic [39:0] address_a;
+    longint      since;
+    int          c;
+
+    sequence_name = "fill_order_disabled";
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 4;
+    enable_descriptor(1, 1'b0);
+
+    // As found: A and C on disabled descriptor 1, B on A's line
+    block_a = {3'd1, 11'd0, 11'd0};
+    block_b = {3'd0, 11'd13, 11'd0};
+    block_c = {3'd1, 11'd0, 11'd4};
+    void'(send_block(0, block_a, 2'd0, 2'd0, EXPECT_ERROR));
+    void'(send_block(0, block_b, 2'd1, 2'd1, EXPECT_DATA));
+    void'(send_block(0, block_c, 2'd2, 2'd2, EXPECT_ERROR));
+    drain();
+
+    // C's answer held behind P's read, so that it arrives after B is issued from the head
+    block_b   = block_in(1, 8, 3'd0, free_tag(500));
+    block_p   = block_in(1, 12, 3'd0, free_tag(501));
+    address_p = address_of(block_p);
+    u_memory.hold(address_p);
+    void'(send_block(0, block_a, 2'd0, 2'd0, EXPECT_ERROR));
+    void'(send_block(0, block_b, 2'd1, 2'd1, EXPECT_DATA));
+    void'(send_block(0, block_p, 2'd2, 2'd2, EXPECT_DATA));
+    c = send_block(0, block_c, 2'd3, 2'd3, EXPECT_ERROR);
+    wait_accepted(c);
+    cycles(40);
+    if (requests[c].answered)
+      fail("C's disabled answer came before the earlier read of its slice returned");
+    u_memory.release_hold(address_p);
+    drain();
+
+    // With data: A's and C's reads held, C released once B's read is out
+    block_a   = block_in(1, 8, 3'd0, free_tag(502));
+    block_b   = block_in(1, 8, 3'd0, free_tag(503));
+    block_c   = block_in(1, 40, 3'd0, free_tag(504));
+    address_a = address_of(block_a);
+    address_c = address_of(block_c);
+    u_memory.hold(address_a);
+    u_memory.hold(address_c);
+    since = cycle;
+    void'(send_block(0, block_a, 2'd0, 2'd1, EXPECT_DATA));
+    void'(send_block(0, block_b, 2'd1, 2'd0, EXPECT_DATA));
+    c = send_block(0, block_c, 2'd2, 2'd3, EXPECT_DATA);
+    wait_accepted(c);
+    cycles(20);
+    u_memory.release_hold(address_a);
+    wait_read(address_of(block_b), since, 200);
+    cycles(10);
+    u_memory.release_hold(address_c);
+    drain();
+    check_read_order('{address_a, address_c, address_of(block_b)}, since);
+
+    enable_descriptor(1, 1'b1);
+    sequence_name = "";
+  endtask
+
+  // A miss answered on a lane that streams hits from the three slices numbered below its own, cyclically,
+  // for every lane and slice
+  task automatic response_fairness();
+    logic [24:0] block;
+    int          id;
+    int          alone;
+    int          latency;
+    int          worst;
+    int          choice;
+    int          reads_before;
+
+    sequence_name = "response_fairness";
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 10;
+    make_hit_set(2);
+    warm_set();
+
+    block = block_in(0, 43, 3'd2, free_tag(799));
+    id    = send_block(0, block, 2'd0, 2'd0, EXPECT_DATA);
+    drain();
+    alone = int'(requests[id].answer_cycle - requests[id].accept_cycle);
+
+    // Round-robin per lane bounds the wait behind the hits to a few cycles
+    worst = 0;
+    /*verilator unroll_disable*/
+    for (int slice = 0; slice < 8; slice++) begin
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < 4; lane++) begin
+        block = block_in(slice, 44 + lane, 3'd2, free_tag(800 + 4 * slice + lane));
+        id    = send_block(lane, block, 2'd1, 2'd1, EXPECT_DATA);
+        reads_before = read_log.size();
+        /*verilator unroll_disable*/
+        for (int n = 0; n < 60; n++) begin
+          do
+            choice = $urandom_range(block_set.size() - 1);
+          while (slice_of_block(block_set[choice]) != (slice + 5 + n % 3) % 8);
+          void'(send_block(lane, block_set[choice], 2'($urandom), 2'($urandom), EXPECT_DATA));
+        end
+        drain();
+        if (read_log.size() - reads_before != 1)
+          fail($sformatf("%0d reads for one miss among hits", read_log.size() - reads_before));
+        latency = int'(requests[id].answer_cycle - requests[id].accept_cycle);
+        if (latency > worst)
+          worst = latency;
+        if (latency > alone + 16)
+          fail($sformatf("%s answered after %0d cycles behind hits of other slices, %0d alone", describe(id), latency,
+                         alone));
+      end
+    end
+    $display("BENCH %s: miss answered after %0d cycles alone, at most %0d behind hits", sequence_name, alone, worst);
+    sequence_name = "";
+  endtask
+
+  // Back-to-back fills into one slice while three lanes stream hits into it, in every slice.
+  // Every new block is then read whole, so that a word lost or misplaced in the bank write queue is seen.
+  task automatic fill_stream_under_hits();
+    logic [24:0] fresh [$];
+    int          reads_before;
+
+    sequence_name = "fill_stream_under_hits";
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 4;
+    /*verilator unroll_disable*/
+    for (int slice = 0; slice < 8; slice++) begin
+      make_hit_set(0);
+      /*verilator unroll_disable*/
+      for (int line = 0; line < 8; line++)
+        block_set.push_back(block_in(slice, line, 3'($urandom_range(3)), 16'($urandom)));
+      warm_set();
+      fresh.delete();
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 16; n++)
+        fresh.push_back(block_in(slice, 16 + n, 3'd1, free_tag(900 + n)));
+
+      reads_before = read_log.size();
+      /*verilator unroll_disable*/
+      for (int lane = 1; lane < 4; lane++) begin
+        /*verilator unroll_disable*/
+        for (int n = 0; n < 100; n++)
+          void'(send_block(lane, block_set[$urandom_range(7)], 2'($urandom), 2'($urandom), EXPECT_DATA));
+      end
+      cycles(10);
+      foreach (fresh[i])
+        void'(send_block(0, fresh[i], 2'($urandom), 2'($urandom), EXPECT_DATA));
+      drain();
+
+      foreach (fresh[i]) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++)
+          void'(send_block(k, fresh[i], 2'(2 * (k % 2)), 2'(2 * (k / 2)), EXPECT_DATA));
+      end
+      drain();
+      if (read_log.size() - reads_before != fresh.size())
+        fail($sformatf("slice %0d made %0d reads for %0d new blocks among cached ones", slice,
+                       read_log.size() - reads_before, fresh.size()));
+    end
+    sequence_name = "";
+  endtask
+
+  // ==========================================================================
   // Run: conflict
   // ==========================================================================
 
@@ -1089,16 +1450,23 @@ module tdu_tb;
     int          ids [$];
     int          reads_before;
     int          bound;
+    longint      since;
 
     standard_descriptors();
+    lookup_at_primary_decision();
+    valid_locked_secondary();
+    relookup_filling_block();
+    fill_order_disabled();
     u_memory.latency_min = 30;
     u_memory.latency_max = 30;
 
-    // (1) A and B share a line: A1 primary, B parked, A2 before A's fill
+    // (1) A and B share a line: A1 primary, B parked, A2 before A's fill, which must fetch A again
+    sequence_name = "relookup_secondary";
     block_a   = block_in(1, 20, 3'd0, free_tag(11));
     block_b   = block_in(1, 20, 3'd0, free_tag(12));
     address_a = block_address(block_a[24:22], block_a[21:11], block_a[10:0]);
     u_memory.hold(address_a);
+    since = cycle;
     a1 = send_block(0, block_a, 2'd0, 2'd0, EXPECT_DATA);
     wait_accepted(a1);
     cycles(3);
@@ -1110,8 +1478,10 @@ module tdu_tb;
     cycles(40);
     u_memory.release_hold(address_a);
     drain();
+    check_read_order('{address_a, address_of(block_b), address_a}, since);
     $display("BENCH case 1: A1 at %0d, B at %0d, A2 at %0d", requests[a1].answer_cycle, requests[b].answer_cycle,
              requests[a2].answer_cycle);
+    sequence_name = "";
 
     // (2) P in flight in slice 0, Q misses on a disabled descriptor
     block_p   = block_in(0, 3, 3'd0, free_tag(13));
@@ -1177,38 +1547,53 @@ module tdu_tb;
     if (reads_of(requests[r3].address, requests[r1].accept_cycle) != 1)
       fail("case 6: the request on the line holding another block was not fetched");
 
-    // (7) A miss and secondaries under a full four-lane hit stream into the same slice
-    make_hit_set(0);
-    /*verilator unroll_disable*/
-    for (int line = 0; line < 16; line++)
-      block_set.push_back(block_in(6, line, 3'($urandom_range(3)), 16'($urandom)));
-    warm_set();
-    block_r = block_in(6, 40, 3'd1, free_tag(21));
-    /*verilator unroll_disable*/
-    for (int lane = 0; lane < 4; lane++) begin
-      /*verilator unroll_disable*/
-      for (int n = 0; n < 300; n++)
-        void'(send_block(lane, block_set[$urandom_range(15)], 2'($urandom), 2'($urandom), EXPECT_DATA));
-    end
-    cycles(20);
-    ids.delete();
-    miss = new_request(0, block_r[24:22], block_r[21:11], block_r[10:0], 2'd0, 2'd0, EXPECT_DATA, 0);
-    lane_queue[0].push_front(miss);
-    /*verilator unroll_disable*/
-    for (int lane = 1; lane < 4; lane++) begin
-      ids.push_back(new_request(lane, block_r[24:22], block_r[21:11], block_r[10:0], 2'(lane), 2'(lane), EXPECT_DATA, 0));
-      lane_queue[lane].push_front(ids[$]);
-    end
-    ids.push_back(miss);
-    drain();
+    // (7) A miss and secondaries under a full four-lane hit stream into the same slice, in every slice.
+    // The missed block is then read whole, so that a fill word lost behind a hit is seen.
     bound = u_memory.latency_max + 80;
-    foreach (ids[i]) begin
-      if (requests[ids[i]].answer_cycle - requests[ids[i]].accept_cycle > bound)
-        fail($sformatf("case 7: %s answered after %0d cycles under a hit stream, bound %0d", describe(ids[i]),
-                       requests[ids[i]].answer_cycle - requests[ids[i]].accept_cycle, bound));
-      $display("BENCH case 7: miss or secondary answered after %0d cycles",
-               requests[ids[i]].answer_cycle - requests[ids[i]].accept_cycle);
+    /*verilator unroll_disable*/
+    for (int slice = 0; slice < 8; slice++) begin
+      make_hit_set(0);
+      /*verilator unroll_disable*/
+      for (int line = 0; line < 16; line++)
+        block_set.push_back(block_in(slice, line, 3'($urandom_range(3)), 16'($urandom)));
+      warm_set();
+      block_r = block_in(slice, 40, 3'd1, free_tag(21 + slice));
+      reads_before = read_log.size();
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < 4; lane++) begin
+        /*verilator unroll_disable*/
+        for (int n = 0; n < 100; n++)
+          void'(send_block(lane, block_set[$urandom_range(15)], 2'($urandom), 2'($urandom), EXPECT_DATA));
+      end
+      cycles(20);
+      ids.delete();
+      miss = new_request(0, block_r[24:22], block_r[21:11], block_r[10:0], 2'd0, 2'd0, EXPECT_DATA, 0);
+      lane_queue[0].push_front(miss);
+      /*verilator unroll_disable*/
+      for (int lane = 1; lane < 4; lane++) begin
+        ids.push_back(new_request(lane, block_r[24:22], block_r[21:11], block_r[10:0], 2'(lane), 2'(lane), EXPECT_DATA, 0));
+        lane_queue[lane].push_front(ids[$]);
+      end
+      ids.push_back(miss);
+      drain();
+      foreach (ids[i]) begin
+        if (requests[ids[i]].answer_cycle - requests[ids[i]].accept_cycle > bound)
+          fail($sformatf("case 7: %s answered after %0d cycles under a hit stream, bound %0d", describe(ids[i]),
+                         requests[ids[i]].answer_cycle - requests[ids[i]].accept_cycle, bound));
+      end
+      $display("BENCH case 7: slice %0d, miss answered after %0d cycles", slice,
+               requests[miss].answer_cycle - requests[miss].accept_cycle);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        void'(send_block(k, block_r, 2'(2 * (k % 2)), 2'(2 * (k / 2)), EXPECT_DATA));
+      drain();
+      if (read_log.size() - reads_before != 1)
+        fail($sformatf("case 7: slice %0d made %0d reads for one new block among cached ones", slice,
+                       read_log.size() - reads_before));
     end
+
+    response_fairness();
+    fill_stream_under_hits();
 
     // (8) Two and four descriptors at equal coordinates all hit after warm-up
     /*verilator unroll_disable*/
@@ -1237,6 +1622,157 @@ module tdu_tb;
       if (read_log.size() != reads_before)
         fail($sformatf("case 8: %0d descriptors at equal coordinates missed after warm-up", descriptors));
     end
+  endtask
+
+  // ==========================================================================
+  // Invalidation sequences
+  // ==========================================================================
+
+  // Invalidation with a miss not yet fetched, and an enable written while it runs
+  task automatic invalidation_unfetched_miss();
+    logic [24:0]  block_a;
+    logic [24:0]  block_r;
+    logic [39:0]  address_a;
+    longint       since;
+    longint       start;
+    int           a, r;
+
+    sequence_name = "invalidation_unfetched_miss";
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 10;
+    enable_descriptor(6, 1'b0);
+    block_a   = block_in(3, 17, 3'd0, free_tag(600));
+    block_r   = block_in(3, 18, 3'd6, free_tag(601));
+    address_a = address_of(block_a);
+
+    // A's read is offered and refused. R, disabled, waits behind it in the same slice.
+    u_memory.arready_percent = 0;
+    since = cycle;
+    a = send_block(0, block_a, 2'd1, 2'd2, EXPECT_DATA);
+    r = send_block(1, block_r, 2'd0, 2'd0, EXPECT_ERROR);
+    wait_accepted(r);
+    start = cycle;
+    while (!m_axi_arvalid && cycle - start < 100)
+      @(posedge clk);
+    if (!m_axi_arvalid)
+      fail("A's read was never offered");
+
+    // Invalidate, then enable descriptor 6 with new fields while the invalidation waits
+    start_invalidation();
+    stage_descriptor(6, 36'h0_6600_0000, 12'd200);
+    enable_descriptor(6, 1'b1);
+    lite_expect(desc_register(6, 12), 32'h1);
+    cycles(60);
+    if (requests[a].answered)
+      fail("A was answered while its read was refused");
+    lite_expect(CTRL, 32'h1);
+    lite_expect(STATUS, 32'h100, 32'h100);
+
+    u_memory.arready_percent = 100;
+    wait_invalidation();
+    wait_ready();
+    if (reads_of(address_a, since) != 1)
+      fail($sformatf("A read %0d times during the invalidation", reads_of(address_a, since)));
+
+    // The tags were cleared: A's new contents are read, and R's block is fetched under the new fields
+    set_block(address_a, {$urandom, $urandom, $urandom, $urandom});
+    void'(send_block(0, block_a, 2'd1, 2'd2, EXPECT_DATA));
+    void'(send_block(1, block_r, 2'd3, 2'd1, EXPECT_DATA));
+    drain();
+    if (reads_of(address_a, since) != 2)
+      fail("A was not read again after the invalidation");
+    sequence_name = "";
+  endtask
+
+  // Invalidation with requests in every stage and reads held: the tags are cleared after the last fill
+  task automatic invalidation_drain();
+    logic [24:0]  held [4];
+    logic [24:0]  parked [2];
+    logic [24:0]  block;
+    logic [2:0]   desc;
+    logic [10:0]  bx;
+    logic [10:0]  by;
+    bit           on_held_line;
+    int           primary [4];
+    int           accepted_before;
+    longint       since;
+
+    sequence_name = "invalidation_drain";
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    u_memory.reorder     = 1'b1;
+
+    // Four held reads in four slices, two of them with a conflict parked on their line
+    since = cycle;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      held[i] = block_in(2 * i + 1, 50 + i, 3'd2, free_tag(700 + i));
+      u_memory.hold(address_of(held[i]));
+      primary[i] = send_block(i, held[i], 2'd0, 2'd0, EXPECT_DATA);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++)
+      void'(send_block((i + 1) % 4, held[i], 2'd2, 2'd2, EXPECT_DATA));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 2; i++) begin
+      parked[i] = block_in(2 * i + 1, 50 + i, 3'd2, free_tag(710 + i));
+      void'(send_block((i + 2) % 4, parked[i], 2'd1, 2'd1, EXPECT_DATA));
+    end
+
+    // Hits and misses away from the held lines, so that nothing else replaces them
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 4; lane++) begin
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 120; n++) begin
+        desc = 3'($urandom_range(3));
+        bx   = 11'($urandom_range(31));
+        by   = 11'($urandom_range(31));
+        on_held_line = 1'b0;
+        foreach (held[i])
+          if (model_slice(desc, bx, by) == model_slice(held[i][24:22], held[i][21:11], held[i][10:0]) &&
+              model_line(desc, bx, by) == model_line(held[i][24:22], held[i][21:11], held[i][10:0]))
+            on_held_line = 1'b1;
+        if (!on_held_line)
+          void'(send(lane, desc, bx, by, 2'($urandom), 2'($urandom), EXPECT_DATA, $urandom_range(3) == 0 ? 1 : 0));
+      end
+    end
+    foreach (held[i])
+      wait_read(address_of(held[i]), since);
+    cycles(30);
+
+    // Nothing is answered from a held line or accepted while the invalidation waits
+    start_invalidation();
+    accepted_before = accepted_count;
+    lite_expect(STATUS, 32'h100, 32'h100);
+    cycles(100);
+    lite_expect(CTRL, 32'h1);
+    if (accepted_count != accepted_before)
+      fail($sformatf("%0d requests accepted while CTRL.INVALIDATE read 1", accepted_count - accepted_before));
+    foreach (primary[i])
+      if (requests[primary[i]].answered)
+        fail($sformatf("%s answered while its read was held", describe(primary[i])));
+    foreach (held[i])
+      u_memory.release_hold(address_of(held[i]));
+    wait_invalidation();
+    drain();
+
+    // New contents of every held and parked block must be read, not taken from a line filled during the invalidation
+    since = cycle;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      block = i < 4 ? held[i] : parked[i - 4];
+      set_block(address_of(block), {$urandom, $urandom, $urandom, $urandom});
+      void'(send_block(i % 4, block, 2'd1, 2'd3, EXPECT_DATA));
+    end
+    drain();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      block = i < 4 ? held[i] : parked[i - 4];
+      if (reads_of(address_of(block), since) != 1)
+        fail($sformatf("block %h read %0d times after the invalidation and a change of its contents, not once",
+                       block, reads_of(address_of(block), since)));
+    end
+    sequence_name = "";
   endtask
 
   // ==========================================================================
@@ -1334,6 +1870,7 @@ module tdu_tb;
     drain();
 
     // Invalidation with misses outstanding and requests in every stage
+    sequence_name = "invalidation_under_traffic";
     u_memory.latency_min = 30;
     u_memory.latency_max = 90;
     /*verilator unroll_disable*/
@@ -1344,12 +1881,13 @@ module tdu_tb;
                    2'($urandom), EXPECT_AUTO));
     end
     cycles(150);
-    global_window_open();
+    invalidation_start();
     fork
       lite_write(CTRL, 32'h1);
     join_none
     cycles(6);
     lite_expect(CTRL, 32'h1);
+    invalidation_armed = 1'b1;
     lite_expect(STATUS, 32'h100, 32'h100);
     accepted_before = accepted_count;
     lite_expect(CTRL, 32'h1);
@@ -1357,6 +1895,7 @@ module tdu_tb;
       fail($sformatf("%0d requests accepted while CTRL.INVALIDATE read 1", accepted_count - accepted_before));
     wait_invalidation();
     drain();
+    sequence_name = "";
 
     // The cache is empty afterwards: a block cached before is read again
     block = {3'd0, 11'd40, 11'd40};
@@ -1368,6 +1907,11 @@ module tdu_tb;
     drain();
     if (read_log.size() == reads_before)
       fail("a block cached before an invalidation was not read again");
+
+    invalidation_unfetched_miss();
+    invalidation_drain();
+    u_memory.latency_min = 30;
+    u_memory.latency_max = 90;
 
     // (3) cfg_rst_n alone after texture X was cached, then texture Y on descriptor 0
     /*verilator unroll_disable*/
@@ -1665,6 +2209,47 @@ module tdu_tb;
     wait_invalidation();
     restore_descriptors();
     check_traffic();
+
+    config_reset_clock_stopped();
+  endtask
+
+  // cfg_rst_n alone with lite_clk stopped: the core domain must still start the invalidation
+  task automatic config_reset_clock_stopped();
+    logic [24:0] block;
+    int          offered;
+
+    sequence_name = "config_reset_clock_stopped";
+    block = {3'd1, 11'd21, 11'd6};
+    void'(send_block(0, block, 2'd0, 2'd0, EXPECT_DATA));
+    drain();
+    clk_en_hold_low = 1'b1;
+    cycles(3);
+    @(posedge clk);
+    #(period * 0.4);
+    cfg_rst_n = 1'b0;
+
+    // Seen within 4 cycles, and req_ready lowered by cycle 8 until the tag clear could have ended
+    cycles(8);
+    offered = 0;
+    /*verilator unroll_disable*/
+    for (int n = 8; n < 48; n++) begin
+      if (req_ready != '0)
+        offered++;
+      @(posedge clk);
+    end
+    if (offered != 0)
+      fail($sformatf("req_ready high in %0d of the cycles 8 to 47 after cfg_rst_n fell with lite_clk stopped", offered));
+    clk_en_hold_low = 1'b0;
+    cycles(2 * LITE_RESET_CYCLES);
+    cfg_rst_n = 1'b1;
+    wait_ready();
+    wait_invalidation();
+    restore_descriptors();
+
+    set_block(address_of(block), {$urandom, $urandom, $urandom, $urandom});
+    void'(send_block(0, block, 2'd2, 2'd2, EXPECT_DATA));
+    drain();
+    sequence_name = "";
   endtask
 
   // ==========================================================================
@@ -1679,6 +2264,7 @@ module tdu_tb;
   task automatic report_and_finish();
     $display("BENCH run %s: %0d cycles, %0d accepted, %0d answered, %0d with tex_error, %0d reads, %0d register transfers",
              test_name, cycle, accepted_count, answered_count, error_answers, u_memory.reads_total, u_lite.transfers);
+    $display("BENCH %0d invalidation ends checked against the requests accepted before them", invalidations_checked);
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -57,6 +57,7 @@ module tdu_tb_memory (
   int          beats_total     = 0;
   int          stale_beats     = 0;
   int          max_outstanding = 0;
+  longint      last_beat [logic [39:0]];
   bit          rready_up       = 1'b0;
   bit          ar_waiting      = 1'b0;
   longint      ar_offered      = 0;
@@ -173,6 +174,7 @@ module tdu_tb_memory (
         end else begin
           if (m_axi_rresp[1])
             error_log.push_back('{cycle: cycle, address: pending[beat_id][0].address, id: beat_id});
+          last_beat[pending[beat_id][0].address] = cycle;
           void'(pending[beat_id].pop_front());
         end
         beat_valid = 1'b0;

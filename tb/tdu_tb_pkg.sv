@@ -60,6 +60,7 @@ package tdu_tb_pkg;
   longint       cycle = 0;
   realtime      skew = 0.2;
   int           error_count = 0;
+  string        sequence_name = "";
   bit           b0_stepping = 1'b0;
 
   request_t     requests [int];
@@ -76,7 +77,12 @@ package tdu_tb_pkg;
   logic [35:0]  stage_base [8];
   logic [11:0]  stage_pitch [8];
   window_t      disabled_windows [8][$];
-  window_t      global_windows [$];
+
+  // Invalidation in progress, and enables written meanwhile
+  bit           invalidation_busy = 1'b0;
+  bit           enable_deferred [8];
+  logic [35:0]  deferred_base [8];
+  logic [11:0]  deferred_pitch [8];
 
   // Memory
   longint       memory_seed = 64'h5eed_0f_b10c_0001;
@@ -91,7 +97,9 @@ package tdu_tb_pkg;
 
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= 40)
+    if (error_count <= 40 && sequence_name != "")
+      $display("FAIL %0t ns cycle %0d: %s: %s", $realtime, cycle, sequence_name, message);
+    else if (error_count <= 40)
       $display("FAIL %0t ns cycle %0d: %s", $realtime, cycle, message);
     if (error_count == 40)
       $display("FAIL further failures are counted, not printed");
@@ -152,17 +160,27 @@ package tdu_tb_pkg;
 
   function automatic void descriptor_reset();
     for (int d = 0; d < 8; d++) begin
-      desc_base[d]    = '0;
-      desc_pitch[d]   = '0;
-      desc_enabled[d] = 1'b0;
-      stage_base[d]   = '0;
-      stage_pitch[d]  = '0;
+      desc_base[d]       = '0;
+      desc_pitch[d]      = '0;
+      desc_enabled[d]    = 1'b0;
+      enable_deferred[d] = 1'b0;
+      stage_base[d]      = '0;
+      stage_pitch[d]     = '0;
       disabled_windows[d].delete();
       disabled_windows[d].push_back('{first: 0, last: NEVER});
     end
   endfunction
 
+  // An enable written during an invalidation takes effect when it ends, with the fields staged at the write
   function automatic void descriptor_enable(int d, bit enable);
+    if (enable && !desc_enabled[d] && invalidation_busy) begin
+      if (!enable_deferred[d]) begin
+        deferred_base[d]  = stage_base[d];
+        deferred_pitch[d] = stage_pitch[d];
+      end
+      enable_deferred[d] = 1'b1;
+      return;
+    end
     if (enable && !desc_enabled[d]) begin
       desc_base[d]  = stage_base[d];
       desc_pitch[d] = stage_pitch[d];
@@ -170,6 +188,8 @@ package tdu_tb_pkg;
     end
     if (!enable && desc_enabled[d])
       disabled_windows[d].push_back('{first: cycle, last: NEVER});
+    if (!enable)
+      enable_deferred[d] = 1'b0;
     desc_enabled[d] = enable;
   endfunction
 
@@ -178,26 +198,34 @@ package tdu_tb_pkg;
       descriptor_enable(d, 1'b0);
   endfunction
 
-  function automatic void global_window_open();
-    global_windows.push_back('{first: cycle, last: NEVER});
+  function automatic void invalidation_start();
+    invalidation_busy = 1'b1;
   endfunction
 
-  function automatic void global_window_close();
-    if (global_windows.size() != 0 && global_windows[global_windows.size() - 1].last == NEVER)
-      global_windows[global_windows.size() - 1].last = cycle;
+  function automatic void invalidation_end();
+    if (!invalidation_busy)
+      return;
+    invalidation_busy = 1'b0;
+    for (int d = 0; d < 8; d++) begin
+      if (enable_deferred[d]) begin
+        enable_deferred[d] = 1'b0;
+        desc_enabled[d]    = 1'b1;
+        desc_base[d]       = deferred_base[d];
+        desc_pitch[d]      = deferred_pitch[d];
+        disabled_windows[d][disabled_windows[d].size() - 1].last = cycle;
+      end
+    end
   endfunction
 
   function automatic bit overlaps(window_t window, longint first, longint last);
     return window.first <= last && window.last >= first;
   endfunction
 
-  // An error answer is allowed when the descriptor was off, or a failed read of the block was seen
+  // An error answer is allowed when the descriptor was off, or a failed read of the block was seen.
+  // An invalidation alone never allows one.
   function automatic bit error_allowed(request_t request);
     for (int i = 0; i < disabled_windows[request.desc].size(); i++)
       if (overlaps(disabled_windows[request.desc][i], request.accept_cycle, request.answer_cycle))
-        return 1'b1;
-    foreach (global_windows[i])
-      if (overlaps(global_windows[i], request.accept_cycle, request.answer_cycle))
         return 1'b1;
     foreach (error_log[i])
       if (error_log[i].address == request.address && error_log[i].id == request.slice &&
@@ -314,6 +342,15 @@ package tdu_tb_pkg;
     if (!found)
       fail($sformatf("read of %h with ARID %0d serves no outstanding request of an enabled descriptor", address, id));
     read_log.push_back('{cycle: cycle, address: address, id: id});
+  endfunction
+
+  function automatic int unanswered_before(longint accepted_by);
+    int count;
+    count = 0;
+    foreach (outstanding[key])
+      if (requests[outstanding[key]].accept_cycle < accepted_by)
+        count++;
+    return count;
   endfunction
 
   function automatic int reads_of(logic [39:0] address, longint since);

@@ -2,6 +2,7 @@
 # bench.mk  Top-level testbench and reference model self-test
 # ============================================================================
 
+SHELL            := /bin/bash
 FLOW_HOME        ?= /opt/orfs/flow
 BENCH_BUILD      ?= build/bench
 BENCH_JOBS       ?= 4
@@ -46,7 +47,7 @@ $(BENCH_BUILD)/sources.f: $(BENCH_SOURCES) tests/bench/bench.mk bench-always
 	@printf '%s\n' $(BENCH_SOURCES) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(BENCH_BUILD)/obj/tdu_tb: $(BENCH_BUILD)/sources.f
+$(BENCH_BUILD)/obj/tdu_tb: $(BENCH_BUILD)/sources.f $(BENCH_SOURCES)
 	@$(BENCH_VERILATOR) --top-module tdu_tb --Mdir $(BENCH_BUILD)/obj -o tdu_tb -f $< \
 	  > $(BENCH_BUILD)/build.log 2>&1 || { grep -E '%Error' $(BENCH_BUILD)/build.log | head -20; exit 1; }
 

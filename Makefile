@@ -46,7 +46,7 @@ bench-top:
 # Tests
 # ----------------------------------------------------------------------------
 
-test: decoder-check test-slice bench
+test: decoder-check test-slice test-top bench
 
 # ----------------------------------------------------------------------------
 # Hand-off views and sign-off

@@ -145,6 +145,16 @@ M4 bars across each macro and join the M5 straps above them. The SRAM grid's
 halo is 1 um, half the row cut, so that the rails next to a macro keep their
 vias. No strap reaches the die edge, so the signal pins on M5 never meet one.
 
+The tag SRAM draws about four times a bank's current for its area, and the
+core straps left only two VDD straps on its 5.5 um width. It therefore has
+M5 straps of its own at 1.08 um (0.12 um wide, five of each net), which
+replace the core straps over it and its halo. The slice's worst static drop
+fell from 0.524% to 0.275% (run signoff-a0-1).
+
+Cells keep one free site on each side while the placement stage legalizes
+them, so that the miss queue's muxes between the first two banks leave the
+global route a track on M3.
+
 5. Top outline
 ==============
 

@@ -491,10 +491,13 @@ the slice number. The address takes four pipeline stages (the multiply
 split into two partial products, then one sum into a registered block
 index), so a read leaves five cycles after its selection, and a 6-entry AR
 queue keeps one read a cycle. A miss whose descriptor is disabled fetches
-nothing. It is
-answered with a fill error in the slice's answer order: the fetch generator
-holds it until every earlier read of that slice has returned. Read data is
-steered to the slice named by RID on that slice's fill bus.
+nothing. It is answered with a fill error in the slice's answer order: the
+fetch generator holds it until every earlier read of that slice has
+returned. Read data is registered once and driven on one fill bus to all
+eight slices, and ``fill_valid`` is raised only for the slice named by RID.
+A slice ignores ``fill_data`` while its ``fill_valid`` is low. One bus
+suffices because at most one block arrives a cycle, and it crosses the
+boundary between the slice columns once instead of in every row.
 
 6. Miss ordering rules
 ======================

@@ -22,10 +22,10 @@ module tdu_fetch
   input  logic [NUM_SLICES-1:0][COORD_BITS-1:0]  miss_block_y,
   output logic [NUM_SLICES-1:0]                  miss_credit,
 
-  // Slice fill ports, one data bus per slice row
+  // Slice fill ports, one data bus for every slice
   output logic [NUM_SLICES-1:0]                  fill_valid,
   output logic [NUM_SLICES-1:0]                  fill_error,
-  output logic [NUM_SLICES/2-1:0][BLOCK_BITS-1:0] fill_data,
+  output logic [BLOCK_BITS-1:0]                  fill_data,
   input  logic [NUM_SLICES-1:0]                  fill_credit,
 
   // AXI4 read address
@@ -50,7 +50,6 @@ module tdu_fetch
 
   localparam int MISS_BITS     = DESC_BITS + 2 * COORD_BITS;
   localparam int CREDIT_BITS   = $clog2(FILL_CREDITS + 1);
-  localparam int ROW_BITS      = SLICE_BITS - 1;
   localparam int AR_DEPTH      = 6;
   localparam int AR_SKID_DEPTH = AR_DEPTH - 1;
 
@@ -515,22 +514,19 @@ module tdu_fetch
   // Fill steering
   // ==========================================================================
 
-  for (genvar r = 0; r < NUM_SLICES / 2; r++) begin : g_row
-    logic                  row_clk;
-    logic [BLOCK_BITS-1:0] row_data;
+  // One data register drives every slice's fill port, and fill_valid names
+  // the slice. A shared bus crosses the die between the slice columns once.
+  logic fill_clk;
 
-    tdu_clock_gate u_row_gate (
-      .clk         (clk),
-      .enable      (forward && (beat_id[SLICE_BITS-1:1] == ROW_BITS'(r))),
-      .test_enable (scan_en),
-      .gated_clk   (row_clk)
-    );
+  tdu_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (forward),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
 
-    always_ff @(posedge row_clk) begin
-      row_data <= beat_data;
-    end
-
-    assign fill_data[r] = row_data;
+  always_ff @(posedge fill_clk) begin
+    fill_data <= beat_data;
   end
 
   always_ff @(posedge clk) begin

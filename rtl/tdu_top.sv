@@ -259,7 +259,7 @@ module tdu_top
   logic [NUM_SLICES-1:0]                   miss_credit;
   logic [NUM_SLICES-1:0]                   fill_valid;
   logic [NUM_SLICES-1:0]                   fill_error;
-  logic [NUM_SLICES/2-1:0][BLOCK_BITS-1:0] fill_data;
+  logic [BLOCK_BITS-1:0]                   fill_data;
   logic [NUM_SLICES-1:0]                   fill_credit;
   logic                                    fetch_ar_valid;
   logic                                    fetch_r_ready;
@@ -386,7 +386,7 @@ module tdu_top
     .miss_credit  (miss_credit[0]),
     .fill_valid   (fill_valid[0]),
     .fill_error   (fill_error[0]),
-    .fill_data    (fill_data[0]),
+    .fill_data    (fill_data),
     .fill_credit  (fill_credit[0]),
     .resp_valid   (resp_valid[0]),
     .resp_lane    (resp_lane[0]),
@@ -420,7 +420,7 @@ module tdu_top
     .miss_credit  (miss_credit[1]),
     .fill_valid   (fill_valid[1]),
     .fill_error   (fill_error[1]),
-    .fill_data    (fill_data[0]),
+    .fill_data    (fill_data),
     .fill_credit  (fill_credit[1]),
     .resp_valid   (resp_valid[1]),
     .resp_lane    (resp_lane[1]),
@@ -454,7 +454,7 @@ module tdu_top
     .miss_credit  (miss_credit[2]),
     .fill_valid   (fill_valid[2]),
     .fill_error   (fill_error[2]),
-    .fill_data    (fill_data[1]),
+    .fill_data    (fill_data),
     .fill_credit  (fill_credit[2]),
     .resp_valid   (resp_valid[2]),
     .resp_lane    (resp_lane[2]),
@@ -488,7 +488,7 @@ module tdu_top
     .miss_credit  (miss_credit[3]),
     .fill_valid   (fill_valid[3]),
     .fill_error   (fill_error[3]),
-    .fill_data    (fill_data[1]),
+    .fill_data    (fill_data),
     .fill_credit  (fill_credit[3]),
     .resp_valid   (resp_valid[3]),
     .resp_lane    (resp_lane[3]),
@@ -522,7 +522,7 @@ module tdu_top
     .miss_credit  (miss_credit[4]),
     .fill_valid   (fill_valid[4]),
     .fill_error   (fill_error[4]),
-    .fill_data    (fill_data[2]),
+    .fill_data    (fill_data),
     .fill_credit  (fill_credit[4]),
     .resp_valid   (resp_valid[4]),
     .resp_lane    (resp_lane[4]),
@@ -556,7 +556,7 @@ module tdu_top
     .miss_credit  (miss_credit[5]),
     .fill_valid   (fill_valid[5]),
     .fill_error   (fill_error[5]),
-    .fill_data    (fill_data[2]),
+    .fill_data    (fill_data),
     .fill_credit  (fill_credit[5]),
     .resp_valid   (resp_valid[5]),
     .resp_lane    (resp_lane[5]),
@@ -590,7 +590,7 @@ module tdu_top
     .miss_credit  (miss_credit[6]),
     .fill_valid   (fill_valid[6]),
     .fill_error   (fill_error[6]),
-    .fill_data    (fill_data[3]),
+    .fill_data    (fill_data),
     .fill_credit  (fill_credit[6]),
     .resp_valid   (resp_valid[6]),
     .resp_lane    (resp_lane[6]),
@@ -624,7 +624,7 @@ module tdu_top
     .miss_credit  (miss_credit[7]),
     .fill_valid   (fill_valid[7]),
     .fill_error   (fill_error[7]),
-    .fill_data    (fill_data[3]),
+    .fill_data    (fill_data),
     .fill_credit  (fill_credit[7]),
     .resp_valid   (resp_valid[7]),
     .resp_lane    (resp_lane[7]),

@@ -10,22 +10,25 @@ Balistes-TDU project checks
 =========
 
 Sign-off measures timing, the electrical limits, the layout and the power
-grid. Four short checks of the project cover what it does not measure: the
+grid. Five short checks of the project cover what it does not measure: the
 scan chains in shift, the outputs after reset from an unknown start, the
-share of SLVT cells and the slew of the clock tree. Each prints its figure,
-fails on a miss and fails when it cannot run, so a missing input, tool or
-result line is never taken for a pass.
+share of SLVT cells, the slew of the clock tree and the timing of the top
+and its slices as one flat design. Each prints its figure, fails on a miss
+and fails when it cannot run, so a missing input, tool or result line is
+never taken for a pass.
 
 The checks are listed below. Each is a make target of its own, and
-``checks`` runs all four.
+``checks`` runs them all.
 
 ======================  ==============================  ===========================================
 Target                  Reads                           Pass rule
 ======================  ==============================  ===========================================
 ``check-scan``          latest stitched layout of each  every chain shifts the pattern from
                         level                           ``scan_in[c]`` to ``scan_out[c]`` with no
-                                                        mismatch, and every scan flip-flop is on
-                                                        exactly one chain
+                                                        mismatch, every scan flip-flop is on
+                                                        exactly one chain, and no rising clock edge
+                                                        comes less than 7129 ps after a change of
+                                                        ``scan_en``
 ``check-xprop``         RTL, and the synthesized        no control output is unknown in any cycle
                         netlists of both levels         after its reset ends, and every handshake
                                                         output is 0 while its reset is low
@@ -34,13 +37,19 @@ Target                  Reads                           Pass rule
 ``check-clock-slew``    final routed database of each   no clock tree pin over the clock-path slew
                         level, constraints of each      limit of the constraints, at SS and FF in
                         mode                            ``func`` and ``shift``
+``check-flat-timing``   netlists and parasitics of the  no negative setup slack at SS and no
+                        sign-off runs of both levels,   negative hold slack at SS and FF, in
+                        constraints of each mode        ``func`` and ``shift``, with every net
+                                                        annotated, and FF hold into the slices
+                                                        within 5 ps of the top's sign-off
 ======================  ==============================  ===========================================
 
 The latest stage is the highest-numbered layout database from scan
 stitching on (stage 5 of the slice, stage 4 of the top). Single-digit stage
-numbers are assumed. The targets ``check-scan-slice``, ``check-vt-slice`` and
-``check-clock-slew-slice`` run the slice alone, and ``checks-slice`` runs the
-slice checks with ``check-xprop``.
+numbers are assumed. The targets ``check-scan-slice``, ``check-vt-slice``,
+``check-clock-slew-slice`` and ``check-flat-timing-slice`` run the slice
+alone, and ``checks-slice`` runs the slice checks other than flat timing
+with ``check-xprop`` and ``check-scan-enable-pace``.
 
 2. Scan shift
 =============
@@ -104,6 +113,36 @@ Top      32 slice chains as        62,450 (8 slices and  pass
 
 The slice run takes about 45 s and the full top about 13 min, both on three
 threads.
+
+2.4 Scan enable pace
+--------------------
+
+The flow's constraints time ``scan_en`` against ``core_clk`` with a
+multicycle of eight cycles after the 375 ps input delay of the scan ports
+(Balistes-TDU timing constraints, section 5). That holds only where no
+rising edge of ``clk`` comes less than 8 x 938 - 375 = 7129 ps after a
+change of ``scan_en``. Shift mode gives 10000 - 2500 = 7500 ps. A checker in
+the top's shift simulation records every change of ``scan_en`` between 0
+and 1 and raises an error at a rising edge that comes sooner. The first
+known value is the start state, and an unknown value while the clock runs
+is an error as well. The checker prints the number of changes and the
+shortest gap.
+
+The shift simulation holds ``scan_en`` at 1 from the start, so it has no
+change to check and says so. The target ``check-scan-enable-pace`` runs the
+checker alone, once at scan pace, which must pass, and once with the clock
+at core pace around each change, which must fail with the checker's error.
+Both runs and two runs by hand at the limit are listed below, with the
+time of each change after the rising edge before it.
+
+=============  ===========  =======  =================  ==========================
+Period (ps)    Change (ps)  Changes  Shortest gap (ps)  Result
+=============  ===========  =======  =================  ==========================
+10,000         2,500        6        7,500              pass
+10,000         2,871        6        7,129              pass (by hand)
+10,000         2,872        6        7,128              fails, 6 errors (by hand)
+938            375          6        563                fails, 6 errors, as required
+=============  ===========  =======  =================  ==========================
 
 3. Four-state reset run
 =======================
@@ -205,7 +244,103 @@ every clock source is measured, and its largest slew is compared with the
 smallest limit of its clocks. The pins over the limit are written to a
 report, worst first.
 
-6. Failures on bad inputs
+6. Flat timing
+==============
+
+6.1 Method
+----------
+
+The top's sign-off times each slice by its Liberty view, so it sees no path
+inside a slice, and a view can differ from the routed slice at its pins.
+The flat run links the top's netlist with the slice's netlist, so all eight
+copies are timed cell by cell. Both netlists and their parasitics are those
+that the sign-off runs of the two levels wrote out. The top's SPEF is read
+for the top level, and the slice's SPEF of the same corner is read into
+each copy by instance path. No LEF is read, so every cell links from its
+Liberty view alone.
+
+The constraints are the top's sign-off constraints of each mode. Clocks are
+propagated, and the port budgets count from the mean clock arrival at the
+registers, as in sign-off. Each mode and corner runs in its own session of
+the router. SS is judged on setup and hold, and FF on hold. The SRAMs are
+timed on their typical view with the derate of the constraints, so every
+figure through them is an estimate.
+
+Beside the whole design's worst and total negative slack, each session
+prints the top's own slack from its sign-off report, and for each copy the
+worst slack of the paths inside it, entering it and leaving it. At FF in
+``func`` it also compares the worst hold slack of the paths entering the
+slices with the worst hold slack at the slice pins in the top's sign-off
+(design review, finding m6). Removal checks are left out of that
+comparison on both sides.
+
+6.2 Pass rule
+-------------
+
+A session fails where:
+
+* a netlist or the constraints are missing, which stops it,
+* a SPEF is missing, or names another design in its header,
+* a cell links to neither a timing view nor a module, unless it is a
+  physical cell without pins,
+* one of ``u_slice_0`` to ``u_slice_7`` is missing or is no linked copy of
+  ``tdu_slice``, or the top holds a copy that is not listed,
+* a driver with a load has no parasitics or has them only in part, counted
+  in the top level and in each copy,
+* a register clock pin receives no clock,
+* the setup or hold slack is negative,
+* the top's sign-off report is missing or lacks the slack of the mode and
+  corner,
+* the hold into the slices differs from the top's sign-off by more than
+  5 ps, or either figure is missing.
+
+Every miss is printed, and the figures are printed as far as the session
+can time the design. A net that crosses into a slice is annotated by both
+SPEF files, and the two parts join at the slice pin. This was tried on a
+small netlist of two levels with SPEF files written by hand. With every
+file read, all drivers were annotated in full. With the file of one copy
+left out, that copy's drivers were counted as unannotated and the top's
+driver as annotated in part. Without the top's file the router lists
+drivers annotated in part only at the copy read last, so the count in part
+is complete only once the top's SPEF is read.
+
+6.3 Results
+-----------
+
+The top has no routed layout yet, so the check has not passed. The target
+``check-flat-timing-slice`` runs the script on the routed slice alone, as
+one level with no copies, and the figures of its sign-off come out again,
+as the table below shows.
+
+======  ======  =====  ==========  ==============
+Mode    Corner  Check  Flat (ps)   Sign-off (ps)
+======  ======  =====  ==========  ==============
+func    SS      setup  61.9        61.9
+func    SS      hold   25.6        25.6
+func    FF      hold   7.0         7.0
+shift   SS      setup  7,098.0     7,098.1
+shift   SS      hold   25.6        25.6
+shift   FF      hold   7.0         7.0
+======  ======  =====  ==========  ==============
+
+The placed top, written out as a netlist and linked with the eight routed
+slice copies and their parasitics, fails in every session because it has
+no SPEF and no sign-off. Its figures show the copies unchanged inside and
+the top's missing clock tree at the boundary, as the table below shows.
+
+======  ======  ===========================  ===================  ===================
+Mode    Corner  Inside each copy (ps)        Entering (ps)        Leaving (ps)
+======  ======  ===========================  ===================  ===================
+func    SS      setup 61.7, hold 25.6        hold -475 to -545    hold -527 to -530
+func    FF      hold 7.0                     hold -182 to -194    hold -192 to -194
+======  ======  ===========================  ===================  ===================
+
+Without a tree the top's ``clk`` net reaches the top's registers after
+306 ps at FF and the slice registers after about 610 ps, so every path
+across the boundary misses hold. One session takes about 13 s on four
+threads for 241,000 cells, and 2 s for the slice alone.
+
+7. Failures on bad inputs
 =========================
 
 Every check was run once on an input made bad on purpose, and failed as the
@@ -229,17 +364,46 @@ Clock tree slew     constraints with a 60 ps limit on           ``FAIL clock sle
                     ``core_clk``, slice after tree building     pins over the limit``, worst 71.5 ps
 Clock tree slew     the same limit in mode ``shift``, which     ``FAIL clock slew SS shift: the limits are
                     reads it for no clock                       written, but mode shift reads none of them``
+Scan enable pace    checker with a multicycle of one cycle in   ``FAIL scan_en pace: a core-pace clock
+                    place of eight                              around the changes passed``
+Flat timing         slice SPEF given for the top level          ``FAIL flat timing tdu_top func FF: ...
+                                                                describes design "tdu_slice", not
+                                                                tdu_top``
+Flat timing         slice netlist path that names no file       ``FAIL flat timing tdu_top func FF: no
+                                                                file ...``
+Flat timing         slice SPEF cut to 12,000 of its 25,427      ``tdu_slice has 13427 loaded drivers
+                    nets                                        without full parasitics``, hold -5.7 ps
+Flat timing         slice netlist with one buffer renamed to a  ``8 cells have no timing view and no
+                    cell of no library                          module, first u_slice_0/_4256_
+                                                                (BUFx2_ASAP7_75t_Q)``
+Flat timing         slice netlist whose module is renamed       ``8 cells have no timing view and no
+                                                                module, first u_slice_0 (tdu_slice)``
+Flat timing         ``u_slice_7`` left off the list of copies   ``copies of tdu_slice that are not timed
+                                                                with their parasitics: u_slice_7``
+Flat timing         placed top without SPEF or sign-off         ``no file .../FF.spef, so the nets of the
+                                                                tdu_top level are timed without wires``,
+                                                                and the misses of section 6.3
+Flat timing         top sign-off report and path list written   ``hold into tdu_slice differs from the
+                    by hand with -180 ps of hold at a slice     sign-off of tdu_top by 14.3 ps``
+                    pin
 ==================  ==========================================  ==========================================
+
+The comparison of section 6.1 was tried on a sign-off report of the top
+written by hand, because no real one exists yet. With -191.5 ps at the
+slice pin it printed a difference of 2.8 ps and passed that part.
 
 With an 80 ps limit on ``core_clk`` and ``scan_clk`` the same slice passed at
 both corners and in both modes, on placement estimates and, after routing,
 on extracted wires (worst 65.4 ps at SS).
 
-7. Continuous integration
+8. Continuous integration
 =========================
 
 The slice checks need only the placed slice and the synthesized netlists,
 which the flow builds in continuous integration. ``checks-slice`` takes
 about a minute on three threads. The top's scan shift and SLVT share need
 the top's layout, and the full scan shift of the top takes about 13 minutes,
-so both run with ``make signoff``.
+so both run with ``make signoff``. Flat timing needs the sign-off runs of
+both levels and runs with ``make signoff`` after them. The scan enable
+checker's own runs take under a second and run in continuous integration
+with the slice checks.

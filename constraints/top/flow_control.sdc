@@ -37,10 +37,14 @@ set_max_delay -ignore_clock_latency 1878 \
 # ----------------------------------------------------------------------------
 
 # scan_en changes only between shift and capture, at the pace of the 10 ns
-# scan clock. Its setup check spans eight core cycles (four lite cycles),
-# which is less than a scan cycle leaves after the 2500 ps input delay of
-# shift mode. The hold check is moved back by as many capture cycles, so it
-# stays where it was and the flow still repairs hold on the enable.
+# scan clock, so shift mode leaves 10000 - 2500 = 7500 ps from a change to
+# the next rising clock edge. Eight core cycles after the 375 ps input delay
+# of the scan ports give the enable 8 x 938 - 375 = 7129 ps, which is less.
+# Four lite cycles end on the same edge, or one core cycle sooner when the
+# enable is launched between two lite edges. The hold check is moved back by
+# as many cycles, so it stays at the launch edge and the flow still repairs
+# hold on the enable. The scan shift simulation of the top asserts that no
+# rising edge of clk comes less than 7129 ps after a change of scan_en.
 set scan_enable [get_ports scan_en]
 set_multicycle_path -setup -end 8 -from $scan_enable -to [get_clocks core_clk]
 set_multicycle_path -hold  -end 7 -from $scan_enable -to [get_clocks core_clk]

@@ -114,4 +114,10 @@ module tb_scan_top;
     .scan_out (scan_out)
   );
 
+  // The flow's multicycle on scan_en holds only at scan pace
+  scan_enable_pace u_scan_enable_pace (
+    .clk     (clk),
+    .scan_en (scan_en)
+  );
+
 endmodule

@@ -30,13 +30,13 @@ CHECK_SRAM_MODELS  := tb/sram/fakeram7_256x32.sv tb/sram/fakeram7_64x21.sv
 check_sim_run = timeout $(CHECK_TIMEOUT) $(CHECK_SIM) sim -f $(1) --top $(2) --seed $(3) \
                 --threads $(CHECK_THREADS) $(if $(5),-sdf typ:$(2)=$(CHECK_SDF) -notimingchecks) > $(4) 2>&1
 
-.PHONY: checks checks-slice check-scan check-scan-slice check-scan-top check-xprop \
+.PHONY: checks checks-slice check-scan check-scan-slice check-scan-top check-scan-enable-pace check-xprop \
         check-xprop-rtl check-xprop-netlist check-vt check-vt-slice check-clock-slew \
-        check-clock-slew-slice check-clock-slew-top
+        check-clock-slew-slice check-clock-slew-top check-flat-timing check-flat-timing-slice
 
-checks: check-scan check-xprop check-vt check-clock-slew
+checks: check-scan check-xprop check-vt check-clock-slew check-flat-timing
 
-checks-slice: check-scan-slice check-xprop check-vt-slice check-clock-slew-slice
+checks-slice: check-scan-slice check-scan-enable-pace check-xprop check-vt-slice check-clock-slew-slice
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -89,15 +89,35 @@ check-scan-slice: $(CHECK_SCAN)/tdu_slice.json $(CHECK_CELLS)/cells.f
 check-scan-top: CHECK_TIMEOUT = $(CHECK_SCAN_TIMEOUT)
 check-scan-top: $(CHECK_SCAN)/tdu_top.json $(CHECK_SCAN)/tdu_slice.v $(CHECK_CELLS)/cells.f
 	@printf '%s\n' $$(cat $(CHECK_CELLS)/cells.f) $(CHECK_SRAM_MODELS) $(CHECK_SCAN)/tdu_slice.v \
-	  $(CHECK_SCAN)/tdu_top.v tests/scan/scan_shifter.sv tests/scan/tb_scan_top.sv > $(CHECK_SCAN)/tdu_top.f
+	  $(CHECK_SCAN)/tdu_top.v tests/scan/scan_shifter.sv tests/scan/scan_enable_pace.sv \
+	  tests/scan/tb_scan_top.sv > $(CHECK_SCAN)/tdu_top.f
 	@$(call check_sim_run,$(CHECK_SCAN)/tdu_top.f -f $(CHECK_SCAN)/tdu_top.args,tb_scan_top,1,$(CHECK_SCAN)/tdu_top.log,gates) \
 	  && grep -q '^PASS scan shift' $(CHECK_SCAN)/tdu_top.log \
 	  || { grep -E '^(chain|scan shift|ERROR|FAIL)' $(CHECK_SCAN)/tdu_top.log | head -40; \
 	       echo "FAIL scan shift of the top, log $(CHECK_SCAN)/tdu_top.log"; exit 1; }
-	@grep -E '^(chain|scan shift)' $(CHECK_SCAN)/tdu_top.log
+	@grep -E '^(chain|scan shift|scan_en pace)' $(CHECK_SCAN)/tdu_top.log
 	@echo "PASS scan shift of the top"
 
-check-scan: check-scan-slice check-scan-top
+# The assertion behind the flow's multicycle on scan_en must pass at scan
+# pace and must fail with the clock at core pace around a change.
+SCAN_PACE_FILES := tests/scan/scan_enable_pace.sv tests/scan/tb_scan_enable_pace.sv
+
+check-scan-enable-pace:
+	@mkdir -p $(CHECK_SCAN)
+	@printf '%s\n' $(SCAN_PACE_FILES) > $(CHECK_SCAN)/scan_enable_pace.f
+	@$(call check_sim_run,$(CHECK_SCAN)/scan_enable_pace.f,tb_scan_enable_pace,1,$(CHECK_SCAN)/scan_enable_pace.log) \
+	  && grep -q '^scan_en pace: [1-9][0-9]* changes.* 0 violations' $(CHECK_SCAN)/scan_enable_pace.log \
+	  || { grep -E '^(scan_en pace|ERROR)' $(CHECK_SCAN)/scan_enable_pace.log | head -5; \
+	       echo "FAIL scan_en pace at scan pace, log $(CHECK_SCAN)/scan_enable_pace.log"; exit 1; }
+	@grep '^scan_en pace' $(CHECK_SCAN)/scan_enable_pace.log
+	@if $(call check_sim_run,$(CHECK_SCAN)/scan_enable_pace.f +period_ps=938 +delay_ps=375,tb_scan_enable_pace,1,$(CHECK_SCAN)/scan_enable_pace_fast.log); then \
+	  echo "FAIL scan_en pace: a core-pace clock around the changes passed, log $(CHECK_SCAN)/scan_enable_pace_fast.log"; exit 1; fi
+	@grep -q 'FAIL scan_en pace: rising clk edge 563 ps after' $(CHECK_SCAN)/scan_enable_pace_fast.log \
+	  || { echo "FAIL scan_en pace: the core-pace run failed without the expected error, log $(CHECK_SCAN)/scan_enable_pace_fast.log"; exit 1; }
+	@grep '^scan_en pace' $(CHECK_SCAN)/scan_enable_pace_fast.log
+	@echo "PASS scan_en pace: met at scan pace, refused at core pace"
+
+check-scan: check-scan-slice check-scan-top check-scan-enable-pace
 
 # ----------------------------------------------------------------------------
 # Four-state reset run
@@ -181,3 +201,48 @@ check-clock-slew-top:
 	  CHECK_EXTRA_LIBS=$(CHECK_SLICE_PNR)/tdu_slice_@corner@.lib)
 
 check-clock-slew: check-clock-slew-slice check-clock-slew-top
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# Each level is read as its sign-off run wrote it out: the netlist of the
+# layout and the parasitics of each corner, the slice's read into every copy.
+FLAT_RUNS          ?= func:SS shift:SS func:FF shift:FF
+FLAT_SIGNOFF_DIR   ?= build/signoff
+FLAT_TOP_SIGNOFF   ?= $(FLAT_SIGNOFF_DIR)/tdu_top
+FLAT_SLICE_SIGNOFF ?= $(FLAT_SIGNOFF_DIR)/tdu_slice
+FLAT_TOP_NETLIST   ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_SIGNOFF)/layout/final.v
+FLAT_TOP_SPEF      ?= $(FLAT_TOP_SIGNOFF)/parasitics/@corner@.spef
+FLAT_SLICE_SPEF    ?= $(FLAT_SLICE_SIGNOFF)/parasitics/@corner@.spef
+FLAT_SLICES        ?= $(foreach index,0 1 2 3 4 5 6 7,u_slice_$(index))
+CHECK_FLAT         := $(CHECK_DIR)/flat_timing
+
+# $(call flat_timing_runs,LEVEL,NETLISTS,SPEF,SIGNOFF,ENVIRONMENT) times every
+# mode and corner, one session each. @corner@ in a path names the corner.
+define flat_timing_runs
+	@mkdir -p $(CHECK_FLAT)
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  name=$(CHECK_FLAT)/$(1).$$mode.$$corner; \
+	  FLAT_TOP=$(1) FLAT_NETLISTS="$(2)" FLAT_SDC=constraints/$(1).$$mode.sdc FLAT_MODE=$$mode \
+	  FLAT_CORNER=$$corner FLAT_SPEF=$(subst @corner@,$$corner,$(3)) FLAT_SIGNOFF=$(4) FLAT_REPORT=$$name \
+	  $(subst @corner@,$$corner,$(5)) \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_PNR) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$name.log 2>&1 \
+	    && grep -q '^PASS flat timing' $$name.log || failed=$$((failed + 1)); \
+	  grep -E '^(PASS |FAIL )?flat timing' $$name.log; \
+	  tail -n 1 $$name.log | grep -q -E '^(PASS|FAIL) flat timing' \
+	    || echo "FAIL flat timing $(1) $$mode $$corner: no verdict, log $$name.log"; \
+	done; \
+	echo "flat timing $(1): $$(( $(words $(FLAT_RUNS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+check-flat-timing:
+	$(call flat_timing_runs,tdu_top,$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_TOP_SIGNOFF),\
+	  FLAT_BLOCK=tdu_slice FLAT_BLOCK_SPEF=$(FLAT_SLICE_SPEF) FLAT_INSTANCES="$(FLAT_SLICES)")
+
+# The slice alone, as one level, reproduces its own sign-off
+check-flat-timing-slice:
+	$(call flat_timing_runs,tdu_slice,$(FLAT_SLICE_NETLIST),$(FLAT_SLICE_SPEF),$(FLAT_SLICE_SIGNOFF),)

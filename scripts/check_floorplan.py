@@ -369,8 +369,8 @@ def check_slice(checks, design, plan, masters):
 
     # Layers
     top_signal = plan["slice_signal_layers"][1]
-    checks.expect(layer_index(top_signal) <= layer_index("M6"), "slice signal layers",
-                  f"{'-'.join(plan['slice_signal_layers'])} (limit M1-M6)")
+    checks.expect(layer_index(top_signal) <= layer_index("M5"), "slice signal layers",
+                  f"{'-'.join(plan['slice_signal_layers'])} (M6 for supply alone, limit M1-M6)")
     supply_pins = {layer for pin in design["pins"].values() if pin["special"] for layer in pin["layers"]}
     checks.expect(supply_pins == {plan["slice_supply_pin_layer"]}, "supply pins",
                   f"on {', '.join(sorted(supply_pins)) or 'nothing'} (plan {plan['slice_supply_pin_layer']})")
@@ -530,7 +530,7 @@ def check_top(checks, design, plan, masters):
         checks.expect(*texel_order(plan, signal_pins))
 
     # Layers
-    checks.expect(plan["top_signal_layers"][1] == "M7" and plan["top_over_slice_layers"] == ["M7"],
+    checks.expect(plan["top_signal_layers"][1] == "M7" and plan["top_over_slice_layers"] == ["M6", "M7"],
                   "top signal layers", f"{'-'.join(plan['top_signal_layers'])}, over slices "
                   f"{' '.join(plan['top_over_slice_layers'])}")
     checks.expect(plan["top_mesh_layers"] == ["M8", "M9"], "power mesh layers", " ".join(plan["top_mesh_layers"]))
@@ -544,8 +544,8 @@ def check_top(checks, design, plan, masters):
                   LAYER_ORDER[highest] if highest >= 0 else "none")
     slice_master = masters.get(design["components"][slices[0]]["master"], {})
     closed = {layer for layer in slice_master.get("obs", set()) if layer.startswith("M")}
-    checks.expect({"M1", "M2", "M3", "M4", "M5", "M6"} <= closed and "M7" not in closed, "slice abstract",
-                  f"closed on {', '.join(sorted(closed, key=layer_index))}")
+    checks.expect({"M1", "M2", "M3", "M4", "M5"} <= closed and not closed & {"M6", "M7"}, "slice abstract",
+                  f"closed on {', '.join(sorted(closed, key=layer_index))}, M6 and M7 open")
 
     # Chains: the top's own, and each slice chain joined to its ports. A slice
     # chain ends on one flop of the top in the north channel, whose scan and

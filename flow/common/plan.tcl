@@ -43,8 +43,10 @@ set slice_response_pins   {resp_*}
 # ----------------------------------------------------------------------------
 # Slice layers
 # ----------------------------------------------------------------------------
-set slice_signal_layers   {M2 M6}
-set slice_clock_layers    {M4 M6}
+# Signals stay on M5 and below. M6 carries only the supply straps, so the top
+# can cross a slice east to west on M6 between them, as well as on M7.
+set slice_signal_layers   {M2 M5}
+set slice_clock_layers    {M4 M5}
 set slice_supply_layers   {M1 M2 M5 M6}
 set slice_supply_pin_layer M6
 
@@ -88,7 +90,7 @@ set top_input_length      120.0
 # ----------------------------------------------------------------------------
 set top_signal_layers     {M2 M7}
 set top_clock_layers      {M4 M7}
-set top_over_slice_layers {M7}
+set top_over_slice_layers {M6 M7}
 set top_supply_layers     {M1 M2 M7 M8 M9}
 set top_mesh_layers       {M8 M9}
 set top_route_adjustment  0.25

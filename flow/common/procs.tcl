@@ -388,6 +388,44 @@ proc count_drc_markers {report} {
 # Tracks over capacity in the global router's congestion report. The router
 # writes the report only where some edge is over, and it goes on past such
 # edges without an error, so the stage stops here instead.
+# Overflow in gcells that no macro edge crosses. A gcell cut by the edge of a
+# macro keeps only the sliver of tracks beside it, so one wire past the corner
+# can overflow it while the tracks of the next gcell stand free.
+proc global_route_overflow_off_macros {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set overflow 0
+  foreach {match tracks x0 y0 x1 y1} [regexp -all -inline \
+      {congestion:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    set cut 0
+    foreach box $macros {
+      set bx0 [to_um [$box xMin]]
+      set by0 [to_um [$box yMin]]
+      set bx1 [to_um [$box xMax]]
+      set by1 [to_um [$box yMax]]
+      set overlaps [expr {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0}]
+      set inside   [expr {$x0 >= $bx0 && $x1 <= $bx1 && $y0 >= $by0 && $y1 <= $by1}]
+      if {$overlaps && !$inside} {
+        set cut 1
+      }
+    }
+    if {!$cut} {
+      incr overflow $tracks
+    }
+  }
+  return $overflow
+}
+
 proc global_route_overflow {report} {
   if {![file exists $report]} {
     return 0

@@ -27,8 +27,9 @@ set hold_margin        6
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set route_adjustment   0.25
-set route_iterations   64
+set route_adjustment        0.25
+set route_adjustment_across 0.15
+set route_iterations        64
 
 # ----------------------------------------------------------------------------
 # Finishing

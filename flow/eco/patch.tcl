@@ -18,6 +18,8 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal [join $slice_signal_layers -] -clock [join $slice_clock_layers -]
 set_global_routing_layer_adjustment [join $slice_signal_layers -] $route_adjustment
+set_global_routing_layer_adjustment M2 $route_adjustment_across
+set_global_routing_layer_adjustment M4 $route_adjustment_across
 
 # ----------------------------------------------------------------------------
 # Endpoints that change

@@ -62,22 +62,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x 0 -halo_width_y $top_row_halo
 
 # ----------------------------------------------------------------------------
-# East strip
-# ----------------------------------------------------------------------------
-# Between the channels the east strip is kept free of cells, so that it keeps
-# its tracks for the wires to the texel pins. The blockages are soft, because
-# a hard one may not cover the end caps, which stay outside them as well.
-if {$top_east_strip_free} {
-  set cap_width [to_um [[$db findMaster $tap_master] getWidth]]
-  set x0 [expr {$die_width - $strip + $cap_width}]
-  set x1 [expr {$die_width - $cap_width}]
-  for {set row 0} {$row < $top_rows} {incr row} {
-    set y0 [expr {$die_height - ($row + 1) * ($slice_height + $top_channel)}]
-    create_blockage -region [list $x0 $y0 $x1 [expr {$y0 + $slice_height}]] -soft
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Lane fields in edge order. Fields are given as port, lane width, first and
@@ -110,26 +94,6 @@ set ordered [dict create \
   request [lane_major $top_request_order $top_lanes] \
   texel   [bit_major $top_texel_order $top_lanes]]
 
-# The texel pins are cut into one run of whole bits per channel, south run to
-# the south channel, each spread over a band around its channel's middle.
-proc place_texel_bands {pins layer} {
-  set lanes $::top_lanes
-  set bits  [expr {[llength $pins] / $lanes}]
-  set die_height [to_um [[[ord::get_db_block] getDieArea] yMax]]
-  set pitch [expr {$die_height / $::top_rows}]
-  set first 0
-  for {set band 0} {$band < $::top_rows} {incr band} {
-    set row    [expr {$::top_rows - 1 - $band}]
-    set last   [expr {($band + 1) * $bits / $::top_rows}]
-    set middle [expr {($die_height - $row * $pitch - $::top_channel / 2) / $die_height}]
-    set low    [expr {max(0.0, $middle - $::top_texel_band)}]
-    set high   [expr {min(0.995, $middle + $::top_texel_band)}]
-    place_pin_group texel$row [lrange $pins [expr {$first * $lanes}] [expr {$last * $lanes - 1}]] \
-      east $layer $low $high
-    set first $last
-  }
-}
-
 set placed {}
 foreach {group side layer start end} $top_pin_groups {
   set pins [ports_matching [set top_${group}_pins]]
@@ -140,11 +104,7 @@ foreach {group side layer start end} $top_pin_groups {
     }
     set pins $order
   }
-  if {$group eq "texel"} {
-    place_texel_bands $pins $layer
-  } else {
-    place_pin_group $group $pins $side $layer $start $end
-  }
+  place_pin_group $group $pins $side $layer $start $end
   set placed [concat $placed $pins]
 }
 check_pins_placed $placed

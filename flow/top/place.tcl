@@ -30,7 +30,9 @@ proc snap_to_row {y} {
 
 # Cells placed here stay fixed through global placement
 proc fix_at {inst x y} {
-  $inst setLocation [to_dbu [snap_down $x 0.054]] [to_dbu [snap_to_row $y]]
+  set y [snap_to_row $y]
+  $inst setOrient [expr {round($y / $::row_height) % 2 == 0 ? "R0" : "MX"}]
+  $inst setLocation [to_dbu [snap_down $x 0.054]] [to_dbu $y]
   $inst setPlacementStatus FIRM
   lappend ::fixed $inst
 }
@@ -130,7 +132,6 @@ proc entry_pin {bit} {
 # of the pins, so each bit's entries and head sit together and the response
 # runs no further along the channel than its own pins.
 set fixed {}
-set keep_clear {}
 for {set slice 0} {$slice < $slice_count} {incr slice} {
   set slice_inst [$block findInst $top_slice_prefix$slice]
   set patterns [string map [list g_input* g_input?$slice?] $top_input_registers]
@@ -159,78 +160,132 @@ for {set slice 0} {$slice < $slice_count} {incr slice} {
       [expr {$floor + ($index % $top_input_rows) * $row_height}]
     incr index
   }
-  lappend keep_clear [list $x0 $floor [expr {$x0 + $columns * $pitch}] \
-    [expr {$floor + $top_input_rows * $row_height}]]
 }
 set input_count [llength $fixed]
 
 # ----------------------------------------------------------------------------
+# Fill bus
+# ----------------------------------------------------------------------------
+# One register drives each bit of the fill bus to all eight slices. Two
+# buffers in one channel, one over each column's pin of that bit, take the
+# bit to the four slices of their column on M7, so the bit crosses the column
+# boundary once. The bits are shared out over the channels in pin order.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set fill_pins [lsort -dictionary [lmap iterm [[$block findInst ${top_slice_prefix}0] getITerms] {
+  set name [[$iterm getMTerm] getName]
+  expr {[string match {fill_data\[*\]} $name] ? $name : [continue]}
+}]]
+set fill_buffers 0
+foreach pin $fill_pins {
+  regexp {\[(\d+)\]} $pin -> bit
+  set row [expr {$bit * $top_rows / [llength $fill_pins]}]
+  set y   [expr {$die_height - $row * $row_pitch - $top_channel / 2}]
+  for {set side 0} {$side < $top_columns} {incr side} {
+    set loads {}
+    for {set slice $side} {$slice < $slice_count} {incr slice $top_columns} {
+      set iterm [[$block findInst $top_slice_prefix$slice] findITerm $pin]
+      lappend loads "$top_slice_prefix$slice/$pin"
+      set x [to_um [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
+    }
+    insert_buffer -buffer_cell $top_fill_buffer -load_pins $loads -location [list $x $y] \
+      -buffer_name fill_tree -net_name fill_tree
+    set buffer [net_driver [$iterm getNet]]
+    fix_at $buffer $x $y
+    set_dont_touch [$buffer getName]
+    incr fill_buffers
+  }
+}
+puts [format "fill bus: %d buffers over the slice columns" $fill_buffers]
+
+# ----------------------------------------------------------------------------
 # Lane outputs
 # ----------------------------------------------------------------------------
-# The texel pins stand in one band per channel. Each lane output register and
-# its private select logic form a cluster in the east half of the channel of
-# its band, so the crossbar's north-south wires run between channels, on M7
-# over the slices, and the east strip carries only the short wires to the
-# pins. Slots are taken east first, top band first, around the crossbar
-# inputs.
-set clusters {}
+# Each lane output register and its private select logic form a cluster in
+# the east strip, level with its texel pin. The texel pins run evenly along
+# the edge, so the clusters do too, and the crossbar's wires reach them on M7
+# and then on M6 across the east column.
+set members {}
 foreach port [ports_matching $top_texel_pins] {
   set pin_box [[$block findBTerm $port] getBBox]
   set y [to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-  set row [expr {min($top_rows - 1, max(0, int(round(($die_height - $top_channel / 2 - $y) / $row_pitch))))}]
   foreach inst [port_registers $port $top_output_registers] {
-    dict lappend clusters $row [list $y $inst]
+    lappend members [list $y $inst]
   }
 }
+set members    [lsort -real -decreasing -index 0 $members]
+set cap_width  [to_um [[[ord::get_db] findMaster $tap_master] getWidth]]
+set slot_x0    [expr {$east_edge + $cap_width}]
+set slot_x1    [expr {$die_width - $cap_width}]
+set per_row    [expr {int(($slot_x1 - $slot_x0) / $top_cluster_width)}]
+set band       [expr {$top_cluster_rows * $row_height}]
 set output_count 0
 set cone_count 0
-dict for {row members} $clusters {
-  set top   [expr {$die_height - $row * $row_pitch - $top_row_halo}]
-  set floor [expr {$top - $top_channel + 2 * $top_row_halo}]
-  set band  [expr {$top_cluster_rows * $row_height}]
-  set slots {}
-  for {set y0 [expr {$top - $band}]} {$y0 >= $floor - 1e-6} {set y0 [expr {$y0 - $band}]} {
-    for {set x0 [expr {$die_width - 0.3 - $top_cluster_width}]} {$x0 >= $column + $top_cluster_setback} \
-        {set x0 [expr {$x0 - $top_cluster_width}]} {
-      set clear 1
-      foreach box $keep_clear {
-        lassign $box bx0 by0 bx1 by1
-        if {$x0 + $top_cluster_width > $bx0 && $x0 < $bx1 && $y0 + $band > $by0 && $y0 < $by1} {
-          set clear 0
-        }
-      }
-      if {$clear} {
-        lappend slots [list $x0 $y0]
-      }
+set index 0
+set y0 [expr {$die_height - $top_row_halo}]
+foreach member $members {
+  set x0 [expr {$slot_x0 + ($index % $per_row) * $top_cluster_width}]
+  if {$index % $per_row == 0} {
+    set y0 [expr {min($y0 - $band, [snap_down [expr {[lindex $member 0] - $band / 2}] $row_height])}]
+    if {$y0 < $top_row_halo} {
+      error "east strip: no room for [llength $members] lane output registers"
     }
   }
-  if {[llength $slots] < [llength $members]} {
-    error "channel $row: [llength $slots] slots for [llength $members] lane output registers"
-  }
-  set index 0
-  foreach member [lsort -real -index 0 $members] {
-    lassign [lindex $slots $index] x0 y0
-    incr index
-    set x $x0
-    set y [expr {$y0 + $band - $row_height}]
-    foreach inst [private_cone [lindex $member 1]] {
-      set width [to_um [[$inst getMaster] getWidth]]
-      if {$x + $width > $x0 + $top_cluster_width} {
-        set x $x0
-        set y [expr {$y - $row_height}]
-      }
-      fix_at $inst $x $y
-      set x [expr {$x + $width}]
-      incr cone_count
+  incr index
+  set x $x0
+  set y [expr {$y0 + $band - $row_height}]
+  foreach inst [private_cone [lindex $member 1]] {
+    set width [to_um [[$inst getMaster] getWidth]]
+    if {$x + $width > $x0 + $top_cluster_width} {
+      set x $x0
+      set y [expr {$y - $row_height}]
     }
-    incr output_count
+    if {$y < $y0 - 1e-6} {
+      error "cluster of [[lindex $member 1] getName] does not fit its slot"
+    }
+    fix_at $inst $x $y
+    set x [expr {$x + $width}]
+    incr cone_count
   }
+  incr output_count
 }
 if {$output_count < [llength [ports_matching $top_texel_pins]]} {
   error "only $output_count lane output registers found behind [llength [ports_matching $top_texel_pins]] texel pins"
 }
-puts [format "placed %d crossbar input registers under the slice pins, %d lane output registers in clusters of %d cells" \
-  $input_count $output_count $cone_count]
+# ----------------------------------------------------------------------------
+# Lane arbiters
+# ----------------------------------------------------------------------------
+# Each lane's arbiter drives the selects of its 138 lane output clusters
+# along the whole strip. Left to itself the placer puts all four arbiters
+# at the middle of the strip, where their select trees meet the crossbar's
+# wires into the strip, so lane k's arbiter state stands at the east end of
+# channel k and its logic follows.
+set arbiters 0
+for {set lane 0} {$lane < $top_lanes} {incr lane} {
+  set y [expr {$die_height - $lane * $row_pitch - $top_channel / 2}]
+  set x [expr {$east_edge - $top_arbiter_setback}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential]
+        && [name_matches [$inst getName] [string map [list @ $lane] $top_arbiter_registers]]} {
+      fix_at $inst $x $y
+      set x [expr {$x - [to_um [[$inst getMaster] getWidth]]}]
+      incr arbiters
+    }
+  }
+}
+if {$arbiters == 0} {
+  error "no lane arbiter registers match $top_arbiter_registers"
+}
+
+puts [format "placed %d crossbar input registers under the slice pins, %d lane output registers in clusters of %d cells, %d arbiter registers" \
+  $input_count $output_count $cone_count $arbiters]
 
 # ----------------------------------------------------------------------------
 # First placement and scan chains
@@ -244,11 +299,15 @@ check_stage 4_global_place
 save_stage 4_global_place
 
 # ----------------------------------------------------------------------------
-# Timing-driven placement and repair at the slow corner
+# Placement and repair at the slow corner
 # ----------------------------------------------------------------------------
-# The cells placed by hand are released for repair, which resizes them, and
-# the legalizer moves them no further than it must.
-global_placement -incremental -timing_driven -density $top_density
+# Timing-driven global placement buffered two thirds of the logic's area
+# again, mostly repeaters on the long wires over the slices, and filled the
+# channels with them, so the incremental pass is driven by density alone and
+# the repairs below set the buffers. The cells placed by hand are released
+# for repair, which resizes them, and the legalizer moves them no further
+# than it must.
+global_placement -incremental -density $top_density
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
@@ -267,11 +326,9 @@ report_scan_enable scan_en
 # Regions of the data flow
 # ----------------------------------------------------------------------------
 # Where the register groups landed, against their planned areas
-set east_ends {}
 set inputs {}
 for {set row 0} {$row < $top_rows} {incr row} {
   set top [expr {$die_height - $row * $row_pitch}]
-  lappend east_ends [list $column [expr {$top - $top_channel}] $die_width $top]
   set patterns {}
   for {set slice [expr {$row * $top_columns}]} {$slice < ($row + 1) * $top_columns} {incr slice} {
     set patterns [concat $patterns [string map [list g_input* g_input?$slice?] $top_input_registers]]
@@ -280,7 +337,7 @@ for {set row 0} {$row < $top_rows} {incr row} {
 }
 set regions [concat [list \
   west  $top_west_cells  [list [list 0 0 $strip $die_height]] \
-  east  $top_output_registers $east_ends \
+  east  $top_output_registers [list [list $east_edge 0 $die_width $die_height]] \
   north $top_north_cells [list [list 0 [expr {$die_height - $top_channel}] $die_width $die_height]]] $inputs]
 
 foreach {name patterns boxes} $regions {

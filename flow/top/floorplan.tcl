@@ -58,8 +58,10 @@ for {set index 0} {$index < $top_rows * $top_columns} {incr index} {
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
+# Rows stop short of the slices' sides, so that neither the end caps nor the
+# rails touch the slice's closed M1 and M2
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x 0 -halo_width_y $top_row_halo
+  -halo_width_x $top_side_halo -halo_width_y $top_row_halo
 
 # ----------------------------------------------------------------------------
 # Pins

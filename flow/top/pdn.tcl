@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/../common/procs.tcl
+source [file dirname [info script]]/plan_top.tcl
 
 load_stage 1_floorplan
 
@@ -37,9 +38,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ----------------------------------------------------------------------------
 # The M7 straps of the core grid cross the slices and join their M6 supply
 # pins. The slice grid adds no straps of its own, because a second set would
-# take a quarter of M7 over the slices, which the north-south buses need. The
-# V6 cuts are spread to keep the via spacing rule.
-define_pdn_grid -name slice -macro -cells tdu_slice -voltage_domains CORE -halo {0 0 0 0}
+# take a quarter of M7 over the slices, which the north-south wires need. The
+# V6 cuts are spread to keep the via spacing rule. The rails stop short of the
+# slices' sides, where the slice closes M1 and M2.
+define_pdn_grid -name slice -macro -cells tdu_slice -voltage_domains CORE \
+  -halo [list $top_side_halo 0 $top_side_halo 0]
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen

@@ -169,7 +169,7 @@ set input_count [llength $fixed]
 # One register drives each bit of the fill bus to all eight slices. Two
 # buffers in one channel, one over each column's pin of that bit, take the
 # bit to the four slices of their column on M7, so the bit crosses the column
-# boundary once. The bits are shared out over the channels in pin order.
+# boundary once. The bits are shared out in pin order over the channels.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -186,7 +186,7 @@ set fill_pins [lsort -dictionary [lmap iterm [[$block findInst ${top_slice_prefi
 set fill_buffers 0
 foreach pin $fill_pins {
   regexp {\[(\d+)\]} $pin -> bit
-  set row [expr {$bit * $top_rows / [llength $fill_pins]}]
+  set row [expr {$top_fill_first_channel + $bit * $top_fill_channels / [llength $fill_pins]}]
   set y   [expr {$die_height - $row * $row_pitch - $top_channel / 2}]
   for {set side 0} {$side < $top_columns} {incr side} {
     set loads {}
@@ -222,7 +222,7 @@ foreach port [ports_matching $top_texel_pins] {
 }
 set members    [lsort -real -decreasing -index 0 $members]
 set cap_width  [to_um [[[ord::get_db] findMaster $tap_master] getWidth]]
-set slot_x0    [expr {$east_edge + $cap_width}]
+set slot_x0    [expr {$east_edge + $top_side_halo + $cap_width}]
 set slot_x1    [expr {$die_width - $cap_width}]
 set per_row    [expr {int(($slot_x1 - $slot_x0) / $top_cluster_width)}]
 set band       [expr {$top_cluster_rows * $row_height}]

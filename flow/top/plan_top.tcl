@@ -16,10 +16,19 @@ set top_texel_order       {tex_data 128 0 63 tex_valid 1 0 0 tex_error 1 0 0 tex
 set top_lanes             4
 
 # ----------------------------------------------------------------------------
+# Rows and rails beside the slices
+# ----------------------------------------------------------------------------
+# Gap (um) between a slice's side and the ends of the rows and rails
+set top_side_halo         0.108
+
+# ----------------------------------------------------------------------------
 # Groups placed by the flow
 # ----------------------------------------------------------------------------
-# Buffer of each fill bit over a slice column
+# Buffer of each fill bit over a slice column, and the channels that hold
+# these buffers (all four: channels 1 and 2 alone took channel 2 to 94%)
 set top_fill_buffer       BUFx4f_ASAP7_75t_R
+set top_fill_first_channel 0
+set top_fill_channels     4
 
 # ----------------------------------------------------------------------------
 # Crossbar

@@ -197,6 +197,14 @@ foreach area $areas {
 }
 puts "overflow total $total tracks over in channels and strips"
 
+# The sections sum a strip's or channel's tracks across its width and leave
+# the slices out, so the router's own count stands beside them
+set router_overflow [global_route_overflow $stage_dir/5_groute.congestion.rpt]
+puts "overflow router $router_overflow tracks over its adjusted capacity"
+if {$router_overflow > 0} {
+  lappend failures "router $router_overflow tracks over"
+}
+
 save_stage 5_groute
 
 # Verdict against the plan

@@ -12,6 +12,10 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $top_signal_layers -] -clock [join $top_clock_layers -]
 set_max_fanout $max_fanout [current_design]
 
+# Every port gets a buffer of its own, as the electrical sign-off asks. The
+# texel outputs' buffers join their lane output clusters below.
+buffer_ports -inputs -outputs
+
 set die        [$block getDieArea]
 set die_width  [to_um [$die xMax]]
 set die_height [to_um [$die yMax]]
@@ -37,11 +41,12 @@ proc fix_at {inst x y} {
   lappend ::fixed $inst
 }
 
-# Registers in the fan-in of a port, through at most two cells of logic
+# Registers in the fan-in of a port, through at most three cells (the port
+# buffer and the gating of a handshake output included)
 proc port_registers {port patterns} {
   set found {}
   set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -216,8 +221,10 @@ set members {}
 foreach port [ports_matching $top_texel_pins] {
   set pin_box [[$block findBTerm $port] getBBox]
   set y [to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set driver [net_driver [[$block findBTerm $port] getNet]]
+  set buffer [expr {$driver ne "NULL" && [[$driver getMaster] isSequential] ? {} : $driver}]
   foreach inst [port_registers $port $top_output_registers] {
-    lappend members [list $y $inst]
+    lappend members [list $y $inst $buffer]
   }
 }
 set members    [lsort -real -decreasing -index 0 $members]
@@ -241,7 +248,7 @@ foreach member $members {
   incr index
   set x $x0
   set y [expr {$y0 + $band - $row_height}]
-  foreach inst [private_cone [lindex $member 1]] {
+  foreach inst [concat [private_cone [lindex $member 1]] [lindex $member 2]] {
     set width [to_um [[$inst getMaster] getWidth]]
     if {$x + $width > $x0 + $top_cluster_width} {
       set x $x0

@@ -116,13 +116,13 @@ The cases below were found by the first layouts of the fixed plan.
 =====  ==========================================  ========  ===================================  ==========================================
 No.    Failing case                                Severity  Fix or reason for none               Test or run
 =====  ==========================================  ========  ===================================  ==========================================
-L1     Every row channel carries 343 wires across  Serious   None yet. Texel pins by bit, the     Global route of the top (runs groute-2
-       the boundary between the slice columns                crossbar inputs under their slices   and groute-3): channels 114% to 137%,
-       (a west slice's response, an east slice's             and an empty east strip cut the      router overflow 64,100 tracks. The top
-       request and miss, the row's fill bus)                 overflow by a quarter. Two           stays open until the plan changes.
-       before any local wiring, 85% of its 405               crossbar entries or a fill bus
-       usable tracks against the plan's 75%, so              shared by two rows still leave the
-       the top cannot route on its first                     channels at 99% to 114%.
+L1     Every row channel carries 343 wires across  Serious   The slice routes on M2 to M5 and     Route trials groute-4 (before: channels
+       the boundary between the slice columns                keeps M6 for its supply straps, so   113% to 142%) and groute-6 (after:
+       (a west slice's response, an east slice's             the top crosses the slices on M6;    channels 60% to 76%, no section over);
+       request and miss, the row's fill bus)                 one fill register with placed        detailed route trial of the placed top,
+       before any local wiring, 85% of its 405               buffers, lane outputs in the east    0 violations
+       usable tracks against the plan's 75%, so              strip (section 6)
+       the top cannot route on its first
        floorplan
 L2     Four-entry crossbar inputs (case S4) make   Minor     Accepted: the round trip needs the   Top synthesis (22,870 cells)
        the response crossbar 12,400 cells, twice             entries; the top's estimate is
@@ -135,3 +135,46 @@ L4     Holding misses during an invalidation       Serious   Misses are fetched 
        deadlocks the drain, because an accepted              enables in force; an enable set      (deadlock); ``test=config``
        miss is never answered                                meanwhile waits for the end
 =====  ==========================================  ========  ===================================  ==========================================
+
+6. Review of the layer change
+=============================
+
+The fix of case L1 changes the plan: slice signals on M2 to M5, the top
+across the slices on M6 and M7, one fill register for all slices with two
+placed buffers a bit, and the lane outputs in the east strip level with
+their pins. It was reviewed as the plan was, by a reviewer with no part in
+it, against the requirements, the plan and the route trials.
+
+=====  ==========================================  ========  ===================================  ==========================================
+No.    Failing case                                Severity  Fix or reason for none               Test or run
+=====  ==========================================  ========  ===================================  ==========================================
+C1     The trial quoted for the change kept the    Serious   The committed flow's own trial is    Run groute-6: channel 2 at 76% against
+       texel bands; the even pins of the change              the figure of record                 75%; ``check-top-groute`` fails on it
+       put channel 2 at 79%, over the plan's 75%
+C2     The router's own overflow (1,929 tracks,    Serious   The trial's verdict now counts the   Run groute-6: 1,053 tracks over at the
+       over slice 3's east edge and in the                   router's total; the arbiters stand   strip's edge beside row 1; the detailed
+       strip) was hidden by the channel and                  in their channels and the timing-    route trial ends with 0 violations
+       strip sections; repair's repeaters                    driven placement that added the
+       crowded the strip                                     repeaters is dropped. Open while
+                                                             the router reports overflow.
+C3     The fill path from its register to the      Minor     Buffers moved to channels 1 and 2    Flat timing of the fill paths at SS
+       farthest slice takes 675 ps at SS, 275 ps             took channel 2 to 94% and were
+       more than the slice's 400 ps input budget             put back. The paths meet timing
+                                                             (+66 ps); the slice's budget is
+                                                             not tightened
+C4     Clusters were spread over a shorter span    Minor     Each cluster level follows its own   Placement stage, clusters within one
+       than their pins, up to 25.5 um off                    pins                                 slot of their pins
+C5     Top M6 wires over the slice's M5 signals    Minor     None yet: neither level's            Not run: a flat extraction of an east
+       and clock couple into nets whose                      extraction sees the other; the       slice with the top's wires above it
+       parasitics neither level extracts                     slice keeps 6 ps of hold margin
+C6     The signed-off A0 and B0 slices used M6,    Minor     Slice A0 signed off again and B0's   Sign-off runs signoff-a0-2 and the B0
+       so their records no longer describe the               ECO run again on the new A0          ECO's run
+       slice
+C7     The top put no buffer on its ports, which   Serious   Every port gets a buffer; the texel  Sign-off ``electrical`` at the top
+       the electrical sign-off asks for                      outputs' buffers join their lane
+                                                             output clusters
+C8     After the clock tree, ``test_mode`` to      Minor     Open: the bound leaves out the       Top sign-off timing
+       ``tex_valid`` missed its 1,313 ps bound               clock latency that the output
+       by 268 ps on an early tree                            delay follows
+=====  ==========================================  ========  ===================================  ==========================================
+

@@ -607,8 +607,9 @@ macros over the core).
 
 Each slice has its signal pins on its north edge, on M5, in the order
 requests and misses, fill, response from west to east, with clock, reset and
-scan in the middle. Its M6 is used inside the slice, so top wires cross the
-slices only on M7.
+scan in the middle. The slice routes its signals on M2 to M5 and uses M6 for
+its supply straps alone, so top wires cross a slice east to west on M6,
+between the straps, and north to south on M7.
 
 Inside a slice the four banks stand along the south edge with their pins
 toward the logic. The tag SRAM is near the request pins and the decoder near

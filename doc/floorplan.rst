@@ -194,7 +194,7 @@ Group       Ports                             Edge    Layer   Share         Pins
 ==========  ================================  ======  ======  ============  ======
 Request     ``req_*``                         west    M4      55% to 95%    156
 Memory      ``m_axi_*``                       west    M4      5% to 50%     201
-Texel       ``tex_*``                         east    M4      four bands    552
+Texel       ``tex_*``                         east    M4      5% to 95%     552
 Lite        ``s_axil_*``                      north   M5      5% to 45%     112
 Control     ``clk``, ``rst_n``,               north   M5      47% to 53%    4
             ``cfg_rst_n``, ``cfg_clk_en``
@@ -210,21 +210,8 @@ The texel pins run bit by bit from south to north, with the four lanes of
 one bit side by side: data bits 0 to 63, valid, error, tag bits 0 to 7, then
 data bits 64 to 127. Every lane output bit needs the same bit of all eight
 crossbar inputs, so this order sends each bit of a slice's response to one
-place on the edge instead of four. The 138 bit positions are cut into four
-runs of whole bits, and each run is spread over a band of 7.5% of the edge
-height to either side of the middle of one channel, the southern run at
-channel 3. The bands are given in the table below.
-
-=========  ===============  ===========  ======  ==============
-Channel    Band             Bits         Pins    Spacing
-=========  ===============  ===========  ======  ==============
-0          91.3% to 99.5%   35           140     4 M4 tracks
-1          66.3% to 81.3%   34           136     9 M4 tracks
-2          41.3% to 56.3%   35           140     8 M4 tracks
-3          16.3% to 31.3%   34           136     9 M4 tracks
-=========  ===============  ===========  ======  ==============
-
-Channel 0 forms the north edge, so its band is cut at 99.5% of the edge.
+place on the edge instead of four. The pins are spread evenly over the
+group's share of the edge, one every 0.63 um.
 
 7. Top power grid
 =================
@@ -243,7 +230,7 @@ M9       vertical     1.6 um      21.6 um    mesh and supply pins
 The rails reach M7 through stacked vias. The same M7 straps cross the slices
 and join their M6 supply pins wherever they cross them. The slice grid adds
 no M7 straps of its own: a second set, offset from the first by the strip,
-had taken a quarter of M7 over the slices, which the north-south buses need.
+had taken a quarter of M7 over the slices, which the north-south wires need.
 One VDD and VSS pair every 10.8 um leaves 92% of the M7 tracks free. The V6
 cuts stand 0.08 um apart and the V8 cuts 0.114 um apart, as the kit's spacing
 rules need. M8 and M9 carry the extraction rules' resistance in every stage,
@@ -273,41 +260,40 @@ worse.
 ----------------
 
 Each lane output register and its private select logic (the part of the
-8-to-1 select that feeds that register and nothing else, about six cells)
-form a cluster. The clusters of a texel band are placed in the east half of
-that band's channel, in slots 4.05 um wide and four rows high, no nearer the
-column boundary than 7.5 um. Slots are taken from the east and from the top
-band of rows first, around the crossbar inputs of the east slice. The
-response bits that a channel's clusters need from other rows arrive on M7
-over the slices and drop into the channel, and the east strip carries only
-the short wires from the clusters to their pins.
+8-to-1 select that feeds that register and nothing else, six cells) form a
+cluster. The clusters stand in the east strip, two side by side in slots
+4.05 um wide and four rows high, each level with its texel pin to within
+one slot. A slice's response bit leaves its crossbar input on M7, runs north
+or south over the east column and turns east on M6 over the slice at the
+height of its clusters. The strip carries only the short wires inside a
+cluster and to the pins. The cluster cells are fixed with the orientation of
+their row, so that the legalizer leaves them in the strip.
 
-Between the channels the east strip is a soft blockage, so that global
-placement leaves it to those wires. With the select logic free, the placer
-put it beside the middle channels, because its inputs come from all four
-rows, and channels 1 and 2 overflowed by up to 60%.
+The lanes' round-robin state (the ``above`` registers) stands at the east
+end of the lane's own channel. Left free, the four arbiters gathered at the
+middle of the strip, where their select trees met the crossbar's wires.
 
-8.3 Other logic
+8.3 Fill bus
+------------
+
+One register drives each bit of the fill bus to all eight slices. Two
+buffers, one over each column's pin of that bit, stand in channel 1 (bits
+0 to 63) or channel 2 (bits 64 to 127) and reach the four slices of their
+column on M7, so each bit crosses the column boundary once and no slice is
+more than two rows from its buffer. Without the placed buffers, repair
+buffered each bit again in every row, and the shared bus crossed the
+boundary in every channel.
+
+8.4 Other logic
 ---------------
 
 The lanes, the request distributor, the fetch generator, the register file,
 clock and reset and control are placed by the placer, drawn by their pins
 and the slice pins. Cells placed by hand are fixed through global placement
 and released before repair, which resizes them, so the legalizer moves them
-only as far as it must.
-
-The placement stage reports the share of each group's registers that lands
-in its planned area, as the table below shows for the second trial.
-
-====================================  =================================  =========
-Group                                 Planned area                       Inside
-====================================  =================================  =========
-Lanes, distributor, fetch generator   west strip                         59.1%
-Lane output registers                 east half of a channel             100.0%
-Register file, clock and reset,       north channel                      60.3%
-control
-Crossbar inputs of row ``r``          channel ``r``                      100.0%
-====================================  =================================  =========
+only as far as it must. The incremental global placement is driven by
+density alone. Driven by timing, it had buffered the long wires over the
+slices and added two thirds of the logic's area, mostly in the channels.
 
 9. Scan
 =======
@@ -369,14 +355,23 @@ The routing layers are given in the table below.
 =======  =============================  ===============================
 Level    Signals                        Supply
 =======  =============================  ===============================
-Slice    M2 to M6 (clock M4 to M6)      M1, M2, M5, M6; pins on M6
+Slice    M2 to M5 (clock M4 to M5)      M1, M2, M5, M6; pins on M6
 Top      M2 to M7 (clock M4 to M7),     M1, M2, M7, M8, M9
-         M7 alone over the slices
+         M6 and M7 over the slices
 =======  =============================  ===============================
 
-The slice's abstract closes M1 to M6 over its whole outline, so top wires
-cross a slice only on M7, which runs vertically. East-west traffic at the top
-uses the channels alone.
+The slice's abstract closes M1 to M5 over its whole outline and leaves M6
+open between the supply straps, which it lists as the supply pins. Top wires
+cross a slice east to west on M6 and north to south on M7. A VDD and VSS
+pair takes 0.672 um of every 4.32 um on M6, which leaves about 870 usable
+horizontal tracks over a slice row, against about 405 in a channel. The
+slice's views stage fails if any signal shape of the slice stands on M6.
+
+With M6 given to the supply, M2 and M4 carry all the slice's horizontal
+wire. The router holds back 0.15 of them instead of 0.25, and the slice
+routes with no violation. Global route overflow in the slice is judged away
+from the SRAM edges, because a gcell cut by a bank's corner keeps only a
+sliver of its tracks.
 
 11. Trials
 ==========
@@ -454,7 +449,37 @@ four channels over their tracks and the west strip at 110% to 117%. No trial rea
 the plan's 75% in a channel. These figures rest on the slice abstract and
 are estimates.
 
-11.2 Top placement timing
+11.2 Third floorplan
+--------------------
+
+The third floorplan opens M6 over the slices (section 10), drives the fill
+bus from one register through placed buffers (section 8.3) and puts the
+lane outputs in the east strip (section 8.2). The table below gives the
+route trial at each step, all with the abstract and views of the slice
+routed on M2 to M5 except the first two rows, whose slice still closed M6.
+
+=========================================  ============  ============  =============
+Step                                       Channels      Strips        Router total
+=========================================  ============  ============  =============
+One fill register, second floorplan        112% to 138%  107%, 42%     47,898 tracks
+Fill buffers placed, lane outputs in the   77% to 95%    104%, 129%    57,281 tracks
+east strip
+M6 open over the slices                    60% to 85%    87%, 96%      2,483 tracks
+Placement by density, arbiters in their    59% to 71%    54%, 100%     2,706 tracks
+channels, rows short of the slices, port
+buffers (run groute-7)
+=========================================  ============  ============  =============
+
+In run groute-7 no channel or strip section is over its usable tracks, and
+every channel is under the plan's 75%. The router still counts 2,706 tracks
+over its adjusted capacity, all at the east strip's west edge beside slice
+row 1, where the crossbar's wires turn into the strip and repair's buffers
+stand. A detailed route of run groute-6's placement, one step earlier and
+with an ideal clock (run droute-trial-1), ends with no violation after six
+iterations. These figures
+rest on the slice's abstract and views.
+
+11.3 Top placement timing
 -------------------------
 
 The top is placed with the abstract and the slow-corner view of the placed

@@ -17,3 +17,8 @@ place-3,2026-12-24,tdu_top,placement,47.6,0,,,,113934,,terminal scan flops on 32
 groute-4,2026-12-24,tdu_top,global route,47.6,0,,75946,,113934,c212472,current RTL with terminal scan flops; channels 113-142%; west strip 115%; east strip 46%
 signoff-a0-1,2026-12-24,tdu_slice,sign-off,61.9,0,7.0,0,0,11759,c212472,SIGNOFF PASS; IR 0.275%; utilization 49.8%; power 30.5 mW
 signoff-b0-1,2026-12-24,tdu_slice_b0,sign-off,27.5,0,7.0,0,0,11759,c212472,SIGNOFF PASS; 82 cells added 30 removed 0 moved 13 swapped; 222 nets rerouted; loop +46.8 ps at SS (A0 +92.4); IR 0.275%
+groute-5,2026-12-24,tdu_top,global route,51.5,0,,1646,,113934,f0ad48d,third floorplan: slice M6 open; fill buffers; lane outputs in the east strip; channels 59-79%
+route-3,2026-12-24,tdu_slice,route,32.0,0,28.2,1,0,11759,3f7a83d,signals on M2-M5; M6 supply only; one overflow track at bank 2's corner; 0 violations
+groute-6,2026-12-24,tdu_top,global route,41.0,0,,1053,,113934,58739dc,rows and rails 0.108 um short of the slices; channels 60-76%
+droute-trial-1,2026-12-24,tdu_top,detailed route trial,,,,,0,113934,58739dc,ideal clock; 0 violations in six iterations after the side gap; 5360 rail shorts before
+groute-7,2026-12-24,tdu_top,global route,37.5,0,,2706,,113934,b8dc0c1,port buffers; channels 59-71%; east strip 100%; router overflow at the strip edge beside row 1

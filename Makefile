@@ -35,12 +35,12 @@ include tools/checks.mk
 
 bench: bench-slice bench-top
 
-# Mutants run from the first testbench that passed
+# Mutants run from the first testbench that passed, coverage from RTL freeze
 bench-slice:
-	signoff run signoff/tdu_slice.toml -j 4 --only lock,design,bench,mutants --out build/signoff_bench/tdu_slice
+	signoff run signoff/tdu_slice.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff_bench/tdu_slice
 
 bench-top:
-	signoff run signoff/tdu_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff_bench/tdu_top
+	signoff run signoff/tdu_top.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff_bench/tdu_top
 
 # ----------------------------------------------------------------------------
 # Tests

@@ -657,3 +657,17 @@ zero. The change is an RTL patch in ``eco/`` that lands on the loop's length
 decode and the residual width select, and a scripted ECO on the routed A0
 slice with at most 300 cells added or moved. The clock tree, macros, slice
 pins and the top stay frozen.
+
+11. RTL freeze
+==============
+
+The RTL of both levels is frozen at commit 3b62e83, the change that drives
+every slice's fill port from one data register. Every file under ``rtl/``
+stands as it was at that commit. A later change of the RTL needs a reason
+from a sign-off report, a design review finding or a failing test, and is
+recorded in ``runs/`` with that reason. Stepping B0 is not such a change: it
+is the patch in ``eco/``, applied to a copy.
+
+From the freeze on, CI measures coverage of the RTL over all runs of the
+testbench, against 90% of lines and of branches. No line or branch is
+excluded.

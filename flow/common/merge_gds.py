@@ -71,6 +71,32 @@ def check_cells(layout, top, empty_pattern):
     return len(placed), blank
 
 
+# A hardened block's GDS brings its own copies of the kit's cells, which the
+# reader renames CELL$1 and so on. Each copy that equals the kit's cell is
+# replaced by it, so every cell stands once in the file.
+def same_cell(layout, first, second):
+    if first.bbox() != second.bbox() or first.child_instances() != second.child_instances():
+        return False
+    return all(first.shapes(index).size() == second.shapes(index).size() for index in layout.layer_indexes())
+
+
+def merge_copies(layout):
+    originals = {}
+    for copy in layout.each_cell():
+        match = re.fullmatch(r"(.+)\$\d+", copy.name)
+        original = layout.cell(match.group(1)) if match else None
+        if original is not None and same_cell(layout, original, copy):
+            originals[copy.cell_index()] = original.cell_index()
+    parents = {parent for index in originals for parent in layout.cell(index).each_parent_cell()}
+    for parent in parents:
+        for instance in list(layout.cell(parent).each_inst()):
+            if instance.cell_index in originals:
+                instance.cell_index = originals[instance.cell_index]
+    for index in originals:
+        layout.delete_cell(index)
+    return len(originals)
+
+
 # The pins of the block stand on the pin datatype only. The kit's DRC deck
 # and a parent's router read drawn metal, so each pin is drawn there too.
 def draw_pins(layout, top):
@@ -90,12 +116,13 @@ def main():
     arguments = parse_arguments()
     layout, top = read_design(arguments)
     masters, blank = check_cells(layout, top, arguments.empty)
+    merged = merge_copies(layout)
     pins = draw_pins(layout, top)
     # No time stamps, so that the same DEF always gives the same file
     options = db.SaveLayoutOptions()
     options.gds2_write_timestamps = False
     layout.write(arguments.out, options)
-    print(f"merge: {top.name} with {masters} cell masters, {pins} pin shapes drawn, "
+    print(f"merge: {top.name} with {masters} cell masters, {merged} copies of cells merged, {pins} pin shapes drawn, "
           f"no layout for {', '.join(blank) or 'none'}, written to {arguments.out}")
 
 

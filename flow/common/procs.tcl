@@ -209,9 +209,33 @@ proc check_stage {name} {
   }
   set report $::stage_dir/$name.setup.rpt
   check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops -verbose > $report
-  if {[file size $report] > 0} {
+  if {[file size $report] > 0 && ![unread_inputs_only $report]} {
     error "the constraints leave gaps, listed in $report"
   }
+}
+
+# Once input delays take a reference pin on the built tree, the timer lists
+# an input port that drives nothing as an unconstrained endpoint of itself.
+# Such ports alone are no gap: they are counted and the stage goes on.
+proc unread_inputs_only {report} {
+  set channel [open $report]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {![regexp {^Warning: There are \d+ unconstrained endpoints\.$} [lindex $lines 0]]} {
+    return 0
+  }
+  set ports {}
+  foreach line [lrange $lines 1 end] {
+    set name [string trim $line]
+    set port [get_ports -quiet $name]
+    if {$port eq "" || [get_property $port direction] ne "input"
+        || [llength [[[[ord::get_db_block] findBTerm $name] getNet] getITerms]] > 0} {
+      return 0
+    }
+    lappend ports $name
+  }
+  puts "check: [llength $ports] input ports drive nothing and have no endpoint: [join $ports {, }]"
+  return 1
 }
 
 # ----------------------------------------------------------------------------

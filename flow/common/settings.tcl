@@ -17,6 +17,10 @@ set clock_skew_limit   30
 set clock_wire_layer   M5
 set sram_clock_pin     clk
 
+# Taps of the top's trunk are brought within this of each other at SS, about
+# the delay of one buffer of the smallest clock size
+set clock_tap_step     10
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

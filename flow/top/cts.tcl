@@ -1,0 +1,228 @@
+# ============================================================================
+# cts.tcl  Top clock trunk, taps, tree and repair at SS and FF
+# ============================================================================
+
+source [file dirname [info script]]/../common/procs.tcl
+source [file dirname [info script]]/clock.tcl
+
+load_stage_corners 4_place
+
+set_routing_layers -signal [join $top_signal_layers -] -clock [join $top_clock_layers -]
+set_max_fanout $max_fanout [current_design]
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block    [ord::get_db_block]
+set channels [row_channels]
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# The clock enters on the north edge. The root buffer stands in the north
+# channel under the port, and the trunk runs down the column boundary, on M7
+# where it crosses the slices, with a repeater in each lower channel. A tap
+# in each channel takes that channel's slices and registers.
+set clock_port [$block findBTerm clk]
+set port_net   [$clock_port getNet]
+set port_box   [$clock_port getBBox]
+set port_x     [to_um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+
+lassign [lindex $channels 0] floor top boundary
+set trunk_net [clock_net clknet_trunk_0]
+set root [clock_buffer $clock_root_buffer clkbuf_trunk_root $port_net $trunk_net $port_x \
+  [expr {$top - 2 * $row_height}]]
+set trunk_cells [list $root]
+set trunk_nets  [list $port_net $trunk_net]
+
+set taps {}
+set tap_nets {}
+set row 0
+foreach channel $channels {
+  lassign $channel floor top boundary
+  set middle [expr {($floor + $top) / 2}]
+  if {$row > 0} {
+    set next [clock_net clknet_trunk_$row]
+    lappend trunk_cells [clock_buffer $clock_root_buffer clkbuf_trunk_$row $trunk_net $next \
+      [expr {$boundary + 3.0}] $middle]
+    lappend trunk_nets $next
+    set trunk_net $next
+  }
+  set tap_net [clock_net clknet_tap_$row]
+  lappend taps [clock_buffer $clock_root_buffer clkbuf_tap_$row $trunk_net $tap_net $boundary $middle]
+  lappend tap_nets $tap_net
+  incr row
+}
+
+# ----------------------------------------------------------------------------
+# Sinks to the taps
+# ----------------------------------------------------------------------------
+# Each slice's clock pin lies on the floor of its channel. Registers and clock
+# gates in the strips go to the channel nearest to them.
+set moved [lrepeat [llength $taps] 0]
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getInst] eq $root} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set row [nearest_channel $channels [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $row]
+  lset moved $row [expr {[lindex $moved $row] + 1}]
+}
+puts "clock trunk: [llength $trunk_cells] trunk buffers, taps take [join $moved {, }] sinks"
+
+# ----------------------------------------------------------------------------
+# Taps in step
+# ----------------------------------------------------------------------------
+# The trunk reaches the north tap first and the south one last. Delay buffers
+# ahead of the earlier taps bring them to the last one's arrival at SS, so
+# that the slices of every row see the edge together. A buffer that leaves
+# its tap further from that arrival than before is taken out again.
+set_propagated_clock [all_clocks]
+set delay_cell [lindex $clock_buffers 0]
+proc tap_arrivals {taps} {
+  estimate_parasitics -placement
+  return [lmap tap $taps {lindex [rise_arrival [get_pins [$tap getName]/A] SS] 1}]
+}
+set arrivals [tap_arrivals $taps]
+set target [tcl::mathfunc::max {*}$arrivals]
+puts [format "clock taps: trunk reaches the taps at %s ps at SS" [join [lmap time $arrivals {format %.1f $time}] {, }]]
+
+set delays {}
+for {set row 0} {$row < [llength $taps]} {incr row} {
+  set tap [lindex $taps $row]
+  lassign [$tap getLocation] x y
+  while {$target - [lindex $arrivals $row] > $clock_tap_step} {
+    set gap [expr {$target - [lindex $arrivals $row]}]
+    set inserted [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$tap getName]/A] \
+      -buffer_name clkbuf_trunk_delay -net_name clknet_trunk_delay -location [list [to_um $x] [to_um $y]]]
+    set delay [$block findInst [get_full_name $inserted]]
+    if {$delay eq "NULL"} {
+      error "no delay buffer ahead of [$tap getName]"
+    }
+    set arrivals [tap_arrivals $taps]
+    if {abs($target - [lindex $arrivals $row]) >= $gap} {
+      # remove_buffers takes every buffer of the design when it is given none
+      remove_buffers [list $inserted]
+      set arrivals [tap_arrivals $taps]
+      break
+    }
+    lappend delays $delay
+  }
+}
+set arrivals [tap_arrivals $taps]
+foreach delay $delays {
+  lappend trunk_cells $delay
+  lappend trunk_nets [[$delay findITerm Y] getNet]
+}
+puts [format "clock taps: %d delay buffers, taps at %s ps at SS" [llength $delays] \
+  [join [lmap time $arrivals {format %.1f $time}] {, }]]
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+# The tree is built from the clock's source with the trunk held, so the
+# builder makes a tree under each tap, balances the branches behind the clock
+# gates with the free ones, and gives the registers the slices' insertion
+# delay from their timing views. With the tap nets named as -clk_nets the
+# gated branches were built as trees of their own after the rest and came
+# 200 ps late.
+set_dont_touch $trunk_cells
+set_dont_touch [lmap net $trunk_nets {$net getName}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_slew $clock_slew_aim -max_skew $clock_skew_limit
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Slices against their tap's registers
+# ----------------------------------------------------------------------------
+# A slice whose registers, by its view at SS, see the edge more than a step
+# ahead of the mean of its tap's registers gets delay buffers in front of
+# its clock pin, as long as each brings it nearer. A buffer adds about 30 ps,
+# so the size of the pin's own driver is then chosen for the rest, among the
+# sizes that keep the pin's slew within the tree's aim.
+proc slice_gap {pin mean} {
+  estimate_parasitics -placement
+  lassign [slice_register_arrival [get_pins $pin] SS] arrival inside
+  return [expr {$mean - $arrival - $inside}]
+}
+
+estimate_parasitics -placement
+set slice_cells {}
+foreach tap $taps {
+  lassign [tap_sinks $tap] registers slices
+  set times [tap_register_arrivals $registers SS]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  foreach pin $slices {
+    set gap [slice_gap $pin $mean]
+    while {$gap > $clock_tap_step} {
+      set inserted [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+        -buffer_name clkbuf_slice_delay -net_name clknet_slice_delay]
+      set next [slice_gap $pin $mean]
+      if {abs($next) >= abs($gap)} {
+        # remove_buffers takes every buffer of the design when it is given none
+        remove_buffers [list $inserted]
+        break
+      }
+      lappend slice_cells [$block findInst [get_full_name $inserted]]
+      set gap $next
+    }
+
+    lassign [split $pin /] slice_name pin_name
+    set net [[[$block findInst $slice_name] findITerm $pin_name] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[llength [$net getITerms]] != 2 || [[$driver getMaster] getName] ni $clock_buffers} {
+      continue
+    }
+    set best [[$driver getMaster] getName]
+    set best_gap [slice_gap $pin $mean]
+    foreach master $clock_buffers {
+      $driver swapMaster [[ord::get_db] findMaster $master]
+      set gap [slice_gap $pin $mean]
+      if {abs($gap) < abs($best_gap) && [get_property [get_pins $pin] slew_max] <= $clock_slew_aim} {
+        set best $master
+        set best_gap $gap
+      }
+    }
+    $driver swapMaster [[ord::get_db] findMaster $best]
+    lappend slice_cells $driver
+  }
+}
+estimate_parasitics -placement
+if {[llength $slice_cells] > 0} {
+  set_dont_touch $slice_cells
+}
+puts "clock slices: [llength $slice_cells] buffers ahead of slice clock pins held"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree 6_cts built
+report_tap_balance 6_cts built
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_stage_timing 6_cts
+report_corner_timing 6_cts
+report_clock_tree 6_cts repaired
+report_tap_balance 6_cts repaired
+
+check_stage 6_cts
+save_stage 6_cts

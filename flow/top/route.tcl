@@ -1,0 +1,93 @@
+# ============================================================================
+# route.tcl  Top global and detailed routing with repair
+# ============================================================================
+
+source [file dirname [info script]]/../common/procs.tcl
+source [file dirname [info script]]/clock.tcl
+
+load_stage_corners 6_cts
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set signal_layers [join $top_signal_layers -]
+set_routing_layers -signal $signal_layers -clock [join $top_clock_layers -]
+set_global_routing_layer_adjustment $signal_layers $top_route_adjustment
+set_max_fanout $max_fanout [current_design]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The detailed router does not converge on channels that are over their
+# tracks, so the stage stops on any overflow, after its timing on the
+# global routes is reported.
+set congestion_report $stage_dir/7_route.congestion.rpt
+file delete $congestion_report
+global_route -verbose -allow_congestion -congestion_report_file $congestion_report
+set overflow [global_route_overflow $congestion_report]
+puts "overflow: $overflow tracks after global route,\
+  [global_route_overflow_off_macros $congestion_report] away from slice edges"
+estimate_parasitics -global_routing
+report_corner_timing 7_groute
+if {$overflow > 0} {
+  error "global route leaves $overflow tracks of overflow, listed in $congestion_report"
+}
+
+# ----------------------------------------------------------------------------
+# Repair on the global routes
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_route -start_incremental
+global_route -end_incremental
+set overflow [global_route_overflow $congestion_report]
+puts "overflow: $overflow tracks after repair"
+if {$overflow > 0} {
+  error "repair leaves $overflow tracks of overflow, listed in $congestion_report"
+}
+estimate_parasitics -global_routing
+report_corner_timing 7_groute
+report_tap_balance 7_groute repaired
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The kit's LEF states no antenna rules, so this finds nothing on ASAP7. The
+# detailed router cures what it would find with bridges at the end of its
+# route, and the final stage stops on any that are left.
+puts "route: [check_antennas] antenna violations on the global routes"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set top_layer [lindex $top_signal_layers end]
+detailed_route -output_drc $stage_dir/7_route.drc.rpt -top_routing_layer $top_layer \
+  -droute_end_iter $route_iterations
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+set_extraction_rules_file $extraction_rules
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -route_args [list -top_routing_layer $top_layer -output_drc $stage_dir/7_route.drc.rpt]
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+extract_parasitics -for_timing
+report_stage_timing 7_route
+report_corner_timing 7_route
+report_clock_tree 7_route routed
+report_tap_balance 7_route routed
+
+detailed_route -check_only -output_drc $stage_dir/7_route.drc.rpt
+set markers [count_drc_markers $stage_dir/7_route.drc.rpt]
+puts "route: $markers violations, [check_antennas] antenna violations, [check_wiring] wiring faults"
+
+check_stage 7_route
+save_stage 7_route

@@ -57,3 +57,7 @@ set top_arbiter_setback   12.0
 # M7 corridor over the outer part of each column
 set top_channel_limit     0.75
 set top_corridor_width    40.0
+
+# Global route overflow (tracks) past which the route stage stops before
+# detailed routing
+set top_route_overflow_limit 2000

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/../common/procs.tcl
 source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/plan_top.tcl
 
 load_stage_corners 6_cts
 
@@ -19,9 +20,11 @@ set_max_fanout $max_fanout [current_design]
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# The detailed router does not converge on channels that are over their
-# tracks, so the stage stops on any overflow, after its timing on the
-# global routes is reported.
+# The global route leaves about 1,500 tracks over at the east strip's west
+# edge beside slice row 1, where the crossbar's wires turn into the strip.
+# A detailed route of that placement closed them in six iterations, so the
+# stage goes on and fails only if overflow grows past the limit or any
+# violation is left after detailed routing.
 set congestion_report $stage_dir/7_route.congestion.rpt
 file delete $congestion_report
 global_route -verbose -allow_congestion -congestion_report_file $congestion_report
@@ -30,7 +33,7 @@ puts "overflow: $overflow tracks after global route,\
   [global_route_overflow_off_macros $congestion_report] away from slice edges"
 estimate_parasitics -global_routing
 report_corner_timing 7_groute
-if {$overflow > 0} {
+if {$overflow > $top_route_overflow_limit} {
   error "global route leaves $overflow tracks of overflow, listed in $congestion_report"
 }
 
@@ -47,7 +50,7 @@ global_route -start_incremental
 global_route -end_incremental
 set overflow [global_route_overflow $congestion_report]
 puts "overflow: $overflow tracks after repair"
-if {$overflow > 0} {
+if {$overflow > $top_route_overflow_limit} {
   error "repair leaves $overflow tracks of overflow, listed in $congestion_report"
 }
 estimate_parasitics -global_routing

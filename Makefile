@@ -52,15 +52,14 @@ test: decoder-check test-slice test-top bench
 # Hand-off views and sign-off
 # ----------------------------------------------------------------------------
 
-handoff: pnr-slice-handoff eco-b0
+handoff: pnr-slice-handoff eco-b0 pnr-top-final
 
 signoff: signoff-slice signoff-b0 signoff-top checks
 
 signoff-slice: pnr-slice-handoff
 	signoff run signoff/tdu_slice.toml -j 4 --out build/signoff/tdu_slice
 
-# The top has no routed layout yet; its run judges what exists and lists the rest
-signoff-top: synth-top pnr-top-groute
+signoff-top: synth-top pnr-top-final
 	signoff run signoff/tdu_top.toml -j 4 --out build/signoff/tdu_top
 
 # The slice is the main partition: CI takes it through placement and holds

@@ -74,12 +74,15 @@ check-top-groute: $(PNR_TOP_DIR)/5_groute.odb
 # ----------------------------------------------------------------------------
 $(PNR_TOP_DIR)/%.png: $(PNR_TOP_DIR)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_TOP_DIR)/$*.def PICTURE_PNG=$@ \
-	  PICTURE_LEFS=$(PNR_SLICE_DIR)/tdu_slice.lef \
+	  PICTURE_LEFS=$(PNR_SLICE_DIR)/tdu_slice.lef $(PICTURE_SETTINGS) \
 	  $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(PNR_TOP_DIR)/$*.picture.log 2>&1
+
+# The routed top, with its wires over the slices
+$(PNR_TOP_DIR)/8_final.png: private PICTURE_SETTINGS = PICTURE_VIEW=grid PICTURE_WIDTH=700
 
 .PHONY: pnr-picture-top check-floorplan-top
 pnr-pictures: pnr-picture-top
-pnr-picture-top: $(PNR_TOP_DIR)/4_place.png
+pnr-picture-top: $(PNR_TOP_DIR)/4_place.png $(PNR_TOP_DIR)/8_final.png
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -19,7 +19,8 @@ source [file join $here top/lite_clk.sdc]
 # Environment
 # ----------------------------------------------------------------------------
 
-source [file join $here top/electrical.sdc]
+source [file join $here top/drivers.sdc]
+source [file join $here top/loads.sdc]
 source [file join $here common/derate.sdc]
 
 # ----------------------------------------------------------------------------

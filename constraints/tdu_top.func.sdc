@@ -23,7 +23,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Environment
 # ----------------------------------------------------------------------------
 
-source [file join $here top/electrical.sdc]
+source [file join $here top/drivers.sdc]
+source [file join $here top/loads.sdc]
 source [file join $here common/derate.sdc]
 
 # ----------------------------------------------------------------------------

@@ -1,8 +1,6 @@
 # ============================================================================
-# electrical.sdc  Top port drivers and loads by interface
+# loads.sdc  Top port loads by interface
 # ============================================================================
-
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # Request and texel lanes
 set_load 4 [get_ports -filter "direction == output" req_*]

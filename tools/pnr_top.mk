@@ -47,8 +47,25 @@ $(TOP_FINAL) &: flow/top/finish.tcl flow/top/clock.tcl flow/common/merge_gds.py 
                 $(PNR_SLICE_DIR)/tdu_slice.gds
 	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/finish.tcl,8_final,$(TOP_ENV) PNR_EXTRA_GDS=$(PNR_SLICE_DIR)/tdu_slice.gds)
 
+# Hand-off views, one corner a session, from the constraints without drivers
+TOP_VIEW_SDC  ?= constraints/tdu_top.views.sdc
+TOP_VIEW_ENV   = $(subst PNR_SDC=$(TOP_SDC),PNR_SDC=$(TOP_VIEW_SDC),$(TOP_ENV))
+TOP_VIEW_DEPS  = flow/top/views.tcl $(TOP_VIEW_SDC) $(PNR_TOP_DIR)/8_final.odb \
+                 $(PNR_SLICE_DIR)/tdu_slice_tt.lib $(PNR_SLICE_DIR)/tdu_slice_ff.lib
+TOP_VIEWS     := $(addprefix $(PNR_TOP_DIR)/,tdu_top.lef tdu_top_ss.lib tdu_top_tt.lib tdu_top_ff.lib)
+$(TOP_VIEWS): private PNR_THREADS = $(PNR_LATE_THREADS)
+
+$(PNR_TOP_DIR)/tdu_top_ss.lib $(PNR_TOP_DIR)/tdu_top.lef &: $(TOP_VIEW_DEPS)
+	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/views.tcl,9_views_ss,$(TOP_VIEW_ENV) PNR_VIEW_CORNER=SS)
+
+$(PNR_TOP_DIR)/tdu_top_tt.lib: $(TOP_VIEW_DEPS)
+	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/views.tcl,9_views_tt,$(TOP_VIEW_ENV) PNR_VIEW_CORNER=TT)
+
+$(PNR_TOP_DIR)/tdu_top_ff.lib: $(TOP_VIEW_DEPS)
+	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/views.tcl,9_views_ff,$(TOP_VIEW_ENV) PNR_VIEW_CORNER=FF)
+
 .PHONY: pnr-top-floorplan pnr-top-pdn pnr-top-scan pnr-top-place pnr-top-groute \
-        pnr-top-cts pnr-top-route pnr-top-final
+        pnr-top-cts pnr-top-route pnr-top-final pnr-top-views pnr-top-handoff
 pnr-top-floorplan: $(PNR_TOP_DIR)/1_floorplan.odb
 pnr-top-pdn:       $(PNR_TOP_DIR)/2_pdn.odb
 pnr-top-scan:      $(PNR_TOP_DIR)/3_scan_swap.odb
@@ -57,6 +74,8 @@ pnr-top-groute:    $(PNR_TOP_DIR)/5_groute.odb
 pnr-top-cts:       $(PNR_TOP_DIR)/6_cts.odb
 pnr-top-route:     $(PNR_TOP_DIR)/7_route.odb
 pnr-top-final:     $(TOP_FINAL)
+pnr-top-views:     $(TOP_VIEWS)
+pnr-top-handoff:   pnr-top-final pnr-top-views
 
 # ----------------------------------------------------------------------------
 # Route trial against the plan

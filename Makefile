@@ -52,7 +52,7 @@ test: decoder-check test-slice test-top bench
 # Hand-off views and sign-off
 # ----------------------------------------------------------------------------
 
-handoff: pnr-slice-handoff eco-b0 pnr-top-final
+handoff: pnr-slice-handoff eco-b0 pnr-top-handoff
 
 signoff: signoff-slice signoff-b0 signoff-top checks
 

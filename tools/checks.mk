@@ -30,11 +30,12 @@ CHECK_SRAM_MODELS  := tb/sram/fakeram7_256x32.sv tb/sram/fakeram7_64x21.sv
 check_sim_run = timeout $(CHECK_TIMEOUT) $(CHECK_SIM) sim -f $(1) --top $(2) --seed $(3) \
                 --threads $(CHECK_THREADS) $(if $(5),-sdf typ:$(2)=$(CHECK_SDF) -notimingchecks) > $(4) 2>&1
 
+.PHONY: check-ir-cells
 .PHONY: checks checks-slice check-scan check-scan-slice check-scan-top check-scan-enable-pace check-xprop \
         check-xprop-rtl check-xprop-netlist check-vt check-vt-slice check-clock-slew \
         check-clock-slew-slice check-clock-slew-top check-flat-timing check-flat-timing-slice
 
-checks: check-scan check-xprop check-vt check-clock-slew check-flat-timing
+checks: check-scan check-xprop check-vt check-clock-slew check-flat-timing check-ir-cells
 
 checks-slice: check-scan-slice check-scan-enable-pace check-xprop check-vt-slice check-clock-slew-slice
 
@@ -246,3 +247,14 @@ check-flat-timing:
 # The slice alone, as one level, reproduces its own sign-off
 check-flat-timing-slice:
 	$(call flat_timing_runs,tdu_slice,$(FLAT_SLICE_NETLIST),$(FLAT_SLICE_SPEF),$(FLAT_SLICE_SIGNOFF),)
+
+# ----------------------------------------------------------------------------
+# Static drop at the top's own cells
+# ----------------------------------------------------------------------------
+# Sign-off's drop analysis takes each slice as one node carrying its whole
+# current, which overstates the drop there; the top's own cells are judged
+# from the same run against the top's share, the slices by their own runs.
+IR_TOP_DIR ?= $(FLAT_TOP_SIGNOFF)/ir
+
+check-ir-cells:
+	python3 scripts/ir_cells.py --dir $(IR_TOP_DIR) --volts 0.7 --limit-pct 2.5 --block u_slice_

@@ -10,10 +10,11 @@ Balistes-TDU project checks
 =========
 
 Sign-off measures timing, the electrical limits, the layout and the power
-grid. Five short checks of the project cover what it does not measure: the
+grid. Six short checks of the project cover what it does not measure: the
 scan chains in shift, the outputs after reset from an unknown start, the
-share of SLVT cells, the slew of the clock tree and the timing of the top
-and its slices as one flat design. Each prints its figure, fails on a miss
+share of SLVT cells, the slew of the clock tree, the timing of the top and
+its slices as one flat design, and the static drop at the top's own cells,
+which stands in where sign-off reduces each slice to one node. Each prints its figure, fails on a miss
 and fails when it cannot run, so a missing input, tool or result line is
 never taken for a pass.
 
@@ -42,6 +43,9 @@ Target                  Reads                           Pass rule
                         constraints of each mode        ``func`` and ``shift``, with every net
                                                         annotated, and FF hold into the slices
                                                         within 5 ps of the top's sign-off
+``check-ir-cells``      node voltages of the top's      worst static drop at the top's own cells,
+                        sign-off drop run               slices left out, at most the top's 2.5%
+                                                        share on VDD and on VSS
 ======================  ==============================  ===========================================
 
 The latest stage is the highest-numbered layout database from scan
@@ -407,3 +411,31 @@ so both run with ``make signoff``. Flat timing needs the sign-off runs of
 both levels and runs with ``make signoff`` after them. The scan enable
 checker's own runs take under a second and run in continuous integration
 with the slice checks.
+
+9. Static drop at the top's cells
+=================================
+
+Sign-off's static drop run of the top sets the power of each slice on the
+slice's instance, and the analysis then draws that whole current from one
+node in the slice's middle. The top's worst drop therefore sits exactly at
+the slice centres (run signoff-top-1: 21.9 mV on VDD at (76.0, 145.1) um,
+the middle of ``u_slice_4``), where no wire of the slice carries it. The
+check reads the same run's voltage at every node, leaves out the slices'
+nodes and judges the top's own cells against the top's 2.5% share. Those
+cells stand on the same grid as the slices' M6 straps and still see the
+slices' single-node currents, so their figure is an upper bound for the
+top's part of the drop. The slices' own drop is judged by their sign-off
+(0.275%).
+
+The results of run signoff-top-1 are given in the table below.
+
+=======  ===================  ==============================  ======
+Net      Top's worst cell     Slice nodes (left out)          Limit
+=======  ===================  ==============================  ======
+VDD      2.305% (16.14 mV)    3.122% (21.86 mV)               2.5%
+VSS      2.254% (15.78 mV)    2.878% (20.14 mV)               2.5%
+=======  ===================  ==============================  ======
+
+The check fails at a limit of 2.0% and on a missing voltage file, and with
+the slices left in it gives sign-off's own figures.
+

@@ -27,7 +27,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8  -off
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacks' V6 arrays need the wider pitch as well, or their cuts stand
+# 34 nm apart where the deck asks for 45
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Default cut arrays break the V8 rules: the cuts are spread out

@@ -24,13 +24,13 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # synchronizers' asynchronous clear, at no particular clock edge. Each arc
 # is bounded to the port's output delay plus one core cycle, so the receiver
 # sees the port low no later than the third edge after the assertion, the
-# edge on which the reset pipeline clears the logic behind the port.
+# edge on which the reset pipeline clears the logic behind the port. The
+# AXI4 handshake outputs close only through their synchronizer's clear,
+# which has no timing arc to its output, so no path runs from rst_n to them
+# in this mode and they need no bound here.
 set_max_delay -ignore_clock_latency 1313 \
   -from [get_ports rst_n] \
   -to   [get_ports {req_ready[*] tex_valid[*]}]
-set_max_delay -ignore_clock_latency 1408 \
-  -from [get_ports rst_n] \
-  -to   [get_ports {m_axi_arvalid m_axi_rready}]
 set_max_delay -ignore_clock_latency 1878 \
   -from [get_ports cfg_rst_n] \
   -to   [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]

@@ -232,8 +232,11 @@ and join their M6 supply pins wherever they cross them. The slice grid adds
 no M7 straps of its own: a second set, offset from the first by the strip,
 had taken a quarter of M7 over the slices, which the north-south wires need.
 One VDD and VSS pair every 10.8 um leaves 92% of the M7 tracks free. The V6
-cuts stand 0.08 um apart and the V8 cuts 0.114 um apart, as the kit's spacing
-rules need. M8 and M9 carry the extraction rules' resistance in every stage,
+cuts stand 0.08 um apart, in the slices' connections and in the rails'
+stacks alike, and the V8 cuts 0.114 um apart, as the kit's spacing rules
+need. The rail on the north edge rises through stacks whose M5 pads reach
+the edge, so a signal pin that stands within 0.1 um of one moves along the
+edge by whole M5 tracks (six pins in run route-top-2). M8 and M9 carry the extraction rules' resistance in every stage,
 because the kit's wire values give them none.
 
 8. Top logic placement

@@ -21,6 +21,11 @@ set top_lanes             4
 # Gap (um) between a slice's side and the ends of the rows and rails
 set top_side_halo         0.108
 
+# Layer of the north edge's pins, and the clearance (um) that the rails'
+# via stacks keep from them
+set top_edge_pin_layer    M5
+set top_edge_pin_clearance 0.1
+
 # ----------------------------------------------------------------------------
 # Groups placed by the flow
 # ----------------------------------------------------------------------------

@@ -13,7 +13,7 @@ $(PNR_TOP_DIR)/1_floorplan.odb: flow/top/floorplan.tcl $(TOP_PLAN) $(PNR_COMMON)
                                 $(PNR_SLICE_DIR)/tdu_slice.lef
 	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/floorplan.tcl,1_floorplan,$(TOP_ENV))
 
-$(PNR_TOP_DIR)/2_pdn.odb: flow/top/pdn.tcl $(PNR_TOP_DIR)/1_floorplan.odb
+$(PNR_TOP_DIR)/2_pdn.odb: flow/top/pdn.tcl $(TOP_PLAN) $(PNR_TOP_DIR)/1_floorplan.odb
 	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/pdn.tcl,2_pdn,$(TOP_ENV))
 
 $(PNR_TOP_DIR)/3_scan_swap.odb: flow/top/scan_swap.tcl $(PNR_TOP_DIR)/2_pdn.odb

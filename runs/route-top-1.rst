@@ -57,3 +57,14 @@ kit cells folded into the originals.
 The global route before detailed routing was not free of overflow (1,462
 tracks at the east strip's edge); the detailed router closed it. Sign-off
 of this layout is run signoff-top-1.
+
+5. Run route-top-2
+==================
+
+Run signoff-top-1's DRC found 32,654 V6 spacing markers in the rails' via
+stacks, which then took the 80 nm cut pitch. Their M5 pads on the north
+edge then left two M5 spacing violations against signal pins there, so six
+pins now move along the edge clear of them. Run route-top-2 is the same
+flow with both changes: global overflow 1,112 tracks before detailed
+routing, no violation after it, setup +75.1 ps and hold +71.0 ps at SS and
++41.6 ps at FF on the flow's timing.

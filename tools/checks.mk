@@ -30,12 +30,12 @@ CHECK_SRAM_MODELS  := tb/sram/fakeram7_256x32.sv tb/sram/fakeram7_64x21.sv
 check_sim_run = timeout $(CHECK_TIMEOUT) $(CHECK_SIM) sim -f $(1) --top $(2) --seed $(3) \
                 --threads $(CHECK_THREADS) $(if $(5),-sdf typ:$(2)=$(CHECK_SDF) -notimingchecks) > $(4) 2>&1
 
-.PHONY: check-ir-cells
+.PHONY: check-ir-cells check-utilization
 .PHONY: checks checks-slice check-scan check-scan-slice check-scan-top check-scan-enable-pace check-xprop \
         check-xprop-rtl check-xprop-netlist check-vt check-vt-slice check-clock-slew \
         check-clock-slew-slice check-clock-slew-top check-flat-timing check-flat-timing-slice
 
-checks: check-scan check-xprop check-vt check-clock-slew check-flat-timing check-ir-cells
+checks: check-scan check-xprop check-vt check-clock-slew check-flat-timing check-ir-cells check-utilization
 
 checks-slice: check-scan-slice check-scan-enable-pace check-xprop check-vt-slice check-clock-slew-slice
 
@@ -258,3 +258,9 @@ IR_TOP_DIR ?= $(FLAT_TOP_SIGNOFF)/ir
 
 check-ir-cells:
 	python3 scripts/ir_cells.py --dir $(IR_TOP_DIR) --volts 0.7 --limit-pct 2.5 --block u_slice_
+
+# ----------------------------------------------------------------------------
+# Routed slice utilization
+# ----------------------------------------------------------------------------
+check-utilization:
+	python3 scripts/slice_utilization.py --def $(CHECK_SLICE_PNR)/9_final.def

@@ -10,11 +10,12 @@ Balistes-TDU project checks
 =========
 
 Sign-off measures timing, the electrical limits, the layout and the power
-grid. Six short checks of the project cover what it does not measure: the
+grid. Seven short checks of the project cover what it does not measure: the
 scan chains in shift, the outputs after reset from an unknown start, the
 share of SLVT cells, the slew of the clock tree, the timing of the top and
 its slices as one flat design, and the static drop at the top's own cells,
-which stands in where sign-off reduces each slice to one node. Each prints its figure, fails on a miss
+which stands in where sign-off reduces each slice to one node, and the
+routed slice's utilization. Each prints its figure, fails on a miss
 and fails when it cannot run, so a missing input, tool or result line is
 never taken for a pass.
 
@@ -46,6 +47,8 @@ Target                  Reads                           Pass rule
 ``check-ir-cells``      node voltages of the top's      worst static drop at the top's own cells,
                         sign-off drop run               slices left out, at most the top's 2.5%
                                                         share on VDD and on VSS
+``check-utilization``   routed slice DEF                cells, taps and macros at least 52% of the
+                                                        slice core
 ======================  ==============================  ===========================================
 
 The latest stage is the highest-numbered layout database from scan

@@ -38,6 +38,41 @@ lef  = "$pnr/slice/tdu_slice.lef"
 gds  = "$pnr/slice/tdu_slice.gds"
 lib  = { slow = "$pnr/slice/tdu_slice_ss.lib", typical = "$pnr/slice/tdu_slice_tt.lib", fast = "$pnr/slice/tdu_slice_ff.lib" }
 
+# Reset crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clk_rst.u_core_sync.first_n", "u_clk_rst.u_core_sync.second_n",
+          "u_clk_rst.g_port[0].u_port_sync.first_n", "u_clk_rst.g_port[0].u_port_sync.second_n",
+          "u_clk_rst.g_port[1].u_port_sync.first_n", "u_clk_rst.g_port[1].u_port_sync.second_n",
+          "u_clk_rst.g_port[2].u_port_sync.first_n", "u_clk_rst.g_port[2].u_port_sync.second_n"]
+reason = "rst_n asserts at once and leaves through the core's two-stage synchronizer and one for each port group (specification, resets)"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_clk_rst.core_stage_n", "u_clk_rst.core_rst_n", "u_clk_rst.row_rst_n",
+          "u_clk_rst.g_port[0].release_n", "u_clk_rst.g_port[1].release_n", "u_clk_rst.g_port[2].release_n"]
+reason = "reset pipeline stages: rst_n clears each at once and each releases one core cycle after the synchronizer or stage before it, so only the release is timed (design review, case L3)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_clk_rst.u_lite_sync.first_n", "u_clk_rst.u_lite_sync.second_n"]
+reason = "cfg_rst_n asserts at once and leaves through the lite domain's two-stage synchronizer (specification, resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cfg_rst_n"]
+to     = ["u_clk_rst.u_config_sync.first"]
+reason = "the core sees the configuration reset through a synchronizer of its own, also with the lite clock stopped (design review, case S3)"
+
+[[crossing]]
+scheme = "other"
+from   = ["cfg_rst_n"]
+to     = ["u_clk_rst.lite_stage_n", "u_clk_rst.lite_rst_n"]
+reason = "reset pipeline stages of the lite domain: cleared at once, released one lite cycle after the synchronizer or stage before it"
+
 # Ports that the interface fixes
 [[allow]]
 what   = "constant_output"

@@ -27,3 +27,4 @@ route-top-1,2026-12-24,tdu_top,route,14.6,0,38.8,1462,0,113934,e24fbad,first rou
 signoff-b0-2,2026-12-24,tdu_slice_b0,sign-off,24.9,0,9.3,0,0,11759,3f7a83d,SIGNOFF PASS on the M2-M5 A0; ECO 82 added 30 removed 0 moved; 185 nets rerouted; loop +131.0 ps at SS on sign-off parasitics; figures recorded
 signoff-top-1,2026-12-24,tdu_top,sign-off,51.2,0,2.7,,32654,113934,e24fbad,SIGNOFF FAIL: timing electrical LVS pass; V6 spacing in rail stacks; IR 3.12% at slice single nodes (cells 2.31%); gatesim seed 2 at time 0; stale pending rows
 route-top-2,2026-12-24,tdu_top,route,75.1,0,41.6,1112,0,113934,12a2176,V6 cut pitch 80 nm in the rail stacks; six north edge pins moved; 0 violations
+signoff-top-2,2026-12-24,tdu_top,sign-off,10.2,0,6.2,,0,113934,12a2176,SIGNOFF OPEN: 27 checks pass; open gatesim (seed 2 at time 0) and ir (slices as single nodes; cells 2.31%); flat shift FF hold -0.6 ps; figures recorded

@@ -170,11 +170,11 @@ C5     Top M6 wires over the slice's M5 signals    Minor     None yet: neither l
 C6     The signed-off A0 and B0 slices used M6,    Minor     Slice A0 signed off again and B0's   Sign-off runs signoff-a0-2 and the B0
        so their records no longer describe the               ECO run again on the new A0          ECO's run
        slice
-C7     The top put no buffer on its ports, which   Serious   Every port gets a buffer; the texel  Sign-off ``electrical`` at the top
-       the electrical sign-off asks for                      outputs' buffers join their lane
+C7     The top put no buffer on its ports, which   Serious   Every port gets a buffer; the texel  Sign-off ``electrical`` passes (run
+       the electrical sign-off asks for                      outputs' buffers join their lane     signoff-top-2)
                                                              output clusters
-C8     After the clock tree, ``test_mode`` to      Minor     Open: the bound leaves out the       Top sign-off timing
-       ``tex_valid`` missed its 1,313 ps bound               clock latency that the output
-       by 268 ps on an early tree                            delay follows
+C8     After the clock tree, ``test_mode`` to      Minor     The repaired and routed top meets    Sign-off ``slack`` passes in both modes
+       ``tex_valid`` missed its 1,313 ps bound               the bound                            (run signoff-top-2)
+       by 268 ps on an early tree
 =====  ==========================================  ========  ===================================  ==========================================
 

@@ -336,9 +336,10 @@ foreach check $checks {
   if {$wns < 0} {
     miss "$check slack [ps $wns] ps, TNS [ps $tns] ps"
   }
-  set handle [open $report.$check.rpt w]
-  puts $handle [with_output_to_variable paths {report_checks -path_delay $side -group_path_count 20 -fields {slew cap fanout}}]
-  close $handle
+  report_checks -path_delay $side -group_path_count 20 -fields {slew cap fanout} > $report.$check.rpt
+  if {[file size $report.$check.rpt] < 100} {
+    miss "no paths written to $report.$check.rpt"
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -49,8 +49,12 @@ mutants pass.
 The flat timing script, on this run's and signoff-a0-2's parasitics,
 gives setup +12.3 ps at SS (sign-off of the top alone +10.2 ps), hold
 +13.1 ps at SS and +6.2 ps at FF in ``func``, and hold -0.6 ps at FF in
-``shift`` on one path, against +6.2 ps for the top alone. The script
-writes no path for that miss, so its place is not known yet. Inside the
+``shift`` on one path, against +6.2 ps for the top alone: the input path
+from ``s_axil_arvalid`` to ``u_cfg_regs.ar_ready``. The constraints set
+port delays against the mean clock arrival, which in the flat run also
+counts the slices' registers, so port paths move by a few ps against the
+top's own run. The script's path reports were empty until the report was
+written straight to its file. Inside the
 slices hold is +8.9 ps at FF, and paths entering and leaving them keep at
 least 14.3 ps.
 

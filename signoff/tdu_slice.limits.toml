@@ -28,3 +28,8 @@ name           = ["scan_clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at RTL freeze: the routed slice at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 11500

@@ -94,3 +94,9 @@ max    = 10
 [[goal]]
 figure = "bench_max_decode_cycles_per_block"
 max    = 4.0
+
+# outline at RTL freeze: 1.4 times as tall as wide, slices at 52%
+# utilization, channels and strips at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max    = 110000

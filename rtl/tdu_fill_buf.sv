@@ -110,10 +110,16 @@ module tdu_fill_buf
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_valid |-> count < (INDEX_BITS+1)'(DEPTH))
+  // Checks start once a reset has acted, since from a random start the
+  // state ahead of the first reset is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) fill_valid |-> count < (INDEX_BITS+1)'(DEPTH))
     else $error("fill buffer overflow");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid |-> owner_valid)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) head_valid |-> owner_valid)
     else $error("fill without a send-order entry");
 `endif
 

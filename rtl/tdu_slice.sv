@@ -476,6 +476,12 @@ module tdu_slice
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has acted, since from a random start the
+  // state ahead of the first reset is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) if (reset_n === 1'b0) reset_seen <= 1'b1;
+
   int requests_held;
   int responses_out;
   int misses_out;
@@ -496,34 +502,34 @@ module tdu_slice
   end
 
   // Link credits at the ports
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) responses_out <= RESP_CREDITS)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) responses_out <= RESP_CREDITS)
     else $error("response sent without a credit");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) misses_out <= MISS_CREDITS)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) misses_out <= MISS_CREDITS)
     else $error("miss sent without a credit");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) requests_held <= REQ_CREDITS)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) requests_held <= REQ_CREDITS)
     else $error("request sent without a credit");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) responses_out >= 0 && misses_out >= 0 && requests_held >= 0)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) responses_out >= 0 && misses_out >= 0 && requests_held >= 0)
     else $error("credit returned for no transfer");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) fill_valid |-> fills_owed > 0)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) fill_valid |-> fills_owed > 0)
     else $error("fill without a send-order entry");
 
   // The top starts an invalidation only while the slice is idle
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) inval_start |-> idle)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) inval_start |-> idle)
     else $error("invalidation while the slice is busy");
 
   // Slot and buffer accounting
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) slot_count <= SLOT_BITS'(SLOTS))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) slot_count <= SLOT_BITS'(SLOTS))
     else $error("response slot count out of range");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
                    int'(slot_reserve) + int'(fill_reserve) <= int'(slot_available))
     else $error("response slot reserved without one free");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) held_push |-> held_count < 2'(OUTPUT_DEPTH) || held_pop)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) held_push |-> held_count < 2'(OUTPUT_DEPTH) || held_pop)
     else $error("output buffer overflow");
 `endif
 

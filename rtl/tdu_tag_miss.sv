@@ -601,6 +601,12 @@ module tdu_tag_miss
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has acted, since from a random start the
+  // state ahead of the first reset is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+
   logic [TAG_WORD_BITS-1:0] shadow_word [LINES];
 
   always_ff @(posedge clk) begin
@@ -609,56 +615,56 @@ module tdu_tag_miss
   end
 
   // The input buffer never overflows: the sender holds one credit an entry
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffer_push |-> buffer_count < (BUFFER_BITS+1)'(BUFFER_DEPTH))
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) buffer_push |-> buffer_count < (BUFFER_BITS+1)'(BUFFER_DEPTH))
     else $error("input buffer overflow");
 
   // The queue never overflows: lookups wait while it cannot take one more miss
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) enqueue |-> queue_count < (INDEX_BITS+1)'(QUEUE_DEPTH))
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) enqueue |-> queue_count < (INDEX_BITS+1)'(QUEUE_DEPTH))
     else $error("miss queue overflow");
 
   // A fill is taken only for a sent primary
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) owner_taken |-> owner_valid)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) owner_taken |-> owner_valid)
     else $error("fill without a send-order entry");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) miss_taken |-> miss_valid)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) miss_taken |-> miss_valid)
     else $error("miss sent with nothing to send");
 
   // Tag word state is one-hot or idle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) decide_valid |-> !(word_valid && word_pending))
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) decide_valid |-> !(word_valid && word_pending))
     else $error("tag word both valid and pending");
 
   // A pending line is always locked by its primary
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lookup && word_pending |-> locked)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) lookup && word_pending |-> locked)
     else $error("pending line without a queue entry");
 
   // The head re-lookup never finds its line pending, because every older
   // primary of the line has completed before it leaves the queue
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) probe |-> !word_pending)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) probe |-> !word_pending)
     else $error("re-lookup found its line pending");
 
   // The owner of a fill is a waiting primary
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                    owner_taken |-> entry_valid[owner_entry] && entry_kind[owner_entry] == KIND_PRIMARY &&
                                    entry_state[owner_entry] == STATE_WAITING)
     else $error("fill owner is not a waiting primary");
 
   // Entries marked by a fill event wait for that fill's tag
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_event_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                      done_fire && g_entry[i].event_match |-> entry_data[i].tag == done_held_tag)
       else $error("fill completion marks an entry of another tag");
   end
 
   // Replays and lookups never meet in the bank stage
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) replay_valid |-> !lookup)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) replay_valid |-> !lookup)
     else $error("replay and lookup in one bank cycle");
 
   // No lookup during a tag write or clear
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_write |-> !issue_lookup && !probe_issue)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) tag_write |-> !issue_lookup && !probe_issue)
     else $error("tag read during a tag write");
 
   // A read that no write of its cycle bypasses returns the last word written
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clearing)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || clearing)
                    decide_valid && !(tag_write && tag_write_line == decide_line) |-> word == shadow_word[decide_line])
     else $error("tag word read differs from the last write");
 `endif

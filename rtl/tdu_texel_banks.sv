@@ -438,33 +438,39 @@ module tdu_texel_banks
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_push |-> !write_full)
+  // Checks start once a reset has acted, since from a random start the
+  // state ahead of the first reset is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) write_push |-> !write_full)
     else $error("bank write queue overflow");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) decoded_valid |-> track_count != 0)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) decoded_valid |-> track_count != 0)
     else $error("decoded subblock without an owner");
 
   // The decoder has no stall, so a captured answer must have left before the
   // next block's last subblock
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) track_pop |-> !capture_valid || answer_taken)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) track_pop |-> !capture_valid || answer_taken)
     else $error("captured answer overwritten");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) failure_take |-> !failure_valid)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) failure_take |-> !failure_valid)
     else $error("failure answer overwritten");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) decode_take |-> decode_room)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) decode_take |-> decode_room)
     else $error("decoder offered a block without room");
 
   // A taken bank cycle is free of reads
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) steal_held |-> !access_read)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) steal_held |-> !access_read)
     else $error("read in a bank cycle taken for a write");
 
   // Every bank write leaves within its wait limit
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                    write_valid[write_head] |-> write_age[write_head] <= AGE_BITS'(WRITE_WAIT))
     else $error("bank write waited past its limit");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) done_valid |-> done_ready)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) done_valid |-> done_ready)
     else $error("fill completion lost");
 
   int done_count;
@@ -476,7 +482,7 @@ module tdu_texel_banks
       done_count <= done_count + int'(done_push) - int'(done_pop);
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) done_push |-> done_count < DONE_DEPTH || done_pop)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) done_push |-> done_count < DONE_DEPTH || done_pop)
     else $error("completion tag overflow");
 `endif
 

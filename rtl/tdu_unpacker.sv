@@ -224,9 +224,17 @@ module tdu_unpacker
   // Assertions
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has acted, since from a random start the
+  // state ahead of the first reset is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+
   // The pointer advances by the length that the code table gives, and the
   // shifter's copy follows it.
-  pointer_advance : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) busy && !accept |=> pointer == $past(pointer) + POINTER_BITS'($past(loop_length)));
-  pointer_copy    : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) shift_pointer == pointer);
+  pointer_advance : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) busy && !accept |=> pointer == $past(pointer) + POINTER_BITS'($past(loop_length)));
+  pointer_copy    : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) shift_pointer == pointer);
+`endif
 
 endmodule

@@ -9,11 +9,11 @@ Balistes-TDU floorplan
 1. Slice outline
 ================
 
-The slice outline is sized from the measured area of its synthesized
-netlist. Every flip-flop is counted at the area of the scan flip-flop that
-replaces it, the standard cells are then grown by the layout growth, and the
-five SRAMs are added. The core is that area over the routed utilization
-target of 52% (Balistes-TDU design specification, section 8.2).
+The slice outline is fixed from the measured area of the slice at RTL
+freeze: the standard cells, tap cells and SRAMs of the routed slice of run
+signoff-a0-2, which was laid out on a larger first outline. The core may be
+at most that area over the routed utilization target of 52% (Balistes-TDU
+design specification, section 8.2).
 
 The slice's height is not free. The top stacks four slice rows, each with a
 routing channel above it, and adds a strip on the west and east edges, and
@@ -22,31 +22,32 @@ slice height ``h``, channel ``c`` and strip ``s``::
 
    4 (h + c) = 1.4 (2 w + 2 s)
 
-The width solves ``w h = core`` with ``s`` near 9 um. The width is then
-rounded up to 1.728 um and the height to 0.54 um, so that slice pins stay on
-the M5 tracks of the top and the slice rows keep the top's rail order. The
-core stands 0.54 um inside the slice on every side.
+The width is a multiple of 1.728 um and the height of 0.54 um, so that slice
+pins stay on the M5 tracks of the top and the slice rows keep the top's rail
+order. The strip is a multiple of 0.432 um between 8 and 10 um. The core
+stands 0.54 um inside the slice on every side. The floorplan script searches
+these grids for the largest core that does not pass the limit, with the
+strip in range and the aspect within 0.005 of 1.4.
 
-The first derivation, from the netlist of the first synthesis, is given in
-the table below.
+The derivation at RTL freeze is given in the table below.
 
 =====================================  ===================
 Quantity                               Value
 =====================================  ===================
-Standard cells, as synthesized         3,412.6 um2
-Standard cells, with scan flip-flops   3,909.1 um2
-Layout growth                          16%
+Standard cells and taps, routed        4,391.8 um2
 SRAMs (four 256x32, one 64x21)         1,466.2 um2
-Routed area                            6,000.7 um2
-Core for 52%                           11,539.8 um2
-Slice outline                          133.056 x 90.180 um
-Slice core                             131.976 x 89.100 um
-Core area                              11,759.1 um2
+Routed area                            5,858.0 um2
+Core limit for 52%                     11,265.4 um2
+Slice outline                          129.600 x 88.020 um
+Slice core                             128.520 x 86.940 um
+Core area                              11,173.5 um2
+Top strip                              9.936 um
 =====================================  ===================
 
-The growth of 16% is the middle of the 8% to 24% that ASAP7 blocks show
-from the scan netlist to routing. The outline is fixed from measured area at
-RTL freeze, after which the values in the flow's plan are no longer derived.
+The first outline (133.056 x 90.180 um) was sized before RTL freeze from the
+first synthesis, with an estimated growth of 16% from the scan netlist to
+routing. On it the routed slice reached only 49.8%. On the outline above,
+the routed slice holds 52.9% (run route-4).
 
 2. Slice floorplan
 ==================
@@ -54,13 +55,20 @@ RTL freeze, after which the values in the flow's plan are no longer derived.
 2.1 SRAMs
 ---------
 
-The four bank SRAMs stand on the south edge of the core. Each has all its
-pins on its left edge on M4, so the orientation turns the pins toward a gap
-of logic. Banks 0 and 1 are mirrored (MY) with their pins to the east, and
-banks 2 and 3 are in R0 with their pins to the west. The gaps between the
-banks take shares of 1, 2 and 1 of the free width, because the middle gap
+The four bank SRAMs stand in a row at the south edge of the core. Each has
+all its pins on its left edge on M4, so the orientation turns the pins toward
+a gap of logic. Banks 0 and 1 are mirrored (MY) with their pins to the east,
+and banks 2 and 3 are in R0 with their pins to the west. The gaps between
+the banks take shares of 1, 2 and 1 of the free width, because the middle gap
 serves the pins of two banks. Banks 0 and 3 are flush with the west and east
 core edges.
+
+The banks close M1 to M4, so the slice's horizontal wires (M2 and M4) cross
+the bank row only above or below it. The banks therefore stand at least
+1.08 um above the core's south edge, and their top edge is raised to the
+next boundary of the global router's 0.57 um cells. A gcell cut by a bank's
+top edge had kept too few tracks for the wires that turn round the bank's
+corner (section 2.4).
 
 The tag SRAM stands mirrored in the north-west corner of the core, under the
 request pins, with its pins to the east. The decoder is left to the placer.
@@ -71,17 +79,17 @@ position is not met yet.
 Every SRAM is flush with the core edges that it touches. A row piece narrower
 than 14 um beside a macro gets no tap cell, so no such piece is left.
 
-The SRAM positions of the first floorplan are listed below.
+The SRAM positions are listed below (run route-4).
 
-=========  ============  ===========  =================
-SRAM       Orientation   x (um)       Pins face
-=========  ============  ===========  =================
-Bank 0     MY            0.540        east, 24.6 um gap
-Bank 1     MY            33.534       east, 49.3 um gap
-Bank 2     R0            91.162       west, 49.3 um gap
-Bank 3     R0            124.156      west, 24.6 um gap
-Tag        MY            0.540        east
-=========  ============  ===========  =================
+=========  ============  ==================  =================
+SRAM       Orientation   x, y (um)           Pins face
+=========  ============  ==================  =================
+Bank 0     MY            0.540, 1.920        east, 23.8 um gap
+Bank 1     MY            32.670, 1.920       east, 47.5 um gap
+Bank 2     R0            88.570, 1.920       west, 47.5 um gap
+Bank 3     R0            120.700, 1.920      west, 23.8 um gap
+Tag        MY            0.540, 76.320       east
+=========  ============  ==================  =================
 
 2.2 Keep-outs
 -------------
@@ -103,9 +111,15 @@ of 30 um, and both ends of every row piece carry one.
 The 52% target is met on the routed slice. At placement the utilization
 (cells, taps and SRAMs over the core) must lie between 45% and 51%, which
 leaves between 22% and 2.6% of further growth of the standard cells for the
-clock tree, the hold buffers and repair after routing. The placed slice of
-the first floorplan is at 47.3%, which reaches 52% with 13.6% of further
-growth.
+clock tree, the hold buffers and repair after routing. In run route-4 the
+placed slice is at 50.1% and the routed slice at 52.9%.
+
+At this outline the global route first left one to four tracks over the
+router's adjusted capacity, always beside bank 2, where the wires from the
+middle gap to the gap between banks 2 and 3 turn round the bank. Raising the
+banks to a boundary of the router's cells, 1.38 um above the core edge, and
+spreading the cells of such nets by routability-driven placement left none
+(section 2.1).
 
 3. Slice pins
 =============

@@ -320,8 +320,13 @@ def check_slice(checks, design, plan, masters):
     orients = [design["components"][name]["orient"] for name in banks]
     expected = [def_orient(orient) for orient in plan["bank_orients"]]
     checks.expect(orients == expected, "bank orientation", f"{' '.join(orients)} (plan {' '.join(expected)})")
-    south = [abs(design["components"][name]["y"] - core[1]) < row for name in banks]
-    checks.expect(all(south), "banks on the south core edge", f"{sum(south)} of {len(banks)} within one row")
+    raise_by = number(plan, "bank_raise")
+    gcell = number(plan, "route_gcell")
+    rise = [design["components"][name]["y"] - core[1] for name in banks]
+    south = [raise_by - 0.05 <= value <= raise_by + gcell + 0.05 for value in rise]
+    checks.expect(all(south) and len(set(rise)) == 1, "banks at the south core edge",
+                  f"{sum(south)} of {len(banks)} at one height {min(rise):.3f} um above it, "
+                  f"plan {raise_by:.2f} um plus at most one router cell")
     # The SRAM pins lie on the macro's left edge, so R0 faces them west and MY east
     for index, name in enumerate(banks):
         pins_west = design["components"][name]["orient"] in ("N", "FS")

@@ -69,14 +69,14 @@ except = [
   "u_decoder.u_unpacker.shift_pointer[4]", "u_decoder.u_unpacker.shift_pointer[5]",
   "u_decoder.u_unpacker.shift_pointer[6]", "u_decoder.u_unpacker.shift_pointer[7]",
   # Gates of the A0 cones, removed once nothing reads them
-  "u_decoder._3648_", "u_decoder._3649_", "u_decoder._3651_", "u_decoder._3652_",
-  "u_decoder._3660_", "u_decoder._3663_", "u_decoder._3664_", "u_decoder._3673_",
-  "u_decoder._3674_", "u_decoder._3679_", "u_decoder._3680_", "u_decoder._3681_",
-  "u_decoder._3699_", "u_decoder._3702_", "u_decoder._3703_", "u_decoder._3712_",
+  "remap2976", "remap2977", "remap2989", "u_decoder._3648_", "u_decoder._3649_",
+  "u_decoder._3651_", "u_decoder._3652_", "u_decoder._3663_", "u_decoder._3664_",
+  "u_decoder._3673_", "u_decoder._3674_", "u_decoder._3679_", "u_decoder._3680_",
+  "u_decoder._3681_", "u_decoder._3702_", "u_decoder._3703_", "u_decoder._3712_",
   "u_decoder._3713_", "u_decoder._3719_", "u_decoder._3720_", "u_decoder._3725_",
   "u_decoder._3726_", "u_decoder._3730_", "u_decoder._3731_", "u_decoder._3732_",
-  "u_decoder._3735_", "u_decoder._3736_", "u_decoder._3737_", "u_decoder._3738_",
-  "u_decoder._3739_", "u_decoder._3740_"
+  "u_decoder._3735_", "u_decoder._3736_", "u_decoder._3737_", "u_decoder._3739_",
+  "u_decoder._3740_"
 ]
 reason = "stepping B0 decodes allocation code 7 as a flat subblock: the bit pointer advances by 3 and every residual is zero, so these registers take new logic and the A0 pointer gates that nothing reads are removed"
 

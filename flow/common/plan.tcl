@@ -15,9 +15,11 @@ set strip_step            0.432
 # Slice outline and utilization
 # ----------------------------------------------------------------------------
 set slice_util_target     0.52
-set slice_layout_growth   0.16
 set slice_util_placed     {0.45 0.51}
 set slice_core_margin     0.54
+
+# Cells, taps and SRAMs of the routed slice at RTL freeze (um2, run signoff-a0-2)
+set slice_routed_area     5858.0
 
 # ----------------------------------------------------------------------------
 # Slice macros
@@ -28,6 +30,12 @@ set bank_orients          {MY MY R0 R0}
 set bank_gap_shares       {1 2 1}
 set tag_orient            MY
 set macro_halo            2.0
+# Banks stand at least this far (um) above the core's south edge, so that
+# the wires that cross the bank row east to west find tracks under the banks
+# as well as over them. Their top edge is then raised to a boundary of the
+# global router's cells, so the cells just above the banks keep every track.
+set bank_raise            1.08
+set route_gcell           0.57
 set pin_side_band         2.0
 
 # ----------------------------------------------------------------------------

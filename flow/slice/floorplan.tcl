@@ -10,65 +10,46 @@ link_design tdu_slice
 read_constraints
 
 set block [ord::get_db_block]
-set db    [ord::get_db]
-
-# ----------------------------------------------------------------------------
-# Measured area
-# ----------------------------------------------------------------------------
-# Flops are counted at the area of their scan twin, which replaces them next.
-proc master_area {master} {
-  return [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-}
-
-set cell_area  0.0
-set macro_area 0.0
-set scan_extra 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [master_area $master]}]
-    continue
-  }
-  set cell_area [expr {$cell_area + [master_area $master]}]
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    set scan_extra [expr {$scan_extra + [master_area $twin] - [master_area $master]}]
-  }
-}
-set scan_area   [expr {$cell_area + $scan_extra}]
-set routed_area [expr {$scan_area * (1.0 + $slice_layout_growth) + $macro_area}]
-set core_target [expr {$routed_area / $slice_util_target}]
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The slice height follows from the top's aspect: rows * (h + channel) equals
-# aspect * (columns * w + 2 * strip). The width solves w * h = core_target.
-set strip_nominal [expr {$top_strip_max - 1.0}]
-set quad_a [expr {$top_aspect * $top_columns / double($top_rows)}]
-set quad_b [expr {(2.0 * $top_aspect * $strip_nominal - $top_rows * $top_channel) / double($top_rows)}]
-set width  [expr {(-$quad_b + sqrt($quad_b * $quad_b + 4.0 * $quad_a * $core_target)) / (2.0 * $quad_a)}]
-set width  [snap_up $width $slice_width_step]
-set height [snap_up [expr {$core_target / ($width - 2 * $slice_core_margin) + 2 * $slice_core_margin}] \
-  $slice_height_step]
-
-# Grow the side whose step brings the strip back inside its limits
-while {1} {
-  set die_height [expr {$top_rows * ($height + $top_channel)}]
-  set strip [snap_down [expr {($die_height / $top_aspect - $top_columns * $width) / 2.0}] $strip_step]
-  if {$strip > $top_strip_max} {
-    set width [expr {$width + $slice_width_step}]
-  } elseif {$strip < $top_strip_min} {
-    set height [expr {$height + $slice_height_step}]
-  } else {
-    break
+# The outline is the one on the slice grids whose core is the largest that
+# the routed area still fills to the utilization target, with four slice rows
+# and their channels 1.4 times as tall as two columns and their strips.
+set core_limit [expr {$slice_routed_area / $slice_util_target}]
+set best_core  0.0
+for {set columns 1} {$columns <= 200} {incr columns} {
+  set w [expr {round($columns * $slice_width_step * 1000) / 1000.0}]
+  for {set rows 1} {$rows <= 400} {incr rows} {
+    set h [expr {round($rows * $slice_height_step * 1000) / 1000.0}]
+    set core [expr {($w - 2 * $slice_core_margin) * ($h - 2 * $slice_core_margin)}]
+    if {$w <= 2 * $slice_core_margin || $h <= 2 * $slice_core_margin || $core > $core_limit || $core <= $best_core} {
+      continue
+    }
+    set die_height [expr {$top_rows * ($h + $top_channel)}]
+    set s [snap_down [expr {($die_height / $top_aspect - $top_columns * $w) / 2.0}] $strip_step]
+    if {$s < $top_strip_min || $s > $top_strip_max} {
+      continue
+    }
+    if {abs($die_height / ($top_columns * $w + 2 * $s) - $top_aspect) > $top_aspect_tolerance} {
+      continue
+    }
+    set best_core $core
+    set width     $w
+    set height    $h
+    set strip     $s
   }
 }
+if {$best_core == 0.0} {
+  error [format "no slice outline holds %.1f um2 at %.0f%% within the top's aspect and strip limits" \
+    $slice_routed_area [expr {100 * $slice_util_target}]]
+}
 
-puts [format "slice area: cells %.1f um2, with scan %.1f um2, SRAMs %.1f um2" $cell_area $scan_area $macro_area]
-puts [format "slice area: routed estimate %.1f um2 (growth %.0f%%), core for %.0f%% %.1f um2" \
-  $routed_area [expr {100 * $slice_layout_growth}] [expr {100 * $slice_util_target}] $core_target]
-puts [format "slice outline: %.3f x %.3f um, top strip %.3f um" $width $height $strip]
+puts [format "slice area: routed %.1f um2, core at most %.1f um2 for %.0f%%" \
+  $slice_routed_area $core_limit [expr {100 * $slice_util_target}]]
+puts [format "slice outline: %.3f x %.3f um, core %.1f um2 (%.1f%%), top strip %.3f um" $width $height \
+  $best_core [expr {100 * $slice_routed_area / $best_core}] $strip]
 
 # The core stands off the die edge, so that the supply reaches the edge only
 # through the M6 pins and no strap comes near the signal pins
@@ -107,9 +88,13 @@ set bank_width [to_um [[[lindex $banks 0] getMaster] getWidth]]
 set free_width [expr {$core_right - $core_left - [llength $banks] * $bank_width}]
 set share_sum  [tcl::mathop::+ {*}$bank_gap_shares]
 
+set bank_height [to_um [[[lindex $banks 0] getMaster] getHeight]]
+set bank_top    [expr {ceil(($core_bottom + $bank_raise + $bank_height) / $route_gcell - 1e-6) * $route_gcell}]
+set bank_bottom [expr {$bank_top - $bank_height}]
+
 set x $core_left
 foreach bank $banks orient $bank_orients share [concat $bank_gap_shares 0] {
-  place_macro -macro_name [$bank getName] -location [list $x $core_bottom] -orientation $orient
+  place_macro -macro_name [$bank getName] -location [list $x $bank_bottom] -orientation $orient
   set x [expr {$x + $bank_width + $free_width * $share / $share_sum}]
 }
 

@@ -12,7 +12,9 @@ set_max_fanout $max_fanout [current_design]
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-global_placement -incremental -timing_driven -density $slice_density
+# Routability-driven as well: cells whose nets wrap round the banks' corners
+# are spread, since east-west wires cross the bank row only above or below it
+global_placement -incremental -timing_driven -routability_driven -density $slice_density
 
 # Cells keep one free site on each side while they are legalized here. The
 # miss queue's AO32 and AO33 muxes between banks 0 and 1 had otherwise packed

@@ -148,13 +148,37 @@ for {set copy 0} {$copy < $copies} {incr copy} {
   lappend flat_nets $net
 }
 
+# A scan input, or a hold buffer that leads only to scan inputs, stays on the
+# ungated output. The chain passes a field bit on through such buffers where
+# the scan path needed hold delay.
+proc scan_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isOutputSignal] && ![scan_only $load]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set index 0
 foreach bit $field_bits {
   set output [subblock_output $bit]
   set gate [new_cell $field_gate]
   set gated [new_net]
   foreach iterm [$output getITerms] {
-    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+    if {![$iterm isOutputSignal] && ![scan_only $iterm]} {
       connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $gated
     }
   }

@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all test bench ci handoff signoff signoff-slice signoff-top clean
+.PHONY: all test bench ci handoff signoff signoff-slice signoff-top bump-sources check-bump-sources clean
 
 all: handoff
 
@@ -59,8 +59,21 @@ signoff: signoff-slice signoff-b0 signoff-top checks
 signoff-slice: pnr-slice-handoff
 	signoff run signoff/tdu_slice.toml -j 4 --out build/signoff/tdu_slice
 
-signoff-top: synth-top pnr-top-final
+signoff-top: synth-top pnr-top-final check-bump-sources
 	signoff run signoff/tdu_top.toml -j 4 --out build/signoff/tdu_top
+
+# The top's bump feed points follow its grid: generated and committed, and
+# compared with the grid of the current layout before each sign-off
+TOP_POWER_SOURCES := signoff/tdu_top.power.toml
+
+bump-sources: build/pnr/top/2_pdn.odb
+	python3 scripts/bump_sources.py build/pnr/top/2_pdn.def $(TOP_POWER_SOURCES)
+
+check-bump-sources: build/pnr/top/2_pdn.odb
+	@mkdir -p build/checks
+	python3 scripts/bump_sources.py build/pnr/top/2_pdn.def build/checks/tdu_top.power.toml
+	diff -u $(TOP_POWER_SOURCES) build/checks/tdu_top.power.toml \
+	  || { echo "FAIL bump sources: $(TOP_POWER_SOURCES) differs from the grid, run make bump-sources"; exit 1; }
 
 # The slice is the main partition: CI takes it through placement and holds
 # it to the floorplan, and judges the top's constraints on its netlist.

@@ -24,8 +24,11 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8  -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 4.0
+# M8 and M9 carry only supply, and in sign-off their sheet resistance equals
+# M7's. They get the widest strap that M8 allows, at a quarter of the bump
+# pitch, so the bumps' current reaches the slices' M6 pins over more copper.
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.6   -pitch 10.8  -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.6   -pitch 10.8  -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 # The stacks' V6 arrays need the wider pitch as well, or their cuts stand
 # 34 nm apart where the deck asks for 45

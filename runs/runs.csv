@@ -33,5 +33,5 @@ route-4,2026-12-24,tdu_slice,route,52.1,0,38.4,0,0,11407,e45aa5c,outline 129.600
 signoff-a0-3,2026-12-24,tdu_slice,sign-off,60.3,0,8.3,0,0,11407,e45aa5c,SIGNOFF PASS; utilization 52.9%; power 30.6 mW; figures recorded
 eco-b0-3,2026-12-24,tdu_slice_b0,ECO patch,,,,,,11407,dcb2784,82 added 30 removed 0 moved; hold buffers on a scan path kept on the ungated output after the frozen check failed on one register
 signoff-b0-3,2026-12-24,tdu_slice_b0,sign-off,24.2,0,8.3,0,0,11407,dcb2784,SIGNOFF PASS; figures recorded
-route-top-3,2026-12-24,tdu_top,route,-22.3,-73.7,36.5,1187,0,109106,b4928f5,outline 279.072 x 390.960 um; M8 and M9 2.0 um at 10.8 um; flow misses on scan_in to slice 6 only; 0 violations
-signoff-top-3,2026-12-24,tdu_top,sign-off,27.1,0,7.1,,0,109106,b4928f5,SIGNOFF FAIL: port skew 50.4 ps against 46.9 ps; IR 2.32% VDD at slice nodes (1.38% at cells); gatesim passes from every start; figures recorded
+route-top-3,2026-12-24,tdu_top,route,-22.3,-73.7,36.5,1187,0,109106,7c4cafe,outline 279.072 x 390.960 um; M8 and M9 2.0 um at 10.8 um; flow misses on scan_in to slice 6 only; 0 violations
+signoff-top-3,2026-12-24,tdu_top,sign-off,27.1,0,7.1,,0,109106,7c4cafe,SIGNOFF FAIL: port skew 50.4 ps against 46.9 ps; IR 2.32% VDD at slice nodes (1.38% at cells); gatesim passes from every start; figures recorded

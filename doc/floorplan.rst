@@ -178,16 +178,18 @@ routing channel runs above each slice row, the one above row 0 forming the
 north edge. A strip runs down the west and east edges. Slice ``n`` stands in
 row ``n / 2`` from the north, in the west column for even ``n``.
 
-The top's sizes for the first floorplan are listed below.
+The top's sizes, which follow from the slice outline of section 1, are
+listed below.
 
 =====================================  ===================
 Quantity                               Value
 =====================================  ===================
-Die                                    285.120 x 399.600 um
-Aspect (height over width)             1.4015
+Die                                    279.072 x 390.960 um
+Die area                               109,106 um2
+Aspect (height over width)             1.4009
 Channels                               4 x 9.720 um
-West and east strips                   9.504 um each
-Slice pitch                            133.056 x 99.900 um
+West and east strips                   9.936 um each
+Slice pitch                            129.600 x 97.740 um
 =====================================  ===================
 
 The channel is 18 pairs of rows, so every slice row starts on the same rail
@@ -237,8 +239,8 @@ Layer    Direction    Width       Pitch      Use
 =======  ===========  ==========  =========  =================================
 M1, M2   horizontal   0.018 um    0.54 um    rails in channels and strips
 M7       vertical     0.544 um    10.8 um    straps over the whole die
-M8       horizontal   1.6 um      21.6 um    mesh
-M9       vertical     1.6 um      21.6 um    mesh and supply pins
+M8       horizontal   2.0 um      10.8 um    mesh
+M9       vertical     2.0 um      10.8 um    mesh and supply pins
 =======  ===========  ==========  =========  =================================
 
 The rails reach M7 through stacked vias. The same M7 straps cross the slices
@@ -250,8 +252,19 @@ cuts stand 0.08 um apart, in the slices' connections and in the rails'
 stacks alike, and the V8 cuts 0.114 um apart, as the kit's spacing rules
 need. The rail on the north edge rises through stacks whose M5 pads reach
 the edge, so a signal pin that stands within 0.1 um of one moves along the
-edge by whole M5 tracks (six pins in run route-top-2). M8 and M9 carry the extraction rules' resistance in every stage,
-because the kit's wire values give them none.
+edge by whole M5 tracks (six pins in run route-top-2). M8 and M9 carry the
+extraction rules' resistance in every stage, because the kit's wire values
+give them none.
+
+M8 and M9 carry only supply, so their straps take the widest width that M8
+allows at a quarter of the bump pitch. With 1.6 um straps at 21.6 um the
+static drop read 3.12% at the slice nodes (run signoff-top-2), and with the
+present mesh it reads 2.32%, against the top's share of 2.5% (run
+signoff-top-3). Each rail's bumps stand on a 43.2 um grid at crossings of
+its own M8 and M9 straps, the VSS grid offset from the VDD grid by about half
+the bump pitch, and each bump feeds its M9 strap at three points 6 um apart.
+The sign-off's feed points are generated from the laid grid by ``make
+bump-sources`` and checked against it before every sign-off.
 
 8. Top logic placement
 ======================

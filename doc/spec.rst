@@ -47,7 +47,8 @@ Cache                              8 slices x 64 blocks, 8 KiB a slice of
                                    decoded texels
 SRAMs                              40 (a 64x21 tag SRAM and four 256x32 texel
                                    banks a slice)
-Planned size                       25,000 cells a slice, 15,000 at the top
+Size                               25,600 placed cells a slice and 42,000
+                                   at the top, 247,000 in all (section 8.1)
 =================================  ==========================================
 
 2. Block format
@@ -594,7 +595,22 @@ hold repair. The sign-off modes hold them by case analysis.
 
 The slice count is ``NUM_SLICES`` in ``tdu_pkg``. It was set from the first
 synthesis to the value, 6 or 8, that brings the total nearer 215,000 cells.
-The counts stand in the README.
+The plan had estimated 25,000 cells a slice and 15,000 at the top. The
+measured counts are given in the table below, without tap and filler cells.
+
+=========  ===============  ================  ===================
+Level      Synthesized      Placed, routed    Run
+=========  ===============  ================  ===================
+Slice      20,295           25,641            route-4
+Top        22,010           41,962            route-top-3
+Total      184,370          247,090           eight slices and top
+=========  ===============  ================  ===================
+
+The slice grows by a quarter from synthesis to routing (scan, port and
+repair buffers, the clock tree and hold buffers). The top is nearly three
+times its estimate, because the crossbar's input buffers and lane outputs
+take 12,400 cells and its long wires over the slices take repeaters and
+about 8,100 hold buffers.
 
 8.2 Floorplan
 -------------

@@ -54,7 +54,10 @@ test: decoder-check test-slice test-top bench
 
 handoff: pnr-slice-handoff eco-b0 pnr-top-handoff
 
-signoff: signoff-slice signoff-b0 signoff-top checks
+# The project's checks read the sign-off runs' layouts and reports, so they
+# follow the runs
+signoff: signoff-slice signoff-b0 signoff-top
+	$(MAKE) checks
 
 signoff-slice: pnr-slice-handoff
 	signoff run signoff/tdu_slice.toml -j 4 --out build/signoff/tdu_slice

@@ -62,7 +62,9 @@ signoff: signoff-slice signoff-b0 signoff-top
 signoff-slice: pnr-slice-handoff
 	signoff run signoff/tdu_slice.toml -j 4 --out build/signoff/tdu_slice
 
-signoff-top: synth-top pnr-top-final check-bump-sources
+# The top's sign-off judges each slice copy by the slice's own run on the
+# same GDS, so that run comes first
+signoff-top: synth-top pnr-top-final check-bump-sources signoff-slice
 	signoff run signoff/tdu_top.toml -j 4 --out build/signoff/tdu_top
 
 # The top's bump feed points follow its grid: generated and committed, and

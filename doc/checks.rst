@@ -42,8 +42,10 @@ Target                  Reads                           Pass rule
 ``check-flat-timing``   netlists and parasitics of the  no negative setup slack at SS and no
                         sign-off runs of both levels,   negative hold slack at SS and FF, in
                         constraints of each mode        ``func`` and ``shift``, with every net
-                                                        annotated, and FF hold into the slices
-                                                        within 5 ps of the top's sign-off
+                                                        annotated, FF hold into the slices
+                                                        within 5 ps of the top's sign-off, every
+                                                        port delay as in the top's sign-off, and
+                                                        no negative slack with the coupling bound
 ``check-ir-cells``      node voltages of the top's      worst static drop at the top's own cells,
                         sign-off drop run               slices left out, at most the top's 2.5%
                                                         share on VDD and on VSS
@@ -267,9 +269,9 @@ each copy by instance path. No LEF is read, so every cell links from its
 Liberty view alone.
 
 The constraints are the top's sign-off constraints of each mode. Clocks are
-propagated, and the port budgets count from the mean clock arrival at the
-registers, as in sign-off. Each mode and corner runs in its own session of
-the router. SS is judged on setup and hold, and FF on hold. The SRAMs are
+propagated, and the port budgets count from the reference register that the
+top's sign-off chose (section 6.3). Each mode and corner runs in its own
+session of the router. SS is judged on setup and hold, and FF on hold. The SRAMs are
 timed on their typical view with the derate of the constraints, so every
 figure through them is an estimate.
 
@@ -299,7 +301,13 @@ A session fails where:
 * the top's sign-off report is missing or lacks the slack of the mode and
   corner,
 * the hold into the slices differs from the top's sign-off by more than
-  5 ps, or either figure is missing.
+  5 ps, or either figure is missing,
+* the sign-off's timing facts or constraints of the mode and corner are
+  missing or cut off, a clock of the port delays has no reference row, or
+  any port delay differs from the sign-off's in value, clock or reference
+  register,
+* the coupling bound cannot be made, a net does not carry exactly the
+  capacitance that the bound added, or a slack is negative with the bound.
 
 Every miss is printed, and the figures are printed as far as the session
 can time the design. A net that crosses into a slice is annotated by both
@@ -311,41 +319,103 @@ driver as annotated in part. Without the top's file the router lists
 drivers annotated in part only at the copy read last, so the count in part
 is complete only once the top's SPEF is read.
 
-6.3 Results
+6.3 Port reference
+------------------
+
+Every port budget counts from the clock arrival at one register of the top,
+which the constraints pick as the register nearest the mean arrival of the
+top's registers. The top's sign-off times each slice as a macro and leaves
+it out of that mean. A flat run would count the slices' registers as well,
+and would then pick another register, so a port path was held to another
+reference than in sign-off. A budget is agreed with the neighbouring block,
+so both runs must count it from the same register.
+
+The script therefore answers the constraints' query for the registers of a
+clock with the one register that the top's sign-off chose. It reads this
+from the ``reference`` rows of the sign-off's timing facts of the same mode
+and corner (``timing/MODE/CORNER/sta.tsv`` in the sign-off's folder). The
+constraints themselves are not changed, and every budget keeps its value.
+After reading them, the script writes the constraints out and compares
+every input and output delay with the constraints as the sign-off read them
+(``effective.sdc`` in the same folder), by port, clock, edge and value, and
+by reference register. It prints the clock latency at each reference in
+both runs, and the mean of the sign-off's own registers.
+
+6.4 Coupling bound
+------------------
+
+The top routes over the slices on M6 and M7, and the slices route signals
+and the clock on M5 under them. Neither level's extraction sees the other
+level's wires, so the capacitance between the top's M6 and the slice's M5
+is missing at both. The script bounds it and times the design again with
+the bound added.
+
+Each net gets the capacitance per length of the extraction rules that the
+flow uses, taken from the tables below at the spacing where the wire's
+capacitance to the plane is largest.
+
+=======================================  ============  ===========
+Net and length                           Rules table   fF per um
+=======================================  ============  ===========
+Top M6 wire, length over a slice         M6 over M5    0.0733
+Slice M5 wire, whole length              M5 under M6   0.0676
+=======================================  ============  ===========
+
+The bound rests on these assumptions:
+
+* The other layer is taken as full metal under or over every length. The
+  whole table value is added, although the extraction already holds part
+  of that capacitance to the substrate and to the neighbours.
+* The added capacitance goes to ground (Miller factor 1), at SS for setup
+  and hold and at FF for hold. Opposite switching of a crossing wire is not
+  covered.
+* The top's wires count only where they lie inside a slice outline, and
+  the slice's wires count in every copy.
+* Every wire on these layers has the least width of the tables. A wider
+  wire fails the check, because the table would understate it.
+
+The capacitance is added to copies of the SPEF files, spread over each
+net's nodes in proportion to the capacitance that they carry, and the
+copies are read over the first ones. The most loaded net of each level is
+measured before and after, and must gain exactly the capacitance of its
+bound. The session prints the whole design's slack and the slack of each
+copy again, and lists every endpoint that is negative with the bound, with
+its slack without it.
+
+6.5 Results
 -----------
 
-The top has no routed layout yet, so the check has not passed. The target
-``check-flat-timing-slice`` runs the script on the routed slice alone, as
-one level with no copies, and the figures of its sign-off come out again,
-as the table below shows.
+The check was run on the sign-off runs of both levels at the outlines of
+129.600 x 88.020 um for the slice and 279.072 x 390.960 um for the top.
+Every port delay matched the top's sign-off in value and reference
+register, and each reference's clock latency came within 0.1 ps of the
+sign-off's. The hold into the slices at FF in ``func`` was 39.3 ps flat
+against 39.9 ps in the top's sign-off. The worst slack without and with
+the coupling bound is given in the table below.
 
-======  ======  =====  ==========  ==============
-Mode    Corner  Check  Flat (ps)   Sign-off (ps)
-======  ======  =====  ==========  ==============
-func    SS      setup  61.9        61.9
-func    SS      hold   25.6        25.6
-func    FF      hold   7.0         7.0
-shift   SS      setup  7,098.0     7,098.1
-shift   SS      hold   25.6        25.6
-shift   FF      hold   7.0         7.0
-======  ======  =====  ==========  ==============
+======  ======  =====  =============  ==========  =================
+Mode    Corner  Check  Sign-off (ps)  Flat (ps)   Flat, bound (ps)
+======  ======  =====  =============  ==========  =================
+func    SS      setup  27.1           26.0        4.7
+func    SS      hold   18.7           19.0        17.5
+func    FF      hold   7.1            7.1         -3.0
+shift   SS      setup  4,632.4        4,552.9     4,549.3
+shift   SS      hold   18.7           19.0        17.5
+shift   FF      hold   7.1            7.1         4.3
+======  ======  =====  =============  ==========  =================
 
-The placed top, written out as a netlist and linked with the eight routed
-slice copies and their parasitics, fails in every session because it has
-no SPEF and no sign-off. Its figures show the copies unchanged inside and
-the top's missing clock tree at the boundary, as the table below shows.
+The bound adds 5.09 pF on 3,655 top nets (69.5 mm of M6 over the slices)
+and 2.09 pF on 3,622 nets of each slice (30.9 mm of M5). It takes three
+hold endpoints at FF in ``func`` below zero, all in the request lanes:
+``g_lane[0].u_lane.count[1]`` (10.5 ps without, -3.0 ps with),
+``g_lane[2].u_lane.skid_entry[8]`` (12.5, -1.0) and
+``g_lane[1].u_lane.skid_entry[8]`` (13.1, -0.4). The check therefore fails
+there. Inside the slices hold stays at 7.6 ps at FF with the bound.
 
-======  ======  ===========================  ===================  ===================
-Mode    Corner  Inside each copy (ps)        Entering (ps)        Leaving (ps)
-======  ======  ===========================  ===================  ===================
-func    SS      setup 61.7, hold 25.6        hold -475 to -545    hold -527 to -530
-func    FF      hold 7.0                     hold -182 to -194    hold -192 to -194
-======  ======  ===========================  ===================  ===================
-
-Without a tree the top's ``clk`` net reaches the top's registers after
-306 ps at FF and the slice registers after about 610 ps, so every path
-across the boundary misses hold. One session takes about 13 s on four
-threads for 241,000 cells, and 2 s for the slice alone.
+The target ``check-flat-timing-slice`` runs the script on the routed slice
+alone, as one level with no copies, and gives the slice's own sign-off
+figures again (hold 8.3 ps at FF in both modes, with the same reference
+register).
 
 7. Failures on bad inputs
 =========================
@@ -389,15 +459,24 @@ Flat timing         ``u_slice_7`` left off the list of copies   ``copies of tdu_
                                                                 with their parasitics: u_slice_7``
 Flat timing         placed top without SPEF or sign-off         ``no file .../FF.spef, so the nets of the
                                                                 tdu_top level are timed without wires``,
-                                                                and the misses of section 6.3
+                                                                and a miss for each sign-off file
 Flat timing         top sign-off report and path list written   ``hold into tdu_slice differs from the
                     by hand with -180 ps of hold at a slice     sign-off of tdu_top by 14.3 ps``
                     pin
+Flat timing         top's sign-off facts in ``shift`` at FF     ``2196 port delays differ from the
+                    naming ``u_cfg_regs.ar_ready`` as the       sign-off of tdu_top``
+                    reference register of ``scan_clk``
+Flat timing         slice's sign-off facts without the          ``no reference row in .../sta.tsv, so the
+                    ``reference`` row, and with no facts of     port references are unchecked``, ``no
+                    ``shift`` at FF                             timing facts of the sign-off ...``
+Flat timing         coupling bound writing twice the            ``net clknet_tap_1 took 23.797 fF of the
+                    capacitance of its net list into the SPEF   11.8984 fF of its bound``, setup -15.1 ps
+                    copies                                      with the bound
 ==================  ==========================================  ==========================================
 
-The comparison of section 6.1 was tried on a sign-off report of the top
-written by hand, because no real one exists yet. With -191.5 ps at the
-slice pin it printed a difference of 2.8 ps and passed that part.
+The comparison of section 6.1 was first tried on a sign-off report of the
+top written by hand. With -191.5 ps at the slice pin it printed a
+difference of 2.8 ps and passed that part.
 
 With an 80 ps limit on ``core_clk`` and ``scan_clk`` the same slice passed at
 both corners and in both modes, on placement estimates and, after routing,

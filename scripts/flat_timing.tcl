@@ -23,6 +23,11 @@ set block_spef [setting FLAT_BLOCK_SPEF]
 set instances  [setting FLAT_INSTANCES]
 set signoff    [setting FLAT_SIGNOFF]
 set report     [setting FLAT_REPORT]
+set coupling   [setting FLAT_COUPLING 0]
+set top_def    [setting FLAT_TOP_DEF]
+set block_def  [setting FLAT_BLOCK_DEF]
+set block_lef  [setting FLAT_BLOCK_LEF]
+set scripts    [file dirname [file normalize [info script]]]
 set label      "flat timing $top $mode $corner"
 
 set failures {}
@@ -46,6 +51,16 @@ proc ps {value} {
   format %.1f $value
 }
 
+# The copy that holds a pin or net, or the level itself
+proc scope_of {pin_name} {
+  foreach instance $::instances {
+    if {[string first "$instance/" $pin_name] == 0} {
+      return $instance
+    }
+  }
+  return $::top
+}
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -67,6 +82,16 @@ if {$block ne "" && [llength $instances] == 0} {
 foreach path [concat $netlists [list $sdc]] {
   if {![file isfile $path]} {
     fail "no file $path"
+  }
+}
+if {$coupling} {
+  if {$block eq ""} {
+    fail "the coupling bound needs block copies, and FLAT_BLOCK is not set"
+  }
+  foreach {name value} [list FLAT_TOP_DEF $top_def FLAT_BLOCK_DEF $block_def FLAT_BLOCK_LEF $block_lef] {
+    if {$value eq "" || ![file isfile $value]} {
+      fail "the coupling bound needs $name, and \"$value\" is no file"
+    }
   }
 }
 file mkdir [file dirname $report]
@@ -169,9 +194,75 @@ if {$block ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Port reference
+# ----------------------------------------------------------------------------
+# Port budgets count from the register nearest the mean clock arrival. The
+# level's sign-off leaves the copies out of that mean as macros, while here
+# their registers would count, and another register would be picked. The
+# query of the constraints is answered with the register that the sign-off
+# chose in this mode and corner, so both runs hold each port to one reference.
+set facts [file join $signoff timing $mode $corner sta.tsv]
+set fact_rows [dict create]
+if {$signoff eq "" || ![file isfile $facts]} {
+  miss "no timing facts of the sign-off of $top at $facts, so the port references are unchecked"
+} else {
+  set handle [open $facts]
+  while {[gets $handle line] >= 0} {
+    set fields [split $line \t]
+    dict lappend fact_rows [lindex $fields 0] [lrange $fields 1 end]
+  }
+  close $handle
+  if {![dict exists $fact_rows end]} {
+    miss "$facts is cut off, with no end row"
+  }
+}
+
+proc fact_rows {kind} {
+  expr {[dict exists $::fact_rows $kind] ? [dict get $::fact_rows $kind] : {}}
+}
+
+set signoff_reference [dict create]
+foreach row [fact_rows reference] {
+  lassign $row clock pin latency
+  if {[llength $row] != 3 || ![string is double -strict $latency]} {
+    fail "unparsed reference row of $facts: [join $row { }]"
+  }
+  if {[dict exists $signoff_reference $clock] && [lindex [dict get $signoff_reference $clock] 0] ne $pin} {
+    miss "the sign-off of $top counts $clock from two registers, [lindex [dict get $signoff_reference $clock] 0] and $pin"
+  }
+  dict set signoff_reference $clock [list $pin [expr {$latency * 1000.0}]]
+}
+if {[dict exists $fact_rows end] && [dict size $signoff_reference] == 0} {
+  miss "no reference row in $facts, so the port references are unchecked"
+}
+
+# The constraints' helper calls all_registers from this namespace, so this
+# proc answers it before the global command. A level without a sign-off
+# reference falls back to its own registers, which fails above.
+namespace eval ::clock_arrival {}
+proc ::clock_arrival::all_registers {args} {
+  set at [lsearch -exact $args -rise_clock]
+  set clock [expr {$at >= 0 ? [get_name [lindex $args $at+1]] : ""}]
+  if {[dict exists $::signoff_reference $clock]} {
+    set name [lindex [dict get $::signoff_reference $clock] 0]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      return $pin
+    }
+    miss "the port reference of $clock in the sign-off of $::top, $name, is no pin here"
+  }
+  set own {}
+  foreach pin [::all_registers {*}$args] {
+    if {[scope_of [get_full_name $pin]] eq $::top} {
+      lappend own $pin
+    }
+  }
+  return $own
+}
+
+# ----------------------------------------------------------------------------
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
-# Port budgets count from the mean arrival of the built tree, as in sign-off
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -206,15 +297,6 @@ proc loaded {pin} {
     return [expr {[get_pins -quiet $net_name] ne ""}]
   }
   expr {[llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0}
-}
-
-proc scope_of {pin_name} {
-  foreach instance $::instances {
-    if {[string first "$instance/" $pin_name] == 0} {
-      return $instance
-    }
-  }
-  return $::top
 }
 
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -322,25 +404,148 @@ if {$signoff eq "" || ![file isfile $signoff_report]} {
 }
 
 # ----------------------------------------------------------------------------
+# Port reference against sign-off
+# ----------------------------------------------------------------------------
+# Every input and output delay as read here and as the sign-off of the level
+# read it, in ps. A file gives its time unit by the period of a clock.
+proc port_delays {path} {
+  set delays [dict create]
+  set scale ""
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {$scale eq "" && [regexp {^create_clock -name (\S+) -period ([-0-9.eE+]+)} $line -> clock period]} {
+      set known [get_clocks -quiet $clock]
+      if {$known eq ""} {
+        close $handle
+        fail "$path creates clock $clock, which these constraints do not"
+      }
+      set scale [expr {[get_property $known period] / $period}]
+      continue
+    }
+    if {![regexp {^set_(input|output)_delay } $line]} {
+      continue
+    }
+    set pattern {^(set_\w+_delay) ([-0-9.eE+]+) -clock \[get_clocks \{([^\}]*)\}\] (.*?)\s*\[get_ports \{([^\}]*)\}\]$}
+    if {![regexp $pattern $line -> command value clock options port] || $scale eq ""} {
+      close $handle
+      fail "unparsed port delay in $path: $line"
+    }
+    set reference ""
+    regexp {\-reference_pin \[get_pins \{([^\}]*)\}\]} $options -> reference
+    regsub {\-reference_pin \[get_pins \{[^\}]*\}\]} $options {} options
+    set key [concat $command $port $clock [lsort [lsearch -all -inline -not -exact $options -add_delay]]]
+    dict set delays $key [list [expr {$value * $scale}] $reference]
+  }
+  close $handle
+  return $delays
+}
+
+# Clock latency at a pin, midway between early and late, as sign-off counts it
+proc latency_at {pin_name clock} {
+  with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin_name]]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc shown_delay {delay} {
+  if {$delay eq "none"} {
+    return none
+  }
+  lassign $delay value reference
+  format "%.3f ps from %s" $value [expr {$reference eq "" ? "the clock" : $reference}]
+}
+
+write_sdc -no_timestamp -digits 6 $report.sdc
+set flat_delays [port_delays $report.sdc]
+if {[dict size $flat_delays] == 0} {
+  miss "the constraints as read here set no port delay"
+}
+set effective [file join $signoff timing $mode $corner effective.sdc]
+if {$signoff eq "" || ![file isfile $effective]} {
+  miss "no constraints as read by the sign-off of $top at $effective, so the port delays are unchecked"
+} else {
+  set signoff_delays [port_delays $effective]
+  set differing {}
+  foreach key [lsort -unique [concat [dict keys $flat_delays] [dict keys $signoff_delays]]] {
+    set here  [expr {[dict exists $flat_delays $key] ? [dict get $flat_delays $key] : "none"}]
+    set there [expr {[dict exists $signoff_delays $key] ? [dict get $signoff_delays $key] : "none"}]
+    if {$here eq "none" || $there eq "none" || abs([lindex $here 0] - [lindex $there 0]) > 0.01 \
+          || [lindex $here 1] ne [lindex $there 1]} {
+      lappend differing "$key: flat [shown_delay $here], sign-off [shown_delay $there]"
+    }
+  }
+  say "[dict size $flat_delays] port delays, [llength $differing] differ from the sign-off of $top in value or reference"
+  if {[llength $differing] > 0} {
+    miss "[llength $differing] port delays differ from the sign-off of $top, first [join [lrange $differing 0 1] {; }]"
+  }
+}
+
+# The reference of each clock, and its latency here and in sign-off
+set sinks [dict create]
+foreach row [fact_rows sink] {
+  lassign $row clock pin latency
+  if {[string is double -strict $latency]} {
+    dict lappend sinks $clock [expr {$latency * 1000.0}]
+  }
+}
+set used_clocks [lsort -unique [lmap key [dict keys $flat_delays] { lindex $key 2 }]]
+foreach clock $used_clocks {
+  if {[dict size $signoff_reference] > 0 && ![dict exists $signoff_reference $clock]} {
+    miss "port delays count from $clock, for which the sign-off of $top gives no reference row"
+  }
+}
+dict for {clock row} $signoff_reference {
+  lassign $row pin latency
+  set used {}
+  dict for {key value} $flat_delays {
+    if {[lindex $key 2] eq $clock} {
+      lappend used [lindex $value 1]
+    }
+  }
+  set used [lsort -unique $used]
+  set here [expr {[llength $used] == 1 && [lindex $used 0] ne "" ? [latency_at [lindex $used 0] $clock] : ""}]
+  say [format "port reference %s: flat %s at %s ps, sign-off %s at %.3f ps" $clock [join $used {, }] \
+         [expr {$here eq "" ? "none" : [format %.3f $here]}] $pin $latency]
+  if {[dict exists $sinks $clock]} {
+    set values [dict get $sinks $clock]
+    say [format "sign-off of %s takes the mean of %d registers of its own for %s: %.3f ps" \
+           $top [llength $values] $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  if {$used ne [list $pin]} {
+    miss "the port delays of $clock count from [join $used {, }], not from $pin as in the sign-off of $top"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Whole design
 # ----------------------------------------------------------------------------
 set delay [dict create setup max hold min]
-set worst [dict create]
-foreach check $checks {
-  set side [dict get $delay $check]
-  set wns [worst_slack -$side]
-  set tns [total_negative_slack -$side]
-  dict set worst $check $wns
-  set beside [expr {[dict exists $own $check] ? "[ps [dict get $own $check]] ps" : "none"}]
-  say [format "%-5s WNS %9s ps  TNS %11s ps  sign-off of %s %s" $check [ps $wns] [ps $tns] $top $beside]
-  if {$wns < 0} {
-    miss "$check slack [ps $wns] ps, TNS [ps $tns] ps"
-  }
-  report_checks -path_delay $side -group_path_count 20 -fields {slew cap fanout} > $report.$check.rpt
-  if {[file size $report.$check.rpt] < 100} {
-    miss "no paths written to $report.$check.rpt"
+
+# Worst and total slack of each check, beside the level's own sign-off, with
+# the worst paths written to a report
+proc time_design {suffix remark} {
+  foreach check $::checks {
+    set side [dict get $::delay $check]
+    set wns [worst_slack -$side]
+    set tns [total_negative_slack -$side]
+    set beside [expr {[dict exists $::own $check] ? "[ps [dict get $::own $check]] ps" : "none"}]
+    say [format "%-5s WNS %9s ps  TNS %11s ps  sign-off of %s %s%s" $check [ps $wns] [ps $tns] $::top $beside $remark]
+    if {$wns < 0} {
+      miss "$check slack [ps $wns] ps, TNS [ps $tns] ps$remark"
+    }
+    set path $::report.$check$suffix.rpt
+    report_checks -path_delay $side -group_path_count 20 -fields {slew cap fanout} > $path
+    if {[file size $path] < 100} {
+      miss "no paths written to $path"
+    }
   }
 }
+
+time_design "" ""
 
 # ----------------------------------------------------------------------------
 # Block copies
@@ -368,24 +573,31 @@ foreach pin [all_registers -data_pins] {
   dict lappend inner [scope_of [get_full_name $pin]],data $pin
 }
 
+proc time_copies {remark} {
+  foreach instance $::instances {
+    set inputs  [get_pins -quiet $instance/* -filter "direction == input"]
+    set outputs [get_pins -quiet $instance/* -filter "direction == output"]
+    set line [format "%-12s" $instance]
+    foreach check $::checks {
+      set side [dict get $::delay $check]
+      set inside ""
+      if {[dict exists $::inner $instance,clock] && [dict exists $::inner $instance,data]} {
+        set inside [worst_of $side -from [dict get $::inner $instance,clock] -to [dict get $::inner $instance,data]]
+      }
+      set entering [worst_of $side -through $inputs]
+      set leaving  [worst_of $side -through $outputs]
+      append line [format "  %-5s inside %8s  entering %8s  leaving %8s" \
+                     $check [shown $inside] [shown $entering] [shown $leaving]]
+    }
+    say $line$remark
+  }
+}
+
+time_copies ""
+
 set block_inputs {}
 foreach instance $instances {
-  set inputs  [get_pins -quiet $instance/* -filter "direction == input"]
-  set outputs [get_pins -quiet $instance/* -filter "direction == output"]
-  lappend block_inputs {*}$inputs
-  set line [format "%-12s" $instance]
-  foreach check $checks {
-    set side [dict get $delay $check]
-    set inside ""
-    if {[dict exists $inner $instance,clock] && [dict exists $inner $instance,data]} {
-      set inside [worst_of $side -from [dict get $inner $instance,clock] -to [dict get $inner $instance,data]]
-    }
-    set entering [worst_of $side -through $inputs]
-    set leaving  [worst_of $side -through $outputs]
-    append line [format "  %-5s inside %8s  entering %8s  leaving %8s" \
-                   $check [shown $inside] [shown $entering] [shown $leaving]]
-  }
-  say $line
+  lappend block_inputs {*}[get_pins -quiet $instance/* -filter "direction == input"]
 }
 
 # Hold from the level into the copies at the fast corner, flat against the
@@ -400,33 +612,24 @@ if {$block ne "" && $corner eq "FF" && $mode eq "func"} {
       set flat_entering $slack
     }
   }
-  set paths [file join $signoff timing $mode $corner sta.tsv]
   set into ""
-  if {[file isfile $paths]} {
-    set handle [open $paths]
-    while {[gets $handle line] >= 0} {
-      set fields [split $line \t]
-      if {[lrange $fields 0 2] ne {slack min hold}} {
-        continue
-      }
-      if {[scope_of [lindex $fields 5]] eq $top} {
-        continue
-      }
-      set value [lindex $fields 4]
-      if {![string is double -strict $value]} {
-        fail "unparsed line of $paths: $line"
-      }
-      set slack [expr {$value * 1000.0}]
-      if {$into eq "" || $slack < $into} {
-        set into $slack
-      }
+  foreach row [fact_rows slack] {
+    if {[lrange $row 0 1] ne {min hold} || [scope_of [lindex $row 4]] eq $top} {
+      continue
     }
-    close $handle
+    set value [lindex $row 3]
+    if {![string is double -strict $value]} {
+      fail "unparsed slack row of $facts: [join $row { }]"
+    }
+    set slack [expr {$value * 1000.0}]
+    if {$into eq "" || $slack < $into} {
+      set into $slack
+    }
   }
   if {$flat_entering eq ""} {
     miss "no hold path enters a copy of $block"
   } elseif {$into eq ""} {
-    miss "no hold slack into $block in the sign-off of $top ($paths), so the flat figure [ps $flat_entering] ps has nothing to meet"
+    miss "no hold slack into $block in the sign-off of $top ($facts), so the flat figure [ps $flat_entering] ps has nothing to meet"
   } else {
     set difference [expr {abs($flat_entering - $into)}]
     say [format "hold into %s: flat %s ps, sign-off of %s %s ps, difference %s ps (limit %s ps)" \
@@ -434,6 +637,123 @@ if {$block ne "" && $corner eq "FF" && $mode eq "func"} {
     if {$difference > $hold_limit} {
       miss "hold into $block differs from the sign-off of $top by [ps $difference] ps"
     }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Coupling across the level boundary
+# ----------------------------------------------------------------------------
+# Neither level extracts the capacitance between the level's M6 over a copy
+# and the copy's M5 under it. It is bounded here as if the other layer were
+# full, and added to ground in copies of the SPEF files, because set_load on
+# a net replaces the extracted wire capacitance instead of adding to it.
+proc wire_capacitance {name} {
+  set net [get_nets -quiet $name]
+  if {[llength $net] != 1} {
+    return ""
+  }
+  expr {[$net wire_capacitance [sta::cmd_corner] max] * 1e15}
+}
+
+# The most loaded net of a list, named without brackets so it can be found
+proc heaviest {path} {
+  set handle [open $path]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] net length added
+    if {[string first {[} $net] < 0} {
+      close $handle
+      return [list $net $added]
+    }
+  }
+  close $handle
+  return {}
+}
+
+# Slack of every endpoint under a limit, by check
+proc endpoint_slacks {limit} {
+  set found [dict create]
+  foreach check $::checks {
+    set side [dict get $::delay $check]
+    foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+                   -slack_max $limit] {
+      dict set found "$check [get_full_name [get_property $end endpoint]]" [get_property $end slack]
+    }
+  }
+  return $found
+}
+
+if {$coupling} {
+  source [file join $scripts .. flow common settings.tcl]
+  set factor [setting FLAT_COUPLING_MILLER 1]
+  set window [setting FLAT_COUPLING_WINDOW 100]
+  set bound_dir $report.coupling
+  file delete -force $bound_dir
+  file mkdir $bound_dir
+  set command [list python3 [file join $scripts coupling_bound.py] --rules $extraction_rules \
+                 --block $block --copies [llength $instances] --top-def $top_def --block-def $block_def --block-lef $block_lef \
+                 --top-spef $top_spef --block-spef $block_spef --miller $factor --out $bound_dir]
+  set status [catch {exec {*}$command 2>@1} output]
+  foreach line [split $output \n] {
+    say $line
+  }
+  if {$status != 0 || ![file isfile $bound_dir/top.spef] || ![file isfile $bound_dir/block.spef]} {
+    miss "the coupling bound could not be made, so it is unchecked"
+  } else {
+    set before_bound [endpoint_slacks $window]
+    set probes [list [heaviest $bound_dir/top.nets.tsv]]
+    lassign [heaviest $bound_dir/block.nets.tsv] net added
+    lappend probes [list [lindex $instances 0]/$net $added]
+    set before {}
+    foreach probe $probes {
+      lappend before [wire_capacitance [lindex $probe 0]]
+    }
+
+    read_spef $bound_dir/top.spef
+    foreach instance $instances {
+      read_spef -path $instance $bound_dir/block.spef
+    }
+    file delete $bound_dir/top.spef $bound_dir/block.spef
+
+    # The heaviest net of each level must carry exactly its added capacitance
+    foreach probe $probes old $before {
+      lassign $probe name added
+      set new [wire_capacitance $name]
+      if {$old eq "" || $new eq ""} {
+        miss "no net $name to see the coupling bound on"
+        continue
+      }
+      say [format "coupling bound on %s: wire %.3f fF, then %.3f fF, %.3f fF added" $name $old $new [expr {$new - $old}]]
+      if {abs($new - $old - $added) > 0.01} {
+        miss "net $name took [format %.3f [expr {$new - $old}]] fF of the $added fF of its bound"
+      }
+    }
+
+    set remark " with the coupling bound"
+    time_design .coupling $remark
+    time_copies $remark
+
+    # Endpoints that the bound takes below zero, with their slack before it
+    set negative [endpoint_slacks 0]
+    set listing [open $bound_dir/negative.tsv w]
+    puts $listing "check\tendpoint\twithout_ps\twith_ps"
+    set shown 0
+    set ranked [lsort -real -index 1 [lmap {key slack} $negative { list $key $slack }]]
+    foreach pair $ranked {
+      lassign $pair key slack
+      if {$slack >= 0} {
+        continue
+      }
+      set without [expr {[dict exists $before_bound $key] ? [ps [dict get $before_bound $key]] : "over $window"}]
+      set with [ps $slack]
+      puts $listing "[join $key \t]\t$without\t$with"
+      if {$shown < 20} {
+        say "negative with the coupling bound: $key, $without ps without, $with ps with"
+        incr shown
+      }
+    }
+    close $listing
+    say "[dict size $negative] endpoints negative with the coupling bound, listed in $bound_dir/negative.tsv"
   }
 }
 

@@ -208,25 +208,37 @@ check-clock-slew: check-clock-slew-slice check-clock-slew-top
 # ----------------------------------------------------------------------------
 # Each level is read as its sign-off run wrote it out: the netlist of the
 # layout and the parasitics of each corner, the slice's read into every copy.
-FLAT_RUNS          ?= func:SS shift:SS func:FF shift:FF
-FLAT_SIGNOFF_DIR   ?= build/signoff
-FLAT_TOP_SIGNOFF   ?= $(FLAT_SIGNOFF_DIR)/tdu_top
-FLAT_SLICE_SIGNOFF ?= $(FLAT_SIGNOFF_DIR)/tdu_slice
-FLAT_TOP_NETLIST   ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
-FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_SIGNOFF)/layout/final.v
-FLAT_TOP_SPEF      ?= $(FLAT_TOP_SIGNOFF)/parasitics/@corner@.spef
-FLAT_SLICE_SPEF    ?= $(FLAT_SLICE_SIGNOFF)/parasitics/@corner@.spef
-FLAT_SLICES        ?= $(foreach index,0 1 2 3 4 5 6 7,u_slice_$(index))
-CHECK_FLAT         := $(CHECK_DIR)/flat_timing
+FLAT_RUNS             ?= func:SS shift:SS func:FF shift:FF
+FLAT_SIGNOFF_DIR      ?= build/signoff
+FLAT_TOP_SIGNOFF      ?= $(FLAT_SIGNOFF_DIR)/tdu_top
+FLAT_SLICE_SIGNOFF    ?= $(FLAT_SIGNOFF_DIR)/tdu_slice
+FLAT_SLICE_B0_SIGNOFF ?= $(FLAT_SIGNOFF_DIR)/tdu_slice_b0
+FLAT_TOP_NETLIST      ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
+FLAT_SLICE_NETLIST    ?= $(FLAT_SLICE_SIGNOFF)/layout/final.v
+FLAT_SLICE_B0_NETLIST ?= $(FLAT_SLICE_B0_SIGNOFF)/layout/final.v
+FLAT_TOP_SPEF         ?= $(FLAT_TOP_SIGNOFF)/parasitics/@corner@.spef
+FLAT_SLICE_SPEF       ?= $(FLAT_SLICE_SIGNOFF)/parasitics/@corner@.spef
+FLAT_SLICE_B0_SPEF    ?= $(FLAT_SLICE_B0_SIGNOFF)/parasitics/@corner@.spef
+FLAT_SLICES           ?= $(foreach index,0 1 2 3 4 5 6 7,u_slice_$(index))
+CHECK_FLAT            := $(CHECK_DIR)/flat_timing
 
-# $(call flat_timing_runs,LEVEL,NETLISTS,SPEF,SIGNOFF,ENVIRONMENT) times every
-# mode and corner, one session each. @corner@ in a path names the corner.
+# Coupling bound between the top's M6 over the slices and the slices' M5,
+# from the routed DEF files and the slice outline
+FLAT_COUPLING         ?= 1
+FLAT_TOP_DEF          ?= $(FLAT_TOP_SIGNOFF)/layout/final.def
+FLAT_SLICE_DEF        ?= $(FLAT_SLICE_SIGNOFF)/layout/final.def
+FLAT_SLICE_B0_DEF     ?= $(FLAT_SLICE_B0_SIGNOFF)/layout/final.def
+FLAT_SLICE_LEF        ?= $(CHECK_SLICE_LEF)
+
+# $(call flat_timing_runs,LEVEL,NETLISTS,SPEF,SIGNOFF,ENVIRONMENT,NAME) times
+# every mode and corner, one session each. @corner@ in a path names the
+# corner. NAME labels the logs and defaults to LEVEL.
 define flat_timing_runs
 	@mkdir -p $(CHECK_FLAT)
 	@failed=0; \
 	for run in $(FLAT_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
-	  name=$(CHECK_FLAT)/$(1).$$mode.$$corner; \
+	  name=$(CHECK_FLAT)/$(or $(6),$(1)).$$mode.$$corner; \
 	  FLAT_TOP=$(1) FLAT_NETLISTS="$(2)" FLAT_SDC=constraints/$(1).$$mode.sdc FLAT_MODE=$$mode \
 	  FLAT_CORNER=$$corner FLAT_SPEF=$(subst @corner@,$$corner,$(3)) FLAT_SIGNOFF=$(4) FLAT_REPORT=$$name \
 	  $(subst @corner@,$$corner,$(5)) \
@@ -236,13 +248,26 @@ define flat_timing_runs
 	  tail -n 1 $$name.log | grep -q -E '^(PASS|FAIL) flat timing' \
 	    || echo "FAIL flat timing $(1) $$mode $$corner: no verdict, log $$name.log"; \
 	done; \
-	echo "flat timing $(1): $$(( $(words $(FLAT_RUNS)) - failed )) passed, $$failed failed"; \
+	echo "flat timing $(or $(6),$(1)): $$(( $(words $(FLAT_RUNS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
 
+# $(call flat_top_block,SPEF,DEF) gives the slice master of every copy
+flat_top_block = FLAT_BLOCK=tdu_slice FLAT_BLOCK_SPEF=$(1) FLAT_INSTANCES="$(FLAT_SLICES)" \
+                 FLAT_COUPLING=$(FLAT_COUPLING) FLAT_TOP_DEF=$(FLAT_TOP_DEF) FLAT_BLOCK_DEF=$(2) \
+                 FLAT_BLOCK_LEF=$(FLAT_SLICE_LEF)
+
+.PHONY: check-flat-timing-b0
+
 check-flat-timing:
 	$(call flat_timing_runs,tdu_top,$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_TOP_SIGNOFF),\
-	  FLAT_BLOCK=tdu_slice FLAT_BLOCK_SPEF=$(FLAT_SLICE_SPEF) FLAT_INSTANCES="$(FLAT_SLICES)")
+	  $(call flat_top_block,$(FLAT_SLICE_SPEF),$(FLAT_SLICE_DEF)))
+
+# Stepping B0 in every copy, against the top's sign-off with the A0 views,
+# since the ECO leaves the top, the slice pins and the clock tree as they are
+check-flat-timing-b0:
+	$(call flat_timing_runs,tdu_top,$(FLAT_TOP_NETLIST) $(FLAT_SLICE_B0_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_TOP_SIGNOFF),\
+	  $(call flat_top_block,$(FLAT_SLICE_B0_SPEF),$(FLAT_SLICE_B0_DEF)),tdu_top_b0)
 
 # The slice alone, as one level, reproduces its own sign-off
 check-flat-timing-slice:

@@ -35,3 +35,4 @@ eco-b0-3,2026-12-24,tdu_slice_b0,ECO patch,,,,,,11407,dcb2784,82 added 30 remove
 signoff-b0-3,2026-12-24,tdu_slice_b0,sign-off,24.2,0,8.3,0,0,11407,dcb2784,SIGNOFF PASS; figures recorded
 route-top-3,2026-12-24,tdu_top,route,-22.3,-73.7,36.5,1187,0,109106,7c4cafe,outline 279.072 x 390.960 um; M8 and M9 2.0 um at 10.8 um; flow misses on scan_in to slice 6 only; 0 violations
 signoff-top-3,2026-12-24,tdu_top,sign-off,27.1,0,7.1,,0,109106,7c4cafe,SIGNOFF FAIL: port skew 50.4 ps against 46.9 ps; IR 2.32% VDD at slice nodes (1.38% at cells); gatesim passes from every start; figures recorded
+flat-timing-1,2026-12-24,tdu_top,flat timing,26.0,0,7.1,,,109106,39de703,port references equal the sign-off's; with the coupling bound func FF hold -3.0 ps on three request lane registers

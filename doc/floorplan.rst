@@ -252,7 +252,7 @@ cuts stand 0.08 um apart, in the slices' connections and in the rails'
 stacks alike, and the V8 cuts 0.114 um apart, as the kit's spacing rules
 need. The rail on the north edge rises through stacks whose M5 pads reach
 the edge, so a signal pin that stands within 0.1 um of one moves along the
-edge by whole M5 tracks (six pins in run route-top-2). M8 and M9 carry the
+edge by whole M5 tracks (six pins in run route-top-3). M8 and M9 carry the
 extraction rules' resistance in every stage, because the kit's wire values
 give them none.
 

@@ -1,0 +1,457 @@
+.. ===========================================================================
+.. integration.rst  Placing Balistes-TDU in the chip
+.. ===========================================================================
+
+==============================
+Balistes-TDU integration notes
+==============================
+
+1. Block
+========
+
+Balistes-TDU is placed in each shader core's texture unit as one hard
+block, ``tdu_top``. Requests and AXI4 reads use its west edge, texels leave
+on its east edge and AXI4-Lite enters on its north edge. Inside, eight
+copies of the hardened slice ``tdu_slice`` stand in two columns of four,
+and the top's own logic fills the channels above the slice rows and a strip
+down the west and east edges. The chip sees only the top's pins, which the
+Balistes-TDU interface specification defines.
+
+The hand-off holds the top's GDS with the A0 slices merged, its LEF, its
+Liberty views at SS, TT and FF, its netlist, SPEF and SDC, and the slice's
+own views in both steppings. The block is not signed off. The top's last
+sign-off (run signoff-top-3) ended SIGNOFF FAIL, and section 9 lists what
+is open and what was not checked.
+
+2. Outline, pins and layers
+===========================
+
+2.1 Outline
+-----------
+
+The slice is sized so that its routed area of cells, taps and SRAMs
+fills its core to at least the specification's 52%. Run signoff-a0-3
+measured 5,863 um2, which is 52.9% of the core. The top follows from four slice rows
+with their channels and a die 1.4 times as tall as wide (Balistes-TDU
+floorplan, sections 1 and 5). The outline of runs route-4 and
+route-top-3 is given in the table below.
+
+=====================================  =========================
+Quantity                               Value
+=====================================  =========================
+Die (``tdu_top``)                      279.072 x 390.960 um
+Die area                               109,106 um2
+Aspect (height over width)             1.4009
+Slice outline (``tdu_slice``)          129.600 x 88.020 um
+Slice core                             128.520 x 86.940 um
+Channels above the slice rows          4 x 9.720 um
+West and east strips                   9.936 um each
+Slice pitch                            129.600 x 97.740 um
+=====================================  =========================
+
+The slices stand in orientation R0. Slice ``n`` is in row ``n / 2`` from the
+north, in the west column for even ``n``.
+
+2.2 Pins
+--------
+
+The top's signal pins are grouped by interface, each group spread evenly
+over its share of one edge, as the table below shows. Shares of the west
+and east edges count from the south, and those of the north edge from the
+west. The shares do not change with the outline.
+
+==========  ================================  ======  ======  ============  ======
+Group       Ports                             Edge    Layer   Share         Pins
+==========  ================================  ======  ======  ============  ======
+Request     ``req_*``                         west    M4      55% to 95%    156
+Memory      ``m_axi_*``                       west    M4      5% to 50%     201
+Texel       ``tex_*``                         east    M4      5% to 95%     552
+Lite        ``s_axil_*``                      north   M5      5% to 45%     112
+Control     ``clk``, ``rst_n``,               north   M5      47% to 53%    4
+            ``cfg_rst_n``, ``cfg_clk_en``
+Scan        ``scan_en``, ``test_mode``,       north   M5      55% to 95%    74
+            ``scan_in*``, ``scan_out*``
+==========  ================================  ======  ======  ============  ======
+
+The request pins run lane by lane. The texel pins run bit by bit, with the
+four lanes of one bit side by side (Balistes-TDU floorplan, section 6). A
+north edge pin within 0.1 um of a supply via stack moves along the edge by
+whole M5 tracks (six pins in run route-top-3), so the LEF of the delivered
+layout gives the exact places.
+
+2.3 Layers
+----------
+
+The layers are used as the table below shows.
+
+=======  ===================================  =================================
+Level    Signals                              Supply
+=======  ===================================  =================================
+Top      M2 to M7 (clock M4 to M7), M6 and    M1, M2 rails, M7 straps, M8 and
+         M7 over the slices                   M9 mesh, supply pins on M9
+Slice    M2 to M5 (clock M4 to M5)            M1, M2 rails, M5 straps, M6
+                                              straps and supply pins
+=======  ===================================  =================================
+
+The top's abstract closes every layer from M1 to M9 over the whole outline
+(LEF of run route-top-3), so no chip wire crosses the block. Its supply
+pins are the M9 straps, 2.0 um wide over the full height of the die, one
+VDD and one VSS strap every 10.8 um (VDD centred at x = 7.6 + 10.8k um and
+VSS at x = 4.0 + 10.8k um in run route-top-3).
+
+3. Clocks
+=========
+
+The block has one clock port, ``clk``. In functional mode it carries the
+core clock, and the AXI4-Lite clock is derived from it inside. In scan shift
+the same port carries the scan clock. The clocks are listed below.
+
+=============  =====================================  ==========  ========
+Clock          Source                                 Period      Mode
+=============  =====================================  ==========  ========
+``core_clk``   port ``clk``                           938 ps      func
+``lite_clk``   ``clk`` through the clock gate of      1,876 ps    func
+               ``u_clk_rst``, enabled by
+               ``cfg_clk_en``
+``scan_clk``   port ``clk``                           10,000 ps   shift
+=============  =====================================  ==========  ========
+
+``cfg_clk_en`` must be high in every second core cycle and never high in
+two cycles in a row. It is sampled on ``core_clk`` with a 375 ps input
+budget. The rising edges of ``lite_clk`` are the core edges that end a cycle
+in which ``cfg_clk_en`` was high, and every ``s_axil_*`` port is sampled
+and driven on those edges. The block does not drive ``lite_clk`` out, so
+the AXI4-Lite master must be clocked from the same ``clk`` and enable.
+``cfg_clk_en`` may be held low to stop the AXI4-Lite clock, but it must
+toggle during and after ``cfg_rst_n`` (section 4).
+
+The clock tree is built inside the block. Port budgets count from the mean
+arrival of that tree at the top's registers (section 5), which run
+signoff-top-3 measured as given below.
+
+=============  ==========  ==========  ==========
+Clock          SS (ps)     TT (ps)     FF (ps)
+=============  ==========  ==========  ==========
+``core_clk``   485.5       350.5       273.5
+``lite_clk``   494.1       352.8       272.9
+``scan_clk``   486.5       350.7       273.4
+=============  ==========  ==========  ==========
+
+The registers on port paths lie within 50.4 ps of the mean at SS and
+36.6 ps at FF (limit 46.9 ps), so the SS figure misses the limit at lane 0's
+output registers (section 9). The slowest clock pin slew is 33.6 ps at TT
+(run signoff-top-3). The chip's tree must reach the
+``clk`` pin early by the mean arrival above, so that the block's port
+registers and the neighbours' registers see one edge.
+
+4. Resets
+=========
+
+4.1 Lengths
+-----------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer of their own clock and a reset pipeline. They may be
+asserted and released at any time against ``clk``. Recovery and removal at
+the synchronizers are not timed, and the wire from each reset pin to its
+synchronizers is bounded to one core cycle inside the block. The minimum
+lengths are given in the table below (Balistes-TDU interface specification,
+section 2.2). The clocks must run during each reset for it to take effect.
+
+===============  ========================  =================================  ==============================
+Reset            Minimum length            Clocks during the reset            Kept
+===============  ========================  =================================  ==============================
+``rst_n``        6 ``clk`` cycles          ``clk``                            Descriptors, AXI4-Lite
+                                                                              registers
+``cfg_rst_n``    5 ``lite_clk`` cycles     ``clk``, with ``cfg_clk_en``       Descriptor fields, the
+                 (10 ``clk`` cycles)       toggling                           cache's contents until the
+                                                                              invalidation
+===============  ========================  =================================  ==============================
+
+4.2 Ports during and after each reset
+-------------------------------------
+
+The behaviour of each port group is given in the table below. Every
+handshake output of a domain is low from the moment that domain's reset is
+asserted, and no port accepts a transfer while the logic behind it is in
+reset.
+
+===============  ===================================  ===================================
+Ports            ``rst_n`` alone                      ``cfg_rst_n`` alone
+===============  ===================================  ===================================
+Request lanes    ``req_ready`` low from the           ``req_ready`` low from the 8th cycle
+                 assertion. After the release it      after the assertion at the latest,
+                 rises once every slice has cleared   because the core sees the reset
+                 its 64 tags.                         within 4 cycles, also with
+                                                      ``lite_clk`` stopped. It rises when
+                                                      the invalidation that the reset
+                                                      requests has ended.
+Texel lanes      ``tex_valid`` low from the           Every accepted request is answered.
+                 assertion. Accepted requests are     A miss that reaches the fetch
+                 dropped without a response.          generator after the assertion is
+                 ``tex_error`` is 0 until each        answered with ``tex_error``.
+                 lane's first response.
+AXI4 read        ``m_axi_arvalid`` and                Reads already issued complete as
+                 ``m_axi_rready`` low from the        usual. ``m_axi_rready`` stays high.
+                 assertion. A read accepted before
+                 the reset can still return, so
+                 the interconnect must be reset
+                 with the block. A response with
+                 no read outstanding is dropped.
+AXI4-Lite        Unaffected.                          Every handshake output low from the
+                                                      assertion until the lite reset
+                                                      pipeline releases. ``CTRL``,
+                                                      ``STATUS`` and every descriptor's
+                                                      enable are cleared.
+===============  ===================================  ===================================
+
+When both resets are asserted together, each must meet its own minimum
+length. Every handshake output is then low, and ``req_ready`` rises only
+after the later release, once the tags are cleared and the invalidation has
+ended. In the four-state reset run it rose 148 to 155 cycles after the
+later reset ended (Balistes-TDU project checks, section 3.3).
+
+The lite reset is released only by ``lite_clk`` edges. While
+``cfg_clk_en`` stays low after ``cfg_rst_n`` rises, the AXI4-Lite
+handshakes stay low, the core still sees the configuration reset, and every
+``req_ready`` stays low.
+
+4.3 Closing the handshakes
+--------------------------
+
+The synchronizers' asynchronous clear closes the handshake outputs at no
+particular clock edge. Each path from a reset pin to its domain's handshake
+outputs is bounded to the port's output delay plus one core cycle (1,313 ps
+for the lanes, 1,408 ps for AXI4 and 1,878 ps for AXI4-Lite, derived in the
+Balistes-TDU timing constraints, section 5). The receiver therefore sees the
+port low at the third edge of the port's clock after the assertion at the
+latest. The AXI4 bound is held by the layout flow's constraints only,
+because in sign-off's functional mode the clear has no timing arc to
+``m_axi_arvalid`` and ``m_axi_rready``.
+
+5. Port budgets
+===============
+
+5.1 Reference
+-------------
+
+Every port budget counts from the mean arrival of the built clock tree at
+the top's registers (section 3), not from the ``clk`` pin. The constraints
+take that reference from the sign-off command's procedure
+``at_mean_arrival``, which gives the ideal clock before the tree is built
+and a reference pin near the mean at every corner after it. An input delay
+of 375 ps leaves the outside 375 ps after the edge at the block's
+registers, and an output delay of 375 ps leaves it 375 ps before the next
+such edge for its wire and setup. The top's Liberty views are written
+without the input drivers, so the chip's own drivers are counted once.
+
+5.2 Functional mode
+-------------------
+
+The budgets of functional mode are listed below. They are the
+specification's. Every minimum delay is 0, and every input, ``clk``
+included, is timed as driven by ``BUFx4_ASAP7_75t_R``.
+
+======================  ==================================  ============  ========  ========  ======
+Interface               Ports                               Clock         Input     Output    Load
+                                                                          (ps)      (ps)      (fF)
+======================  ==================================  ============  ========  ========  ======
+Request lanes           ``req_*``                           ``core_clk``  375       375       4
+Texel lanes             ``tex_*``                           ``core_clk``            375       4
+AXI4 read master        ``m_axi_*``                         ``core_clk``  470       470       8
+AXI4-Lite slave         ``s_axil_*``                        ``lite_clk``  940       940       8
+Clock enable, test      ``cfg_clk_en``, ``test_mode``       ``core_clk``  375
+Scan                    ``scan_en``, ``scan_in*``,          ``core_clk``  375       375       8
+                        ``scan_out*``
+Resets                  ``rst_n``, ``cfg_rst_n``            none
+======================  ==================================  ============  ========  ========  ======
+
+The resets are bounded as section 4 gives. In mode ``shift`` every port
+but ``clk`` has 2,500 ps against ``scan_clk``, in and out, and every output
+a load of 8 fF.
+
+Run signoff-top-3 met these budgets with +27.1 ps of setup slack at SS, on
+a path from ``req_valid[0]`` into a lane's head register, and +7.1 ps of
+hold slack at FF, in both modes.
+
+6. Power
+========
+
+6.1 Workload power
+------------------
+
+The block has one supply, VDD and VSS, at 0.7 V at TT. Power is measured at
+TT on the testbench's sustained workload (``test=workload``: 128 blocks
+fetched and decoded over all slices, then hits on all four lanes, 2,749 ns
+at 1.066 GHz), as the table below shows.
+
+=======================================  ==========  =====================
+Part                                     Power       Run
+=======================================  ==========  =====================
+One slice, stepping A0                   30.6 mW     signoff-a0-3
+One slice, stepping B0                   30.6 mW     signoff-b0-3
+Eight slices                             244.5 mW    signoff-top-3
+Top's own cells                          15.9 mW     signoff-top-3
+Whole block                              260.4 mW    signoff-top-3
+=======================================  ==========  =====================
+
+The activity comes from a simulation without cell delays, so glitches are
+not counted. The SRAMs are counted at the specification's 2.0 mW for each
+256x32 and 0.6 mW for each 64x21, and have a typical view only, so the
+figures are estimates. A workload made mostly of misses was not measured.
+
+6.2 Static IR drop
+------------------
+
+The specification allows a static drop of 3% a rail, shared as 2.5% at the
+top and 0.5% inside each slice, because the two levels' drops add. The
+measured drops are given in the table below.
+
+=========================================  ==============  ==============  ===============
+Measurement                                VDD             VSS             Run
+=========================================  ==============  ==============  ===============
+Slice, by its own sign-off (share 0.5%)    0.346%          0.345%          signoff-a0-3
+Top's own cells (share 2.5%)               1.38%           1.04%           signoff-top-3
+Sign-off's figure at the slice centres     2.32%           1.93%           signoff-top-3
+=========================================  ==============  ==============  ===============
+
+The top's sign-off draws each slice's whole current from one node in the
+slice's middle, so its own figure lies at those nodes, where no wire of the
+slice carries the current. That figure is within the top's share, and with
+the slice's 0.346% the sum is 2.67% on VDD. The project's check of the
+top's cells (Balistes-TDU project checks, section 9) gives the drop at the
+top's own cells.
+
+6.3 Supply points
+-----------------
+
+The drop is computed with ideal supplies at source points under the bump
+pads, on the M9 straps. Each rail's pads stand on a 43.2 um grid, four
+pitches of the M8 and M9 mesh, at crossings of its own straps. The VSS grid
+is offset from the VDD grid by 18.0 um in both directions, and no pad
+stands where its strap would pass the die's edge. Each 16 um pad feeds the
+strap under it at three points 6 um apart. The points are generated from
+the laid grid. Run signoff-top-3 used 189 VDD and 162 VSS points, with the
+first VDD pad centred at (7.6, 7.6) um and the first VSS pad at
+(25.6, 25.6) um. The drop of the bumps, the package and
+the chip's own grid is outside the 3%.
+
+7. Scan
+=======
+
+The block has full scan in 36 chains. Chain ``4s + c`` runs through slice
+``s`` (``c`` from 0 to 3), and chains 32 to 35 through the top's own
+registers. The test ports are listed below.
+
+==================  ========  ========  ==============================================
+Port                func      shift     Use
+==================  ========  ========  ==============================================
+``test_mode``       0         1         Bypasses the reset synchronizers with the
+                                        reset pins
+``scan_en``         0         1         Shift enable of every scan flip-flop and test
+                                        enable of every clock gate
+``scan_in[35:0]``   free      data      One input a chain
+``scan_out[35:0]``  none      data      One output a chain, undefined in ``func``
+==================  ========  ========  ==============================================
+
+The shift runs at 10 ns on ``clk``. It depends on no functional input and
+on no reset, and ``cfg_clk_en`` may stay low, because ``scan_en`` opens
+the AXI4-Lite clock gate. The kit's scan flip-flop has only an inverted
+output, so every stage inverts, and a chain's polarity is the parity of its
+flip-flops and of any inverter that repair added. Each slice chain passes
+one terminal flip-flop of the top before its ``scan_out`` pin, which adds a
+stage. The chain lengths are given in the Balistes-TDU floorplan,
+section 9. The reset synchronizers, the reset pipeline stages, the release
+copies of the port groups (21 flip-flops at the top) and each slice's reset
+port register have asynchronous resets and no scan twin, so they stay out
+of the chains.
+
+``scan_en`` must change no less than 7,129 ps before the next rising edge
+of ``clk``, which is 8 x 938 ps less the 375 ps input budget (Balistes-TDU
+timing constraints, section 5). At 10 ns that is at most 2,871 ps after a
+rising edge. The shift budget of 2,500 ps meets this.
+
+8. Steppings A0 and B0
+======================
+
+The two steppings differ only in the meaning of allocation code 7, as the
+table below shows (Balistes-TDU design specification, sections 2.2 and 10).
+
+==========  ==========================  ======  ================================
+Stepping    Widths (c0, c1, c2, c3)     Length  Meaning of code 7
+==========  ==========================  ======  ================================
+A0          3, 2, 2, 2                  39      Reserved, decoded as code 6
+B0          0, 0, 0, 0                  3       Flat subblock, residuals zero
+==========  ==========================  ======  ================================
+
+The B0 patch changes only the default branch of the code length decode in
+the slice, so the only difference at the ports is in ``tex_data`` for a
+block in which some subblock has code 7. That subblock's texels differ, and
+so do those of every later subblock of the block, because it starts at
+another bit. Ports, pins, the register map, the ``ID`` value, latency,
+ordering and the reset behaviour are the same in both steppings, so
+software cannot tell them apart from the registers.
+
+The B0 slice is an ECO on the routed A0 slice of run route-4. The ECO
+added 82 cells, removed 30 and moved none, and run signoff-b0-3 found the
+outline, pins, placement and clock tree unchanged. Its setup slack at SS is
++24.2 ps against +60.3 ps for A0 (run signoff-a0-3), and its power is the
+same. The top is the same layout in both steppings, but a top with the B0
+slices has not been signed off.
+
+9. Known weaknesses and unchecked items
+=======================================
+
+The items below are open or were not checked. The first three stand in the
+project's pending list.
+
+========================================  ================================================  ==================
+Item                                      Reason                                            Figure (run)
+========================================  ================================================  ==================
+Port register skew of ``core_clk`` at SS  Lane 0's output clock gate is moved from the      50.4 ps against
+                                          north channel to the middle of the east strip     46.9 ps
+                                          and keeps its feed from the north tap, so 32 of   (signoff-top-3)
+                                          its southern output registers arrive late.
+                                          Feeding each gate from its nearest tap broke
+                                          the gates' enable paths and the route's
+                                          overflow limit.
+Flat hold at FF with the coupling         With the coupling of the top's M6 wires to the    -3.0 ps on
+bound                                     slices' M5 wires bounded as if the other layer    ``g_lane[0]``
+                                          were full, the clock nets over the slices are     (flat-timing-1)
+                                          slower and three request lane registers miss
+                                          hold in mode ``func``. Without the bound flat
+                                          timing passes (hold +7.1 ps).
+Global route overflow                     At the east strip beside slice row 1, where       1,187 tracks
+                                          repeaters of the crossbar's input wires run       (route-top-3)
+                                          down the strip on M3 and M5 and the wires turn
+                                          into the strip on M6. Detailed routing closes
+                                          them with no violation.
+Coupling of the top's M6 wires to the     Neither level's extraction sees the other level   bounded only
+slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (flat-timing-1)
+                                          timing bounds it from above, with a Miller
+                                          factor of 1.
+SRAM timing and power                     The SRAMs have a typical view only and carry a    estimates
+                                          10% derate.
+DRC                                       The deck ran on a sample of the die's windows.    224 of 1,120
+                                                                                            (signoff-top-3)
+LVS                                       The kit has no LVS deck. Metal and vias are       traced only
+                                          traced to the cells' pins, and no device is       (signoff-top-3)
+                                          extracted.
+Equivalence in test mode                  Proved only with ``scan_en`` and ``test_mode``    not compared
+                                          at 0, with ``scan_out`` left out. Six compare     (signoff-top-3)
+                                          points of the fetch generator rest on random
+                                          simulation.
+Capture with ``test_mode`` at 1 and       Only modes ``func`` and ``shift`` are signed      flow only
+``scan_en`` at 0                          off. The layout flow times it, with both test
+                                          ports free.
+Scan shift of the routed top              The shift simulation last ran on a globally       not run
+                                          routed top without the terminal flip-flops
+                                          (Balistes-TDU project checks, section 2.3), and
+                                          never on the B0 netlist.
+Top with B0 slices                        The top's GDS of run route-top-3 merges the A0    not signed off
+                                          slice. No run has streamed or signed off a top
+                                          with the B0 slice.
+Mutants not seen at the ports             Three survive (Balistes-TDU top-level             29 of 30, control
+                                          testbench, section 3.5).                          18 of 20
+                                                                                            (signoff-top-3)
+========================================  ================================================  ==================

@@ -36,3 +36,6 @@ signoff-b0-3,2026-12-24,tdu_slice_b0,sign-off,24.2,0,8.3,0,0,11407,dcb2784,SIGNO
 route-top-3,2026-12-24,tdu_top,route,-22.3,-73.7,36.5,1187,0,109106,7c4cafe,outline 279.072 x 390.960 um; M8 and M9 2.0 um at 10.8 um; flow misses on scan_in to slice 6 only; 0 violations
 signoff-top-3,2026-12-24,tdu_top,sign-off,27.1,0,7.1,,0,109106,7c4cafe,SIGNOFF FAIL: port skew 50.4 ps against 46.9 ps; IR 2.32% VDD at slice nodes (1.38% at cells); gatesim passes from every start; figures recorded
 flat-timing-1,2026-12-24,tdu_top,flat timing,26.0,0,7.1,,,109106,39de703,port references equal the sign-off's; with the coupling bound func FF hold -3.0 ps on three request lane registers
+signoff-a0-4,2026-12-24,tdu_slice,sign-off,60.3,0,8.3,0,0,11407,398ab10,clean checkout; SIGNOFF PASS
+signoff-b0-4,2026-12-24,tdu_slice_b0,sign-off,24.2,0,8.3,0,0,11407,398ab10,clean checkout; SIGNOFF PASS
+signoff-top-4,2026-12-24,tdu_top,sign-off,27.1,0,7.1,,0,109106,a55be4f,clean checkout build; SIGNOFF OPEN on port skew 50.4 ps; IR 2.32%; power 260.4 mW

@@ -2,9 +2,9 @@
 .. signoff-top-3.rst  Top at the outline of RTL freeze, stronger mesh
 .. ===========================================================================
 
-===============================================================
+================================================================
 Run signoff-top-3: top at the outline of RTL freeze and its grid
-===============================================================
+================================================================
 
 1. Layout
 =========

@@ -72,8 +72,24 @@ low: ``req_ready``, ``tex_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` for
 until the reset pipeline has released.
 
 After ``rst_n`` is released, ``req_ready`` rises only when every slice has
-cleared its tags (64 cycles) and no invalidation is pending. After
-``cfg_rst_n`` alone, the requested invalidation runs as in section 6.5.
+cleared its tags (64 cycles) and no invalidation is pending. The first rising
+edge of ``clk`` after a release is counted as edge 1. In the cases below,
+``req_ready`` is low on every lane up to the given edge and is first sampled
+high on all four lanes at that edge. After any other release it rises once the
+invalidation has ended, which depends on the traffic.
+
+=============================================================  ====
+Release                                                        Edge
+=============================================================  ====
+``rst_n`` alone, with ``cfg_rst_n`` high and no invalidation   74
+requested or running
+``rst_n`` and ``cfg_rst_n`` in the same cycle, with            155
+``cfg_clk_en`` low in that cycle
+``rst_n`` and ``cfg_rst_n`` in the same cycle, with            154
+``cfg_clk_en`` high in that cycle
+=============================================================  ====
+
+After ``cfg_rst_n`` alone, the requested invalidation runs as in section 6.5.
 Requests are refused while it runs, and no descriptor enable takes effect
 until it has finished.
 
@@ -350,7 +366,13 @@ Two requests for one block                  Both are answered with that block's
                                             texels, in any order.
 A hit and a fill on one bank                The hit reads first. The fill's
                                             write waits for a cycle with no
-                                            read, at most 8 cycles.
+                                            read, at most 8 cycles. Even while
+                                            hits read the slice's banks in
+                                            every cycle, a request for the
+                                            filled block that is accepted 24
+                                            cycles or more after its AXI4
+                                            data beat is answered within 10
+                                            cycles.
 A request and a fill on one tag index       The request sees either the old
                                             tag word or the new one, never a
                                             mixture. A request that misses on a

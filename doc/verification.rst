@@ -129,11 +129,17 @@ on every lane from the 8th to the 47th cycle after ``cfg_rst_n`` falls, because
 the core domain sees that reset within 4 cycles even while ``lite_clk`` is
 stopped.
 
+After every release of ``rst_n`` the bench counts the edges until
+``req_ready`` is first high, and the count and the lanes must match the
+release table of the interface specification (section 2.2) exactly. This
+covers the power-on reset of every run and each reset of the resets run. A
+release that the table does not list is not timed.
+
 3. Runs
 =======
 
 The runs are listed below. The times are those of the two-state build on the
-RTL, about 9 s for the eleven runs together.
+RTL, about 11 s for the eleven runs together.
 
 ======================  ==========================================================  ======
 Run                     Content                                                     Time
@@ -145,9 +151,10 @@ Run                     Content                                                 
 ``test=latency``        Misses one at a time, then 96 hits one at a time on every   0.3 s
                         lane and slice. Each hit must take 7 cycles. Prints
                         ``hit_latency_cycles``.
-``test=fill_stream``    192 new blocks into slice 3 from one lane at one beat a     0.2 s
+``test=fill_stream``    192 new blocks into slice 3 from one lane at one beat a     2.0 s
                         cycle, then misses into all slices at a memory latency of
-                        100 cycles, which must fill one block a cycle. Prints
+                        100 cycles, which must fill one block a cycle, then
+                        ``fill_under_full_hits`` (section 3.4). Prints
                         ``decode_cycles_per_block``.
 ``test=pinned``         As ``workload``, with lane ``l`` pinned to slice ``l``.     0.4 s
                         Must reach 3.95 quads a cycle.
@@ -164,7 +171,7 @@ Run                     Content                                                 
 ``test=codes``          128 blocks built from every allocation code in every        0.1 s
                         subblock, every transform and code sequences that run past
                         bit 127, each read in six quads.
-``test=resets``         Each reset alone, both together, at minimum length, in      1.2 s
+``test=resets``         Each reset alone, both together, at minimum length, in      1.7 s
                         each phase of ``cfg_clk_en``, in each cycle of an
                         AXI4-Lite transfer and with ``cfg_clk_en`` held low.
 ``test=conflict``       Directed cases of the design review, the protocol models'   1.8 s
@@ -286,65 +293,87 @@ Section  Name                              Run       Sequence and check
 The named sequences below check the invalidation rule of the interface
 specification (section 6.5) and a few outcomes that only long streams show.
 
-================================  ========  ======================================================
-Name                              Run       Sequence and check
-================================  ========  ======================================================
-``invalidation_under_traffic``    config    800 requests on four lanes at a memory latency of 30
-                                            to 90 cycles, ``CTRL.INVALIDATE`` written after 150
-                                            cycles. Every request gets its texels, and none is
-                                            accepted while ``CTRL`` reads 1.
-``invalidation_drain``            config    Reads of four blocks held in four slices, with a
-                                            secondary for each, conflicts parked on two of their
-                                            lines, and 480 requests kept off those lines, so that
-                                            requests wait in the lanes, the slices, the fetch
-                                            generator and memory. ``CTRL.INVALIDATE`` is written
-                                            once the held reads are out. For 100 cycles nothing is
-                                            accepted and no held block is answered. After the holds
-                                            are released and the invalidation ends, the memory
-                                            blocks of the held and parked blocks are changed, and
-                                            each must be read exactly once more and return the new
-                                            texels, so a tag written valid after the clear is seen.
-``config_reset_clock_stopped``    resets    A block is cached, ``cfg_clk_en`` is held low and
-                                            ``cfg_rst_n`` falls alone. ``req_ready`` must be low
-                                            from cycle 8 to cycle 47. After the invalidation the
-                                            block's memory is changed and the new texels must be
-                                            returned.
-``response_fairness``             conflict  For every lane and slice, a miss into the slice is
-                                            followed on the same lane by 60 hits from the three
-                                            slices numbered below it, cyclically. The miss must be
-                                            answered within 16 cycles of its latency alone, and the
-                                            only read is its own.
-``fill_stream_under_hits``        conflict  In every slice, 16 new blocks on one lane at a memory
-                                            latency of 4 while three lanes stream hits into the
-                                            same slice. Every new block is then read whole with
-                                            its own texels, and the only reads are the 16 misses.
-================================  ========  ======================================================
+================================  ===========  ======================================================
+Name                              Run          Sequence and check
+================================  ===========  ======================================================
+``invalidation_under_traffic``    config       800 requests on four lanes at a memory latency of 30
+                                               to 90 cycles, ``CTRL.INVALIDATE`` written after 150
+                                               cycles. Every request gets its texels, and none is
+                                               accepted while ``CTRL`` reads 1.
+``invalidation_drain``            config       Reads of four blocks held in four slices, with a
+                                               secondary for each, conflicts parked on two of their
+                                               lines, and 480 requests kept off those lines, so that
+                                               requests wait in the lanes, the slices, the fetch
+                                               generator and memory. ``CTRL.INVALIDATE`` is written
+                                               once the held reads are out. For 100 cycles nothing is
+                                               accepted and no held block is answered. After the holds
+                                               are released and the invalidation ends, the memory
+                                               blocks of the held and parked blocks are changed, and
+                                               each must be read exactly once more and return the new
+                                               texels, so a tag written valid after the clear is seen.
+``config_reset_clock_stopped``    resets       A block is cached, ``cfg_clk_en`` is held low and
+                                               ``cfg_rst_n`` falls alone. ``req_ready`` must be low
+                                               from cycle 8 to cycle 47. After the invalidation the
+                                               block's memory is changed and the new texels must be
+                                               returned.
+``response_fairness``             conflict     For every lane and slice, a miss into the slice is
+                                               followed on the same lane by 60 hits from the three
+                                               slices numbered below it, cyclically. The miss must be
+                                               answered within 16 cycles of its latency alone, and the
+                                               only read is its own.
+``fill_stream_under_hits``        conflict     In every slice, 16 new blocks on one lane at a memory
+                                               latency of 4 while three lanes stream hits into the
+                                               same slice. Every new block is then read whole with
+                                               its own texels, and the only reads are the 16 misses.
+``fill_under_full_hits``          fill_stream  In every slice, eight new blocks on lane 0 at a memory
+                                               latency of 10 while three lanes stream hits into the
+                                               same slice and read its banks in every cycle. Before
+                                               each one, another new block is filled with a single
+                                               hit timed into its decode. That hit moves the bank
+                                               write queue by a different number of entries in each
+                                               step, so that the entry left waiting differs from step
+                                               to step. A request for the new block is accepted at
+                                               the delay after its data beat that the ordering table
+                                               of the interface specification (section 8) gives, and
+                                               must be answered within the bound given there.
+================================  ===========  ======================================================
 
 3.5 Mutants
 -----------
 
-The sign-off mutant check on the top was answered with the sequences above:
-``config_reset_clock_stopped`` for a synchronizer of ``cfg_rst_n`` held
-released, case 7 in every slice for a fill that wrote a wrong tag, and
-``response_fairness`` for a round-robin mask bit held at 0. The survivors
-below show nothing at the ports that the specifications fix. In every run
-their handshakes are cycle-identical to the design's, except where the table
-says otherwise, and every response passes its checks.
+The sign-off mutant check on the top was answered with the checks below:
+
+* ``config_reset_clock_stopped`` for a synchronizer of ``cfg_rst_n`` held
+  released,
+* case 7 in every slice for a fill that wrote a wrong tag,
+* ``response_fairness`` for a round-robin mask bit held at 0,
+* the release timing of section 2.3 for the core reset synchronizer's second
+  stage held released, which makes ``req_ready`` rise two edges early after
+  every release of ``rst_n``,
+* ``fill_under_full_hits`` for a bank write queue entry whose valid bit is
+  cleared outside reset, so that the entry never takes a cycle from the hits
+  and the request for the filled block is answered late.
+
+The survivors below show nothing at the ports that the specifications fix.
+Every response passes its checks in every run.
 
 =======================================  ==========================================================
 Mutant                                   Reason it is not seen
 =======================================  ==========================================================
-Core reset synchronizer, second stage    The core logic leaves reset two cycles earlier, so
-held released                            ``req_ready`` rises two cycles earlier. The port groups
-                                         keep their own synchronizers, and the interface fixes only
-                                         the minimum reset length and that ``req_ready`` waits for
-                                         the tag clear.
-Texel banks, reset of the write valid    No handshake differs in any run, ``fill_stream_under_hits``
-inverted                                 included.
-Texel banks, reset of the write age      In ``fill_stream_under_hits`` a few responses move by a
-held                                     cycle, with the same data. A lone fill under hits (case 7)
-                                         completes as before.
-Fill owner valid held at 1               No handshake differs in any run.
+Texel banks, reset of the write age      The entry's age stays at zero, so it never takes a cycle
+held                                     from the hits by itself. In ``fill_under_full_hits`` the
+                                         waiting words are still written in time, and every
+                                         request for a filled block is answered within the bound
+                                         of the ordering table. In ``fill_stream_under_hits`` a
+                                         few responses move by a cycle, with the same data. The
+                                         specifications bound only how late such a response may
+                                         come.
+Fill owner valid held at 1               The owner valid only qualifies the head of the fill
+                                         buffer. The buffer holds an entry only for a read that
+                                         its slice sent, because the fetch generator drops a data
+                                         beat for a slice with no read in flight. The owner is
+                                         therefore always valid while the head is, and the
+                                         buffer's assertion of this holds in every run.
 =======================================  ==========================================================
 
 4. Coverage of the interface

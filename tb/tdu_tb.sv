@@ -443,6 +443,49 @@ module tdu_tb;
     end
   end
 
+  // Edges from a release to the first req_ready, counting the first edge after the release as 1
+  localparam int CORE_RELEASE_EDGES       = 74;
+  localparam int BOTH_RELEASE_EDGES [2]   = '{155, 154};
+
+  logic   rst_n_sampled     = 1'b1;
+  logic   cfg_rst_n_sampled = 1'b1;
+  int     release_edges     = -1;
+  int     release_expected  = 0;
+  string  release_case      = "";
+
+  always @(posedge clk) begin
+    if (judging) begin
+
+      // A release alone is timed only while no invalidation is requested, and both only in one cycle
+      if (rst_n && !rst_n_sampled) begin
+        release_edges = 0;
+        if (cfg_rst_n && !cfg_rst_n_sampled) begin
+          release_expected = BOTH_RELEASE_EDGES[cfg_clk_en];
+          release_case     = $sformatf("rst_n and cfg_rst_n released together, cfg_clk_en %b", cfg_clk_en);
+        end else if (cfg_rst_n && !invalidation_busy) begin
+          release_expected = CORE_RELEASE_EDGES;
+          release_case     = "rst_n released alone";
+        end else begin
+          release_edges = -1;
+        end
+      end
+      if (!rst_n || !cfg_rst_n || (invalidation_busy && release_expected == CORE_RELEASE_EDGES))
+        release_edges = -1;
+
+      if (release_edges >= 0) begin
+        release_edges++;
+        if (req_ready != '0 || release_edges == release_expected) begin
+          if (req_ready != 4'hf || release_edges != release_expected)
+            fail($sformatf("req_ready %b at edge %0d after %s, expected 1111 first at edge %0d", req_ready,
+                           release_edges, release_case, release_expected));
+          release_edges = -1;
+        end
+      end
+    end
+    rst_n_sampled     = rst_n;
+    cfg_rst_n_sampled = cfg_rst_n;
+  end
+
   always @(negedge rst_n) begin
     if (judging) begin
       drop_outstanding();
@@ -935,6 +978,96 @@ module tdu_tb;
              stream_rate);
     if (stream_rate < 0.95)
       fail($sformatf("misses into eight slices fill %0.3f blocks a cycle, below one a cycle", stream_rate));
+
+    fill_under_full_hits();
+  endtask
+
+  // Waits for the data beat of a read of the address issued after a cycle, and returns its cycle
+  task automatic wait_beat(logic [39:0] address, longint since, output longint beat);
+    longint start;
+    start = cycle;
+    while (!u_memory.last_beat.exists(address) || u_memory.last_beat[address] < since) begin
+      @(posedge clk);
+      if (cycle - start > 500) begin
+        fail($sformatf("no data beat for %h in 500 cycles", address));
+        break;
+      end
+    end
+    beat = u_memory.last_beat.exists(address) ? u_memory.last_beat[address] : cycle;
+  endtask
+
+  // A fill while three lanes read the slice's banks in every cycle, in every slice. Its words wait
+  // in the bank write queue until their age takes a cycle from the hits. Before each one, a fill
+  // with a single hit timed into its decode leaves a different number of words in the queue, so
+  // that each queue entry in turn is the one left waiting.
+  localparam int FILL_HIT_CYCLES = 24;
+
+  task automatic fill_under_full_hits();
+    logic [24:0] hits [$];
+    logic [24:0] block;
+    longint      since;
+    longint      beat;
+    int          miss;
+    int          probe;
+    int          latency;
+    int          worst;
+
+    sequence_name = "fill_under_full_hits";
+    setup_descriptor(1, 36'h0_4321_0000, 12'd1024);
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 10;
+    worst = 0;
+    /*verilator unroll_disable*/
+    for (int slice = 0; slice < 8; slice++) begin
+      hits.delete();
+      /*verilator unroll_disable*/
+      for (int line = 0; line < 16; line++) begin
+        hits.push_back(block_in(slice, line, 3'd1, free_tag(3000 + 16 * slice + line)));
+        void'(send_block(line % 4, hits[line], 2'($urandom), 2'($urandom), EXPECT_DATA));
+      end
+      drain();
+
+      /*verilator unroll_disable*/
+      for (int step = 0; step < 8; step++) begin
+        block = block_in(slice, 16 + 2 * step, 3'd1, free_tag(3200 + 16 * slice + step));
+        since = cycle;
+        void'(send_block(0, block, 2'($urandom), 2'($urandom), EXPECT_DATA));
+        wait_beat(address_of(block), since, beat);
+        cycles(2 + step % 4);
+        void'(send_block(1, hits[$urandom_range(15)], 2'($urandom), 2'($urandom), EXPECT_DATA));
+        drain();
+
+        block = block_in(slice, 17 + 2 * step, 3'd1, free_tag(3400 + 16 * slice + step));
+        /*verilator unroll_disable*/
+        for (int lane = 1; lane < 4; lane++) begin
+          /*verilator unroll_disable*/
+          for (int n = 0; n < 50; n++)
+            void'(send_block(lane, hits[$urandom_range(15)], 2'($urandom), 2'($urandom), EXPECT_DATA));
+        end
+        cycles(10);
+        since = cycle;
+        miss  = send_block(0, block, 2'($urandom), 2'($urandom), EXPECT_DATA);
+        wait_beat(address_of(block), since, beat);
+        cycles(FILL_HIT_CYCLES - 2);
+        probe = send_block(0, block, 2'($urandom), 2'($urandom), EXPECT_DATA);
+        wait_answered(probe);
+        latency = int'(requests[probe].answer_cycle - requests[probe].accept_cycle);
+        if (lane_queue[1].size() == 0)
+          fail($sformatf("slice %0d step %0d: the hit stream ended before the request for the filled block", slice,
+                         step));
+        else if (requests[probe].accept_cycle - beat < FILL_HIT_CYCLES)
+          fail($sformatf("slice %0d step %0d: request accepted %0d cycles after the data beat, before %0d", slice,
+                         step, requests[probe].accept_cycle - beat, FILL_HIT_CYCLES));
+        else if (latency > 10)
+          fail($sformatf("%s accepted %0d cycles after its block's data beat under a full hit stream took %0d cycles",
+                         describe(probe), requests[probe].accept_cycle - beat, latency));
+        if (latency > worst)
+          worst = latency;
+        drain();
+      end
+    end
+    $display("BENCH %s: a request for the filled block answered after at most %0d cycles", sequence_name, worst);
+    sequence_name = "";
   endtask
 
   task automatic run_random();
@@ -1147,6 +1280,106 @@ module tdu_tb;
                          EXPECT_DATA));
     end
     drain();
+  endtask
+
+  // ==========================================================================
+  // Run: code7_flat
+  // ==========================================================================
+
+  // In stepping B0 code 7 is three bits long and every residual reads as zero
+  task automatic run_code7_flat();
+    logic [2:0]   codes [4];
+    logic [24:0]  block;
+    logic [39:0]  address;
+    logic [127:0] content;
+    logic [511:0] texels;
+    logic [31:0]  flat_texel;
+    logic [2:0]   code;
+    int           position;
+    int           flat_count;
+    int           lane;
+
+    if (!b0_stepping)
+      fail("run code7_flat needs +stepping=b0");
+
+    // A pitch of 2048 blocks keeps every block of a descriptor at its own address
+    /*verilator unroll_disable*/
+    for (int d = 0; d < 4; d++)
+      setup_descriptor(d, {4'(d + 4), 32'($urandom)} & 36'hf_ffff_ff00, 12'd2048);
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 40;
+    u_memory.reorder     = 1'b1;
+
+    // Twelve blocks in each slice: flat under every transform, code 7 in each
+    // position among other codes, after long codes, and random mixes
+    block_set.delete();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 12; k++) begin
+      /*verilator unroll_disable*/
+      for (int slice = 0; slice < 8; slice++) begin
+        /*verilator unroll_disable*/
+        for (int q = 0; q < 4; q++) begin
+          if (k < 4)
+            codes[q] = 3'd7;
+          else if (k < 8)
+            codes[q] = q == k - 4 ? 3'd7 : 3'($urandom_range(6));
+          else if (k == 8)
+            codes[q] = q < 2 ? 3'd6 : 3'd7;
+          else if (k == 9)
+            codes[q] = q == 0 || q == 3 ? 3'd7 : 3'd6;
+          else
+            codes[q] = $urandom_range(1) == 0 ? 3'd7 : 3'($urandom_range(6));
+        end
+        block   = block_in(slice, k, 3'(k % 4), free_tag(16 * slice + k));
+        address = address_of(block);
+        content = coded_block(codes, k < 4 ? 2'(k) : 2'($urandom));
+        set_block(address, content);
+        block_set.push_back(block);
+
+        // A block of flat subblocks decodes to its base color everywhere
+        if (k < 4) begin
+          texels     = decoded_block(address);
+          flat_texel = model_color(content[1:0], content[33:2]);
+          /*verilator unroll_disable*/
+          for (int i = 0; i < 16; i++)
+            if (texels[32*i +: 32] !== flat_texel)
+              fail($sformatf("model: texel %0d of a flat block is %h, not the base color %h", i,
+                             texels[32*i +: 32], flat_texel));
+        end
+      end
+    end
+
+    // Flat subblocks that start inside the block
+    flat_count = 0;
+    foreach (block_set[i]) begin
+      content  = memory_block(address_of(block_set[i]));
+      position = 42;
+      /*verilator unroll_disable*/
+      for (int q = 0; q < 4; q++) begin
+        code = 3'(model_field(content, position, 3));
+        if (code == 3'd7)
+          flat_count++;
+        position += int'(model_code_length(code, 1'b1));
+      end
+    end
+
+    // Misses: all sixteen texels of every block, and a wrapping origin
+    foreach (block_set[i]) begin
+      lane = (slice_of_block(block_set[i]) + i / 8) % 4;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 5; k++)
+        void'(send_block(lane, block_set[i], k < 4 ? 2'(2 * (k % 2)) : 2'd3, k < 4 ? 2'(2 * (k / 2)) : 2'd3,
+                         EXPECT_DATA));
+    end
+    drain();
+
+    // Hits from every lane
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 2 * block_set.size(); n++)
+      void'(send_block(n % 4, block_set[n / 2], 2'($urandom), 2'($urandom), EXPECT_DATA));
+    drain();
+    $display("BENCH %0d blocks in eight slices with %0d flat subblocks, %0d requests", block_set.size(),
+             flat_count, accepted_count);
   endtask
 
   // ==========================================================================
@@ -2115,15 +2348,18 @@ module tdu_tb;
       check_traffic();
     end
 
-    // Both together at the longer minimum length
-    start_traffic(30);
-    cycles(50);
-    both_resets();
-    lanes_flush();
-    wait_ready();
-    wait_invalidation();
-    restore_descriptors();
-    check_traffic();
+    // Both together at the longer minimum length, in each phase of cfg_clk_en
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 2; phase++) begin
+      start_traffic(30);
+      cycles(50 + phase);
+      both_resets();
+      lanes_flush();
+      wait_ready();
+      wait_invalidation();
+      restore_descriptors();
+      check_traffic();
+    end
 
     // Each reset in each core cycle of an AXI4-Lite write and read
     /*verilator unroll_disable*/
@@ -2273,13 +2509,18 @@ module tdu_tb;
   endtask
 
   initial begin
-    int seed;
+    int    seed;
+    string stepping;
     if ($value$plusargs("seed=%d", seed)) begin
       memory_seed = mix(64'(seed));
       void'($urandom(seed));
     end
-    if ($test$plusargs("stepping=B0"))
-      b0_stepping = 1'b1;
+    if ($value$plusargs("stepping=%s", stepping)) begin
+      if (stepping.tolower() == "b0")
+        b0_stepping = 1'b1;
+      else if (stepping.tolower() != "a0")
+        fail($sformatf("unknown stepping %s", stepping));
+    end
 `ifdef STEPPING_B0
     b0_stepping = 1'b1;
 `endif
@@ -2296,6 +2537,7 @@ module tdu_tb;
       "conflict":    run_conflict();
       "config":      run_config();
       "resets":      run_resets();
+      "code7_flat":  run_code7_flat();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

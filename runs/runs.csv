@@ -28,6 +28,7 @@ signoff-b0-2,2026-12-24,tdu_slice_b0,sign-off,24.9,0,9.3,0,0,11759,3f7a83d,SIGNO
 signoff-top-1,2026-12-24,tdu_top,sign-off,51.2,0,2.7,,32654,113934,e24fbad,SIGNOFF FAIL: timing electrical LVS pass; V6 spacing in rail stacks; IR 3.12% at slice single nodes (cells 2.31%); gatesim seed 2 at time 0; stale pending rows
 route-top-2,2026-12-24,tdu_top,route,75.1,0,41.6,1112,0,113934,12a2176,V6 cut pitch 80 nm in the rail stacks; six north edge pins moved; 0 violations
 signoff-top-2,2026-12-24,tdu_top,sign-off,10.2,0,6.2,,0,113934,12a2176,SIGNOFF OPEN: 27 checks pass; open gatesim (seed 2 at time 0) and ir (slices as single nodes; cells 2.31%); flat shift FF hold -0.6 ps; figures recorded
+hold-top-1,2026-12-24,tdu_top,route (hold buffers),-22.3,-73.7,5.1,1393,0,109106,,8095 hold buffers (2672 tree; 5423 route); 4513 on paths that meet the 6 ps margin without them; 2746 of 2748 on slice outputs from global-route skew; WNS is the flow constraints' scan_in into slice 6
 route-4,2026-12-24,tdu_slice,route,52.1,0,38.4,0,0,11407,e45aa5c,outline 129.600 x 88.020 um from routed area at RTL freeze; banks raised to a router cell boundary; routability-driven placement; 52.9% routed
 signoff-a0-3,2026-12-24,tdu_slice,sign-off,60.3,0,8.3,0,0,11407,e45aa5c,SIGNOFF PASS; utilization 52.9%; power 30.6 mW; figures recorded
 eco-b0-3,2026-12-24,tdu_slice_b0,ECO patch,,,,,,11407,dcb2784,82 added 30 removed 0 moved; hold buffers on a scan path kept on the ungated output after the frozen check failed on one register

@@ -1,7 +1,7 @@
 # ============================================================================
 # eco.mk  Stepping B0 change on the routed slice
 # ============================================================================
-# Needs synth.mk and pnr.mk ahead of it.
+# Needs synth.mk, pnr.mk and pnr_top.mk ahead of it.
 
 ECO_B0_DIR     ?= build/eco/b0
 ECO_B0_PATCH   := eco/b0_code7_flat.patch
@@ -12,7 +12,8 @@ ECO_B0_PNR     := $(ECO_B0_DIR)/pnr
 ECO_B0_START   := $(PNR_SLICE_DIR)/9_final.odb
 ECO_B0_SCRIPTS := flow/eco/patch.tcl flow/eco/signatures.tcl
 
-.PHONY: eco-b0 eco-b0-synth eco-b0-frozen eco-b0-frozen-check signoff-b0
+.PHONY: eco-b0 eco-b0-synth eco-b0-frozen eco-b0-frozen-check signoff-b0 \
+        eco-b0-top eco-b0-top-gds eco-b0-top-views signoff-top-b0
 
 # ----------------------------------------------------------------------------
 # Patched RTL and its synthesis
@@ -90,3 +91,52 @@ eco-b0-frozen-check: $(ECO_B0_PNR)/eco_patch.odb
 # ----------------------------------------------------------------------------
 signoff-b0: eco-b0 eco-b0-frozen-check
 	signoff run signoff/tdu_slice_b0.toml -j 4 --out build/signoff/tdu_slice_b0
+
+# ----------------------------------------------------------------------------
+# Stepping B0 at the top
+# ----------------------------------------------------------------------------
+# The B0 top is the A0 top's routed database with the B0 slices in it. The
+# database is copied to the B0 folder, where the view stage finds it and the
+# B0 sign-off reads its DEF. The copy waits for the A0 top's final stage,
+# which also writes the netlist that the frozen check starts from.
+ECO_B0_TOP_DIR ?= $(ECO_B0_DIR)/top
+ECO_B0_TOP_GDS := $(ECO_B0_TOP_DIR)/tdu_top.gds
+
+$(ECO_B0_TOP_DIR)/8_final.odb $(ECO_B0_TOP_DIR)/8_final.def &: $(PNR_TOP_DIR)/8_final.odb
+	mkdir -p $(ECO_B0_TOP_DIR)
+	cp $(PNR_TOP_DIR)/8_final.odb $(PNR_TOP_DIR)/8_final.def $(ECO_B0_TOP_DIR)/
+
+# Streamed as the A0 top, with the B0 slice layout
+$(ECO_B0_TOP_GDS): flow/eco/top_gds.tcl flow/common/merge_gds.py $(ECO_B0_TOP_DIR)/8_final.def \
+                   $(ECO_B0_PNR)/tdu_slice.gds $(ECO_B0_PNR)/tdu_slice.lef
+	tclsh flow/eco/top_gds.tcl $(ECO_B0_TOP_DIR)/8_final.def $(ECO_B0_PNR)/tdu_slice.lef $(ECO_B0_PNR)/tdu_slice.gds $@ \
+	  > $(ECO_B0_TOP_DIR)/tdu_top.gds.log 2>&1 || { rm -f $@; tail -20 $(ECO_B0_TOP_DIR)/tdu_top.gds.log; exit 1; }
+	@grep -E '^merge' $(ECO_B0_TOP_DIR)/tdu_top.gds.log
+
+# Views, one corner a session, against the B0 slice views
+ECO_B0_TOP_VIEW_ENV  = PNR_SDC=$(TOP_VIEW_SDC) PNR_NETLIST=$(TOP_NETLIST) \
+                       PNR_EXTRA_LEFS=$(ECO_B0_PNR)/tdu_slice.lef PNR_EXTRA_LIBS=$(ECO_B0_PNR)/tdu_slice_ss.lib
+ECO_B0_TOP_VIEW_DEPS = flow/top/views.tcl $(TOP_VIEW_SDC) $(ECO_B0_TOP_DIR)/8_final.odb $(ECO_B0_PNR)/tdu_slice.lef \
+                       $(addprefix $(ECO_B0_PNR)/,tdu_slice_ss.lib tdu_slice_tt.lib tdu_slice_ff.lib)
+ECO_B0_TOP_VIEWS    := $(addprefix $(ECO_B0_TOP_DIR)/,tdu_top.lef tdu_top_ss.lib tdu_top_tt.lib tdu_top_ff.lib)
+$(ECO_B0_TOP_VIEWS): private PNR_THREADS = $(PNR_LATE_THREADS)
+
+$(ECO_B0_TOP_DIR)/tdu_top_ss.lib $(ECO_B0_TOP_DIR)/tdu_top.lef &: $(ECO_B0_TOP_VIEW_DEPS)
+	$(call pnr_stage,$(ECO_B0_TOP_DIR),flow/top/views.tcl,9_views_ss,$(ECO_B0_TOP_VIEW_ENV) PNR_VIEW_CORNER=SS)
+
+$(ECO_B0_TOP_DIR)/tdu_top_tt.lib: $(ECO_B0_TOP_VIEW_DEPS)
+	$(call pnr_stage,$(ECO_B0_TOP_DIR),flow/top/views.tcl,9_views_tt,$(ECO_B0_TOP_VIEW_ENV) PNR_VIEW_CORNER=TT)
+
+$(ECO_B0_TOP_DIR)/tdu_top_ff.lib: $(ECO_B0_TOP_VIEW_DEPS)
+	$(call pnr_stage,$(ECO_B0_TOP_DIR),flow/top/views.tcl,9_views_ff,$(ECO_B0_TOP_VIEW_ENV) PNR_VIEW_CORNER=FF)
+
+eco-b0-top-gds:   $(ECO_B0_TOP_GDS)
+eco-b0-top-views: $(ECO_B0_TOP_VIEWS)
+eco-b0-top:       eco-b0-top-gds eco-b0-top-views
+
+# The levels check reads the B0 slice's own run, so signoff-b0 comes first
+# and leaves it in build/signoff/tdu_slice_b0. The testbench reads the
+# patched RTL copy, and the bump sources are the A0 top's.
+signoff-top-b0: signoff-b0 synth-top check-bump-sources $(ECO_B0_RTL)/.patched $(ECO_B0_TOP_GDS) \
+                $(addprefix $(ECO_B0_PNR)/,tdu_slice_ss.lib tdu_slice_tt.lib tdu_slice_ff.lib)
+	signoff run signoff/tdu_top_b0.toml -j 4 --out build/signoff/tdu_top_b0

@@ -28,6 +28,8 @@ include tests/bench/bench.mk
 include tools/bench_sim.mk
 include tools/top_sim.mk
 include tools/checks.mk
+include tools/hold_report.mk
+include tools/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Testbench under sign-off
@@ -52,11 +54,11 @@ test: decoder-check test-slice test-top bench
 # Hand-off views and sign-off
 # ----------------------------------------------------------------------------
 
-handoff: pnr-slice-handoff eco-b0 pnr-top-handoff
+handoff: pnr-slice-handoff eco-b0 pnr-top-handoff eco-b0-top-gds eco-b0-top-views handoff-gather
 
 # The project's checks read the sign-off runs' layouts and reports, so they
 # follow the runs
-signoff: signoff-slice signoff-b0 signoff-top
+signoff: signoff-slice signoff-b0 signoff-top signoff-top-b0
 	$(MAKE) checks
 
 signoff-slice: pnr-slice-handoff

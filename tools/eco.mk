@@ -90,7 +90,7 @@ eco-b0-frozen-check: $(ECO_B0_PNR)/eco_patch.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 signoff-b0: eco-b0 eco-b0-frozen-check
-	signoff run signoff/tdu_slice_b0.toml -j 4 --out build/signoff/tdu_slice_b0
+	signoff run signoff/tdu_slice_b0.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/tdu_slice_b0
 
 # ----------------------------------------------------------------------------
 # Stepping B0 at the top
@@ -139,4 +139,4 @@ eco-b0-top:       eco-b0-top-gds eco-b0-top-views
 # patched RTL copy, and the bump sources are the A0 top's.
 signoff-top-b0: signoff-b0 synth-top check-bump-sources $(ECO_B0_RTL)/.patched $(ECO_B0_TOP_GDS) \
                 $(addprefix $(ECO_B0_PNR)/,tdu_slice_ss.lib tdu_slice_tt.lib tdu_slice_ff.lib)
-	signoff run signoff/tdu_top_b0.toml -j 4 --out build/signoff/tdu_top_b0
+	signoff run signoff/tdu_top_b0.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/tdu_top_b0

@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all test bench ci handoff signoff signoff-slice signoff-top bump-sources check-bump-sources clean
+.PHONY: all test bench ci handoff signoff release signoff-slice signoff-top bump-sources check-bump-sources clean
 
 all: handoff
 
@@ -61,13 +61,20 @@ handoff: pnr-slice-handoff eco-b0 pnr-top-handoff eco-b0-top-gds eco-b0-top-view
 signoff: signoff-slice signoff-b0 signoff-top signoff-top-b0
 	$(MAKE) checks
 
+# The release run is the same sign-off under the release bars, where an open
+# item fails
+SIGNOFF_FLAGS ?=
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
 signoff-slice: pnr-slice-handoff
-	signoff run signoff/tdu_slice.toml -j 4 --out build/signoff/tdu_slice
+	signoff run signoff/tdu_slice.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/tdu_slice
 
 # The top's sign-off judges each slice copy by the slice's own run on the
 # same GDS, so that run comes first
 signoff-top: synth-top pnr-top-final check-bump-sources signoff-slice
-	signoff run signoff/tdu_top.toml -j 4 --out build/signoff/tdu_top
+	signoff run signoff/tdu_top.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/tdu_top
 
 # The top's bump feed points follow its grid: generated and committed, and
 # compared with the grid of the current layout before each sign-off

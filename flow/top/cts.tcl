@@ -134,6 +134,136 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Clock gates against their channel's tap
+# ----------------------------------------------------------------------------
+# The tree builder moves each clock gate to the middle of its registers but
+# keeps its feed from the tap that it was given before. A lane's output gate,
+# beside its arbiter in the north channel until then, stood in the middle of
+# the east strip after the tree, fed from the north tap over 160 um, and its
+# southern registers saw the edge 50 ps after the port registers' mean (run
+# signoff-top-3). Giving the gates to taps by their registers before the tree
+# rebuilt the whole tree with 190 more clock nets and took the route's repair
+# over its overflow limit. So the tree is kept, and each gate that stands
+# more than a slice row's pitch from its tap's channel gets a buffer of its
+# own, a copy of the one that feeds the nearest gate of the nearest channel's
+# tap, on the same net, so that it sees the edge as that gate does. Tried
+# first, a register leaf net was too weak and too late, sharing the other
+# gate's feed slowed both, and moving the gates a channel away too (four of
+# the fetch unit's, whose registers were within the tree's spread) slowed
+# the gates already on those nets by up to 24 ps. Buffers left with no load
+# go.
+proc tap_of_net {net tap_names} {
+  while {[lsearch -exact $tap_names [$net getName]] < 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$net eq "NULL"} {
+      return -1
+    }
+  }
+  return [lsearch -exact $tap_names [$net getName]]
+}
+
+# Nets under a tap, through buffers only, that feed a clock gate
+proc tap_gate_feeds {tap} {
+  set feeds {}
+  set nets [list [[$tap findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend feeds [list $net $inst]
+      } elseif {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $feeds
+}
+
+proc drop_unloaded_branch {net} {
+  set block [ord::get_db_block]
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+      return
+    }
+    set parent [[$driver findITerm A] getNet]
+    puts "clock gates: [$driver getName] left with no load, removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $parent
+  }
+}
+
+set tap_names [lmap tap $taps {[[$tap findITerm Y] getNet] getName}]
+set channel_pitch [expr {[lindex $channels 0 0] - [lindex $channels 1 0]}]
+set gates_moved 0
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : ""}}] ?*]
+foreach inst $gates {
+  set clock_pin [$inst findITerm CLK]
+  set feed [$clock_pin getNet]
+  set own [tap_of_net $feed $tap_names]
+  if {$own < 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [lindex $channels $own] floor top
+  set reach [expr {max($floor - [to_um $y], [to_um $y] - $top, 0)}]
+  set row [nearest_channel $channels [to_um $y]]
+  if {$row == $own || $reach <= $channel_pitch} {
+    continue
+  }
+  set best "NULL"
+  set best_distance inf
+  foreach candidate [tap_gate_feeds [lindex $taps $row]] {
+    lassign $candidate net gate
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no clock gate under clkbuf_tap_$row to feed [$inst getName] beside"
+  }
+  # A buffer of its own, a copy of that feed's driver on the driver's input
+  # net, beside the gate: the feed's other gates keep their load
+  set driver [[$best getFirstOutput] getInst]
+  set parent [[$driver findITerm A] getNet]
+  set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_gate_$name]
+  set net [odb::dbNet_create $block clknet_gate_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $net
+  $buffer setLocation $x [expr {$y - [[$buffer getMaster] getHeight]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock gates: %s at %.1f %.1f from tap %d to tap %d, beside %s on %s" [$inst getName] \
+    [to_um $x] [to_um $y] $own $row [$driver getName] [$parent getName]]
+  drop_unloaded_branch $feed
+  incr gates_moved
+}
+puts "clock gates: $gates_moved fed from their own channel's tap"
+
+# ----------------------------------------------------------------------------
 # Slices against their tap's registers
 # ----------------------------------------------------------------------------
 # A slice whose registers, by its view at SS, see the edge more than a step

@@ -377,13 +377,18 @@ proc report_stage_timing {name} {
   puts "timing: [sta::format_time [sta::worst_slack_cmd max] 1] ps worst, [sta::format_time [sta::total_negative_slack_cmd max] 1] ps total (report $report)"
 }
 
-# Worst setup and hold slack in each corner of the session, in ps
+# Worst setup and hold slack in each corner of the session, in ps, over
+# every path group: the first group alone (the reset's) hid the registers'
+# slack in the stage logs
 proc worst_slack {side scene} {
-  set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] 0]
-  if {$path eq ""} {
-    return nan
+  set worst nan
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "nan" || $slack < $worst} {
+      set worst $slack
+    }
   }
-  return [get_property $path slack]
+  return $worst
 }
 
 proc report_corner_timing {name} {

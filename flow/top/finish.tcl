@@ -12,6 +12,41 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Coupling across the level boundary
+# ----------------------------------------------------------------------------
+# Neither level extracts the capacitance between the top's M6 over a slice
+# and the slice's M5 under it. The flat timing check bounds it as if M5 were
+# full under every such wire (checks chapter, section 6.4), and on the
+# routed top of run route-top-4 that bound took nine crossbar and read
+# request paths from up to +53 ps to -11 ps at SS, along chains of small
+# repeaters over the slices. Here the extracted wires get the same bound,
+# and setup at SS is repaired on them by threshold swaps alone. A swap keeps
+# the cell's footprint and pins, so no cell moves and no wire changes. Hold
+# is read with the bound before and after.
+set slice_dir [file dirname [lindex $extra_lefs 0]]
+set coupling_dir $stage_dir/coupling
+file delete -force $coupling_dir
+file mkdir $coupling_dir
+set_extraction_rules_file $extraction_rules
+extract_parasitics -for_timing
+write_spef $coupling_dir/7_route.spef
+set copies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "tdu_slice"} {
+    incr copies
+  }
+}
+puts [exec python3 [file dirname [info script]]/../../scripts/coupling_bound.py --rules $extraction_rules \
+  --block tdu_slice --copies $copies --top-def $stage_dir/7_route.def \
+  --block-def $slice_dir/9_final.def --block-lef [lindex $extra_lefs 0] --top-spef $coupling_dir/7_route.spef \
+  --block-spef $slice_dir/tdu_slice.spef --out $coupling_dir]
+read_spef $coupling_dir/top.spef
+file delete $coupling_dir/7_route.spef $coupling_dir/top.spef $coupling_dir/block.spef
+report_corner_timing 8_coupling_before
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint
+report_corner_timing 8_coupling_swapped
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 filler_placement $fill_cells

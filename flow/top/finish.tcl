@@ -82,6 +82,10 @@ extract_parasitics
 write_spef $stage_dir/tdu_top.spef
 write_sdc $stage_dir/tdu_top.sdc
 
+# The reports time the wires as extracted for timing, as the routed stage and
+# the sign-off do: the plain extraction above, written for the hand-off,
+# read up to 42 ps worse at SS on the crossbar's paths than both
+extract_parasitics -for_timing
 report_stage_timing 8_final
 report_corner_timing 8_final
 report_clock_tree 8_final final

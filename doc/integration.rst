@@ -19,9 +19,10 @@ Balistes-TDU interface specification defines.
 
 The hand-off holds the top's GDS with the A0 slices merged, its LEF, its
 Liberty views at SS, TT and FF, its netlist, SPEF and SDC, and the slice's
-own views in both steppings. The block is not signed off. The top's last
-sign-off (run signoff-top-3) ended SIGNOFF FAIL, and section 9 lists what
-is open and what was not checked.
+own views in both steppings. Every level passes its whole sign-off in both
+steppings (runs signoff-a0-3, signoff-b0-4 and signoff-top-5: SIGNOFF
+PASS); section 9 lists the project's own open items and what was not
+checked.
 
 2. Outline, pins and layers
 ===========================
@@ -34,7 +35,7 @@ fills its core to at least the specification's 52%. Run signoff-a0-3
 measured 5,863 um2, which is 52.9% of the core. The top follows from four slice rows
 with their channels and a die 1.4 times as tall as wide (Balistes-TDU
 floorplan, sections 1 and 5). The outline of runs route-4 and
-route-top-3 is given in the table below.
+route-top-4 is given in the table below.
 
 =====================================  =========================
 Quantity                               Value
@@ -127,20 +128,19 @@ toggle during and after ``cfg_rst_n`` (section 4).
 
 The clock tree is built inside the block. Port budgets count from the mean
 arrival of that tree at the top's registers (section 5), which run
-signoff-top-3 measured as given below.
+signoff-top-5 measured as given below.
 
 =============  ==========  ==========  ==========
 Clock          SS (ps)     TT (ps)     FF (ps)
 =============  ==========  ==========  ==========
-``core_clk``   485.5       350.5       273.5
-``lite_clk``   494.1       352.8       272.9
-``scan_clk``   486.5       350.7       273.4
+``core_clk``   487.8       353.4       276.4
+``lite_clk``   482.3       345.5       267.8
+``scan_clk``   487.2       352.5       275.4
 =============  ==========  ==========  ==========
 
-The registers on port paths lie within 50.4 ps of the mean at SS and
-36.6 ps at FF (limit 46.9 ps), so the SS figure misses the limit at lane 0's
-output registers (section 9). The slowest clock pin slew is 33.6 ps at TT
-(run signoff-top-3). The chip's tree must reach the
+The registers on port paths lie within 31.0 ps of the mean at SS and
+29.8 ps at FF (limit 46.9 ps); the latest are lane 1's output registers.
+The slowest clock pin slew is 34.0 ps at TT (run signoff-top-5). The chip's tree must reach the
 ``clk`` pin early by the mean arrival above, so that the block's port
 registers and the neighbours' registers see one edge.
 
@@ -270,8 +270,8 @@ The resets are bounded as section 4 gives. In mode ``shift`` every port
 but ``clk`` has 2,500 ps against ``scan_clk``, in and out, and every output
 a load of 8 fF.
 
-Run signoff-top-3 met these budgets with +27.1 ps of setup slack at SS, on
-a path from ``req_valid[0]`` into a lane's head register, and +7.1 ps of
+Run signoff-top-5 met these budgets with +5.7 ps of setup slack at SS, on
+a path from ``req_desc[2]`` into a lane's head register, and +7.1 ps of
 hold slack at FF, in both modes.
 
 6. Power
@@ -290,9 +290,9 @@ Part                                     Power       Run
 =======================================  ==========  =====================
 One slice, stepping A0                   30.6 mW     signoff-a0-3
 One slice, stepping B0                   30.6 mW     signoff-b0-3
-Eight slices                             244.5 mW    signoff-top-3
-Top's own cells                          15.9 mW     signoff-top-3
-Whole block                              260.4 mW    signoff-top-3
+Eight slices                             244.5 mW    signoff-top-5
+Top's own cells                          15.0 mW     signoff-top-5
+Whole block                              259.5 mW    signoff-top-5
 =======================================  ==========  =====================
 
 The activity comes from a simulation without cell delays, so glitches are
@@ -312,7 +312,7 @@ Measurement                                VDD             VSS             Run
 =========================================  ==============  ==============  ===============
 Slice, by its own sign-off (share 0.5%)    0.346%          0.345%          signoff-a0-3
 Top's own cells (share 2.5%)               1.38%           1.04%           signoff-top-3
-Sign-off's figure at the slice centres     2.32%           1.93%           signoff-top-3
+Sign-off's figure at the slice centres     2.32%           1.93%           signoff-top-5
 =========================================  ==============  ==============  ===============
 
 The top's sign-off draws each slice's whole current from one node in the
@@ -396,51 +396,45 @@ The B0 slice is an ECO on the routed A0 slice of run route-4. The ECO
 added 82 cells, removed 30 and moved none, and run signoff-b0-3 found the
 outline, pins, placement and clock tree unchanged. Its setup slack at SS is
 +24.2 ps against +60.3 ps for A0 (run signoff-a0-3), and its power is the
-same. The top is the same layout in both steppings, but a top with the B0
-slices has not been signed off.
+same. The top is the same layout in both steppings: the B0 top is the A0
+top's routed database with the B0 slice's layout and views, and its own
+sign-off (run signoff-top-5, configuration ``tdu_top_b0``) found no change
+to the top's ports, netlist, logic or clock tree.
 
 9. Known weaknesses and unchecked items
 =======================================
 
-The items below are open or were not checked. The first three stand in the
+The items below are open or were not checked. The first two stand in the
 project's pending list.
 
 ========================================  ================================================  ==================
 Item                                      Reason                                            Figure (run)
 ========================================  ================================================  ==================
-Port register skew of ``core_clk`` at SS  Lane 0's output clock gate is moved from the      50.4 ps against
-                                          north channel to the middle of the east strip     46.9 ps
-                                          and keeps its feed from the north tap, so 32 of   (signoff-top-3)
-                                          its southern output registers arrive late.
-                                          Feeding each gate from its nearest tap broke
-                                          the gates' enable paths and the route's
-                                          overflow limit.
-Flat hold at FF with the coupling         With the coupling of the top's M6 wires to the    -3.0 ps on
-bound                                     slices' M5 wires bounded as if the other layer    ``g_lane[0]``
-                                          were full, the clock nets over the slices are     (flat-timing-1)
-                                          slower and three request lane registers miss
-                                          hold in mode ``func``. Without the bound flat
-                                          timing passes (hold +7.1 ps).
-Global route overflow                     At the east strip beside slice row 1, where       1,187 tracks
-                                          repeaters of the crossbar's input wires run       (route-top-3)
-                                          down the strip on M3 and M5 and the wires turn
-                                          into the strip on M6. Detailed routing closes
-                                          them with no violation.
+Flat setup at SS with the coupling        With the coupling of the top's M6 wires to the    -4.6 ps on
+bound                                     slices' M5 wires bounded as if the other layer    ``m_axi_arvalid``
+                                          were full, the read request's valid, whose path   (signoff-top-5)
+                                          from a reset synchronizer crosses the slices on
+                                          M6, misses setup in mode ``func``. Every other
+                                          endpoint passes with the bound, and flat timing
+                                          passes without it.
+Global route overflow                     At the east strip beside slice row 1, where       1,187 tracks in
+                                          repeaters of the crossbar's input wires run       the route trial,
+                                          down the strip on M3 and M5 and the wires turn    918 in the route
+                                          into the strip on M6. Detailed routing closes     stage
+                                          them with no violation.                           (route-top-4)
 Coupling of the top's M6 wires to the     Neither level's extraction sees the other level   bounded only
-slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (flat-timing-1)
+slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (signoff-top-5)
                                           timing bounds it from above, with a Miller
                                           factor of 1.
 SRAM timing and power                     The SRAMs have a typical view only and carry a    estimates
                                           10% derate.
 DRC                                       The deck ran on a sample of the die's windows.    224 of 1,120
-                                                                                            (signoff-top-3)
+                                                                                            (signoff-top-5)
 LVS                                       The kit has no LVS deck. Metal and vias are       traced only
-                                          traced to the cells' pins, and no device is       (signoff-top-3)
+                                          traced to the cells' pins, and no device is       (signoff-top-5)
                                           extracted.
 Equivalence in test mode                  Proved only with ``scan_en`` and ``test_mode``    not compared
-                                          at 0, with ``scan_out`` left out. Six compare     (signoff-top-3)
-                                          points of the fetch generator rest on random
-                                          simulation.
+                                          at 0, with ``scan_out`` left out.                 (signoff-top-5)
 Capture with ``test_mode`` at 1 and       Only modes ``func`` and ``shift`` are signed      flow only
 ``scan_en`` at 0                          off. The layout flow times it, with both test
                                           ports free.
@@ -448,10 +442,7 @@ Scan shift of the routed top              The shift simulation last ran on a glo
                                           routed top without the terminal flip-flops
                                           (Balistes-TDU project checks, section 2.3), and
                                           never on the B0 netlist.
-Top with B0 slices                        The top's GDS of run route-top-3 merges the A0    not signed off
-                                          slice. No run has streamed or signed off a top
-                                          with the B0 slice.
-Mutants not seen at the ports             Three survive (Balistes-TDU top-level             29 of 30, control
-                                          testbench, section 3.5).                          18 of 20
-                                                                                            (signoff-top-3)
+Mutants not seen at the ports             Two control mutants survive (Balistes-TDU         30 of 30, control
+                                          top-level testbench, section 3.5).                18 of 20
+                                                                                            (signoff-top-5)
 ========================================  ================================================  ==================

@@ -602,15 +602,16 @@ measured counts are given in the table below, without tap and filler cells.
 Level      Synthesized      Placed, routed    Run
 =========  ===============  ================  ===================
 Slice      20,295           25,641            route-4
-Top        22,010           41,962            route-top-3
-Total      184,370          247,090           eight slices and top
+Top        22,010           45,113            route-top-4
+Total      184,370          250,241           eight slices and top
 =========  ===============  ================  ===================
 
 The slice grows by a quarter from synthesis to routing (scan, port and
-repair buffers, the clock tree and hold buffers). The top is nearly three
-times its estimate, because the crossbar's input buffers and lane outputs
+repair buffers, the clock tree and hold buffers). The top is three times
+its estimate, because the crossbar's input buffers and lane outputs
 take 12,400 cells and its long wires over the slices take repeaters and
-about 8,100 hold buffers.
+about 9,000 hold buffers (2,424 from the clock tree stage and 6,602 from
+the route stage of run route-top-4).
 
 8.2 Floorplan
 -------------

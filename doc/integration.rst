@@ -311,7 +311,7 @@ measured drops are given in the table below.
 Measurement                                VDD             VSS             Run
 =========================================  ==============  ==============  ===============
 Slice, by its own sign-off (share 0.5%)    0.346%          0.345%          signoff-a0-3
-Top's own cells (share 2.5%)               1.38%           1.04%           signoff-top-3
+Top's own cells (share 2.5%)               1.35%           0.87%           release-1
 Sign-off's figure at the slice centres     2.32%           1.93%           signoff-top-5
 =========================================  ==============  ==============  ===============
 

@@ -42,3 +42,7 @@ signoff-top-4,2026-12-24,tdu_top,sign-off,27.1,0,7.1,,0,109106,a55be4f,clean che
 route-top-4,2026-12-24,tdu_top,route,5.4,0,7.6,918,0,109106,8aad0c0,lane 0 output gate fed beside lane 2's gate from the channel 2 tap; 58 threshold swaps under the coupling bound in the final stage; port registers 462.3 to 515.8 ps at SS
 signoff-top-5,2026-12-24,tdu_top,sign-off,5.7,0,7.1,,0,109106,8aad0c0,SIGNOFF PASS; port skew 31.0 ps; IR 2.32% VDD; power 259.5 mW; figures recorded at de0bd8e
 signoff-top-b0-1,2026-12-24,tdu_top_b0,sign-off,5.7,0,7.1,,0,109106,8aad0c0,SIGNOFF PASS; frozen 0 changes against the A0 top; first figures recorded at de0bd8e
+release-a0-1,2026-12-24,tdu_slice,release sign-off,60.3,0,8.3,0,0,11407,de0bd8e,clean checkout; make release; SIGNOFF PASS under the release bars
+release-b0-1,2026-12-24,tdu_slice_b0,release sign-off,24.2,0,8.3,0,0,11407,de0bd8e,clean checkout; make release; SIGNOFF PASS under the release bars
+release-top-1,2026-12-24,tdu_top,release sign-off,5.7,0,7.1,,0,109106,de0bd8e,clean checkout; make release; SIGNOFF PASS under the release bars; flat timing with the coupling bound -4.6 ps (open)
+release-top-b0-1,2026-12-24,tdu_top_b0,release sign-off,5.7,0,7.1,,0,109106,de0bd8e,clean checkout; make release; SIGNOFF PASS under the release bars; frozen 0 changes

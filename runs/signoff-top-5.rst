@@ -2,9 +2,9 @@
 .. signoff-top-5.rst  Whole sign-off of the top and the B0 top, route-top-4
 .. ===========================================================================
 
-=====================================================================
+======================================================================
 Run signoff-top-5: the top and the B0 top on the layout of route-top-4
-=====================================================================
+======================================================================
 
 1. What ran
 ===========

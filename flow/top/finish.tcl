@@ -43,6 +43,14 @@ puts [exec python3 [file dirname [info script]]/../../scripts/coupling_bound.py 
 read_spef $coupling_dir/top.spef
 file delete $coupling_dir/7_route.spef $coupling_dir/top.spef $coupling_dir/block.spef
 report_corner_timing 8_coupling_before
+
+# The reset flops are barred from repair, and only their threshold twins are
+# freed here. The port synchronizers stand in the north channel on a late
+# branch of the tree, and each gates its port's handshake outputs across
+# the die. In run route-top-4 the port 1 synchronizer's RVT flop was the
+# last slow cell on the path to m_axi_arvalid, which missed the bound by
+# 4.6 ps in flat timing.
+unset_dont_use [get_lib_cells {DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_SL}]
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint
 report_corner_timing 8_coupling_swapped
 

@@ -732,7 +732,7 @@ module tdu_tb;
   // Resets
   // ==========================================================================
 
-  localparam int CORE_RESET_CYCLES = 5;
+  localparam int CORE_RESET_CYCLES = 6;
   localparam int LITE_RESET_CYCLES = 10;
 
   // Asserted at the given fraction of a cycle after a clock edge

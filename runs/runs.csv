@@ -29,6 +29,7 @@ signoff-top-1,2026-12-24,tdu_top,sign-off,51.2,0,2.7,,32654,113934,e24fbad,SIGNO
 route-top-2,2026-12-24,tdu_top,route,75.1,0,41.6,1112,0,113934,12a2176,V6 cut pitch 80 nm in the rail stacks; six north edge pins moved; 0 violations
 signoff-top-2,2026-12-24,tdu_top,sign-off,10.2,0,6.2,,0,113934,12a2176,SIGNOFF OPEN: 27 checks pass; open gatesim (seed 2 at time 0) and ir (slices as single nodes; cells 2.31%); flat shift FF hold -0.6 ps; figures recorded
 hold-top-1,2026-12-24,tdu_top,route (hold buffers),-22.3,-73.7,5.1,1393,0,109106,,8095 hold buffers (2672 tree; 5423 route); 4513 on paths that meet the 6 ps margin without them; 2746 of 2748 on slice outputs from global-route skew; WNS is the flow constraints' scan_in into slice 6
+hold-top-2,2026-12-24,tdu_top,route (hold buffers),5.4,0,7.6,918,0,109106,1ef57d5,8722 hold buffers (2428 tree; 6294 route with 5385 on global routes and 909 on extracted wires); 5142 on paths that meet the 6 ps margin without them; all 2969 on slice outputs surplus on the final wires; least buffered path +9.2 ps at FF; layout of route-top-4
 route-4,2026-12-24,tdu_slice,route,52.1,0,38.4,0,0,11407,e45aa5c,outline 129.600 x 88.020 um from routed area at RTL freeze; banks raised to a router cell boundary; routability-driven placement; 52.9% routed
 signoff-a0-3,2026-12-24,tdu_slice,sign-off,60.3,0,8.3,0,0,11407,e45aa5c,SIGNOFF PASS; utilization 52.9%; power 30.6 mW; figures recorded
 eco-b0-3,2026-12-24,tdu_slice_b0,ECO patch,,,,,,11407,dcb2784,82 added 30 removed 0 moved; hold buffers on a scan path kept on the ungated output after the frozen check failed on one register

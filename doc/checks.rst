@@ -387,7 +387,7 @@ its slack without it.
 
 The check was run on the sign-off runs of both levels at the outlines of
 129.600 x 88.020 um for the slice and 279.072 x 390.960 um for the top
-(runs signoff-a0-3 and signoff-top-5). Every one of the 2,192 port delays
+(runs signoff-a0-3 and signoff-top-6). Every one of the 2,192 port delays
 matched the top's sign-off in value and reference register, and each
 reference's clock latency came within 0.1 ps of the sign-off's. The worst
 slack without and with the coupling bound is given in the table below.
@@ -395,7 +395,7 @@ slack without and with the coupling bound is given in the table below.
 ======  ======  =====  =============  ==========  =================
 Mode    Corner  Check  Sign-off (ps)  Flat (ps)   Flat, bound (ps)
 ======  ======  =====  =============  ==========  =================
-func    SS      setup  5.7            5.7         -4.6
+func    SS      setup  5.7            5.7         2.2
 func    SS      hold   21.2           21.2        24.1
 func    FF      hold   7.1            7.1         3.6
 shift   SS      setup  4,586.7        4,510.5     4,496.7
@@ -404,17 +404,19 @@ shift   FF      hold   7.1            7.1         1.3
 ======  ======  =====  =============  ==========  =================
 
 The bound adds 5.09 pF on 3,910 top nets (69.5 mm of M6 over the slices)
-and 2.09 pF on 3,622 nets of each slice (30.9 mm of M5). It takes one
-endpoint below zero: ``m_axi_arvalid`` at SS in ``func`` (20.5 ps without,
--4.6 ps with), whose path from the reset synchronizer of read port 1
-crosses the slices on M6. The check therefore fails there. Inside the
-slices hold stays at 7.6 ps at FF with the bound (8.3 ps without).
+and 2.09 pF on 3,622 nets of each slice (30.9 mm of M5). No endpoint is
+negative with it. The worst is the enable of a crossbar entry's clock gate
+at SS (+2.2 ps). Inside the slices hold stays at 7.6 ps at FF with the
+bound (8.3 ps without).
 
 The top's final stage reads the same bound on its own extraction and
-repairs setup under it by threshold swaps alone (run route-top-4). Before
-those swaps the check gave -11.3 ps on nine endpoints at SS; the layout of
-run signoff-top-3, with the clock tree of that time, gave -3.0 ps of hold
-at FF on three request lane registers instead.
+repairs setup under it by threshold swaps alone, the reset flops' faster
+twins included. Before those swaps the check gave -11.3 ps on nine
+endpoints at SS (run route-top-4). With the swaps but the reset flops
+left at RVT, ``m_axi_arvalid`` read -4.6 ps, on a path from the reset
+synchronizer of read port 1 across the slices on M6 (run signoff-top-5).
+Its synchronizer's second stage at LVT takes it to +20.2 ps (run
+signoff-top-6).
 
 The target ``check-flat-timing-slice`` runs the script on the routed slice
 alone, as one level with no copies, and gives the slice's own sign-off

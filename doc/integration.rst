@@ -20,7 +20,7 @@ Balistes-TDU interface specification defines.
 The hand-off holds the top's GDS with the A0 slices merged, its LEF, its
 Liberty views at SS, TT and FF, its netlist, SPEF and SDC, and the slice's
 own views in both steppings. Every level passes its whole sign-off in both
-steppings (runs signoff-a0-3, signoff-b0-4 and signoff-top-5: SIGNOFF
+steppings (runs signoff-a0-3, signoff-b0-4 and signoff-top-6: SIGNOFF
 PASS); section 9 lists the project's own open items and what was not
 checked.
 
@@ -128,7 +128,7 @@ toggle during and after ``cfg_rst_n`` (section 4).
 
 The clock tree is built inside the block. Port budgets count from the mean
 arrival of that tree at the top's registers (section 5), which run
-signoff-top-5 measured as given below.
+signoff-top-6 measured as given below.
 
 =============  ==========  ==========  ==========
 Clock          SS (ps)     TT (ps)     FF (ps)
@@ -140,7 +140,7 @@ Clock          SS (ps)     TT (ps)     FF (ps)
 
 The registers on port paths lie within 31.0 ps of the mean at SS and
 29.8 ps at FF (limit 46.9 ps); the latest are lane 1's output registers.
-The slowest clock pin slew is 34.0 ps at TT (run signoff-top-5). The chip's tree must reach the
+The slowest clock pin slew is 34.0 ps at TT (run signoff-top-6). The chip's tree must reach the
 ``clk`` pin early by the mean arrival above, so that the block's port
 registers and the neighbours' registers see one edge.
 
@@ -270,7 +270,7 @@ The resets are bounded as section 4 gives. In mode ``shift`` every port
 but ``clk`` has 2,500 ps against ``scan_clk``, in and out, and every output
 a load of 8 fF.
 
-Run signoff-top-5 met these budgets with +5.7 ps of setup slack at SS, on
+Run signoff-top-6 met these budgets with +5.7 ps of setup slack at SS, on
 a path from ``req_desc[2]`` into a lane's head register, and +7.1 ps of
 hold slack at FF, in both modes.
 
@@ -290,9 +290,9 @@ Part                                     Power       Run
 =======================================  ==========  =====================
 One slice, stepping A0                   30.6 mW     signoff-a0-3
 One slice, stepping B0                   30.6 mW     signoff-b0-3
-Eight slices                             244.5 mW    signoff-top-5
-Top's own cells                          15.0 mW     signoff-top-5
-Whole block                              259.5 mW    signoff-top-5
+Eight slices                             244.5 mW    signoff-top-6
+Top's own cells                          15.0 mW     signoff-top-6
+Whole block                              259.5 mW    signoff-top-6
 =======================================  ==========  =====================
 
 The activity comes from a simulation without cell delays, so glitches are
@@ -312,7 +312,7 @@ Measurement                                VDD             VSS             Run
 =========================================  ==============  ==============  ===============
 Slice, by its own sign-off (share 0.5%)    0.346%          0.345%          signoff-a0-3
 Top's own cells (share 2.5%)               1.35%           0.87%           release-1
-Sign-off's figure at the slice centres     2.32%           1.93%           signoff-top-5
+Sign-off's figure at the slice centres     2.32%           1.93%           signoff-top-6
 =========================================  ==============  ==============  ===============
 
 The top's sign-off draws each slice's whole current from one node in the
@@ -398,43 +398,43 @@ outline, pins, placement and clock tree unchanged. Its setup slack at SS is
 +24.2 ps against +60.3 ps for A0 (run signoff-a0-3), and its power is the
 same. The top is the same layout in both steppings: the B0 top is the A0
 top's routed database with the B0 slice's layout and views, and its own
-sign-off (run signoff-top-5, configuration ``tdu_top_b0``) found no change
+sign-off (run signoff-top-6, configuration ``tdu_top_b0``) found no change
 to the top's ports, netlist, logic or clock tree.
 
 9. Known weaknesses and unchecked items
 =======================================
 
-The items below are open or were not checked. The first two stand in the
+The items below are open or were not checked. The first stands in the
 project's pending list.
 
 ========================================  ================================================  ==================
 Item                                      Reason                                            Figure (run)
 ========================================  ================================================  ==================
-Flat setup at SS with the coupling        With the coupling of the top's M6 wires to the    -4.6 ps on
-bound                                     slices' M5 wires bounded as if the other layer    ``m_axi_arvalid``
-                                          were full, the read request's valid, whose path   (signoff-top-5)
-                                          from a reset synchronizer crosses the slices on
-                                          M6, misses setup in mode ``func``. Every other
-                                          endpoint passes with the bound, and flat timing
-                                          passes without it.
 Global route overflow                     At the east strip beside slice row 1, where       1,187 tracks in
                                           repeaters of the crossbar's input wires run       the route trial,
                                           down the strip on M3 and M5 and the wires turn    918 in the route
                                           into the strip on M6. Detailed routing closes     stage
                                           them with no violation.                           (route-top-4)
 Coupling of the top's M6 wires to the     Neither level's extraction sees the other level   bounded only
-slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (signoff-top-5)
+slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (signoff-top-6)
                                           timing bounds it from above, with a Miller
                                           factor of 1.
+Setup and hold margin at the top          Setup at SS is +5.7 ps on the top's own           +5.7 ps, +1.3 ps
+                                          sign-off. Flat hold at FF in mode ``shift`` with  (signoff-top-6)
+                                          the coupling bound is +1.3 ps.
+Hold buffers beyond need                  5,142 of the top's 8,722 hold buffers lie on      5,142 surplus
+                                          paths that meet the 6 ps margin without them,     (hold-top-2)
+                                          among them all 2,969 on slice outputs, which the
+                                          route stage added on global-route estimates.
 SRAM timing and power                     The SRAMs have a typical view only and carry a    estimates
                                           10% derate.
 DRC                                       The deck ran on a sample of the die's windows.    224 of 1,120
-                                                                                            (signoff-top-5)
+                                                                                            (signoff-top-6)
 LVS                                       The kit has no LVS deck. Metal and vias are       traced only
-                                          traced to the cells' pins, and no device is       (signoff-top-5)
+                                          traced to the cells' pins, and no device is       (signoff-top-6)
                                           extracted.
 Equivalence in test mode                  Proved only with ``scan_en`` and ``test_mode``    not compared
-                                          at 0, with ``scan_out`` left out.                 (signoff-top-5)
+                                          at 0, with ``scan_out`` left out.                 (signoff-top-6)
 Capture with ``test_mode`` at 1 and       Only modes ``func`` and ``shift`` are signed      flow only
 ``scan_en`` at 0                          off. The layout flow times it, with both test
                                           ports free.
@@ -444,5 +444,5 @@ Scan shift of the routed top              The shift simulation last ran on a glo
                                           never on the B0 netlist.
 Mutants not seen at the ports             Two control mutants survive (Balistes-TDU         30 of 30, control
                                           top-level testbench, section 3.5).                18 of 20
-                                                                                            (signoff-top-5)
+                                                                                            (signoff-top-6)
 ========================================  ================================================  ==================

@@ -107,21 +107,22 @@ odd. Every bit of the pattern is compared.
 2.3 Results
 -----------
 
-The chains of the routed slice and of the globally routed top are listed
-below.
+The chains of the routed slice and of the routed top (the final stage's
+databases, run signoff-top-6) are listed below.
 
 =======  ========================  ====================  ================
 Level    Chains                    Flip-flops            Result
 =======  ========================  ====================  ================
-Slice    1,702, 1,703, 1,703,      6,811                 pass
+Slice    1,702, 1,703, 1,702,      6,810                 pass
          1,703
-Top      32 slice chains as        62,450 (8 slices and  pass
-         above, 1,990, 1,991,      7,962 of the top)
-         1,990, 1,991
+Top      32 slice chains, each     62,226 (8 x 6,810 in  pass
+         one flip-flop longer,     the slices, 7,746 in
+         1,928, 1,929, 1,928,      the top)
+         1,929
 =======  ========================  ====================  ================
 
-The slice run takes about 45 s and the full top about 13 min, both on three
-threads.
+The slice run takes about 75 s and the full top about 21 min, both on three
+threads. The B0 netlists are not run.
 
 2.4 Scan enable pace
 --------------------

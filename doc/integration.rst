@@ -438,10 +438,9 @@ Equivalence in test mode                  Proved only with ``scan_en`` and ``tes
 Capture with ``test_mode`` at 1 and       Only modes ``func`` and ``shift`` are signed      flow only
 ``scan_en`` at 0                          off. The layout flow times it, with both test
                                           ports free.
-Scan shift of the routed top              The shift simulation last ran on a globally       not run
-                                          routed top without the terminal flip-flops
-                                          (Balistes-TDU project checks, section 2.3), and
-                                          never on the B0 netlist.
+Scan shift of the B0 top                  The shift simulation runs on the routed A0 top    not run
+                                          and slice (Balistes-TDU project checks, section
+                                          2.3), never on the B0 netlists.
 Mutants not seen at the ports             Two control mutants survive (Balistes-TDU         30 of 30, control
                                           top-level testbench, section 3.5).                18 of 20
                                                                                             (signoff-top-6)

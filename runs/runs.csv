@@ -49,3 +49,7 @@ release-top-1,2026-12-24,tdu_top,release sign-off,5.7,0,7.1,,0,109106,de0bd8e,cl
 release-top-b0-1,2026-12-24,tdu_top_b0,release sign-off,5.7,0,7.1,,0,109106,de0bd8e,clean checkout; make release; SIGNOFF PASS under the release bars; frozen 0 changes
 signoff-top-6,2026-12-24,tdu_top,sign-off,5.7,0,7.1,,0,109106,1d7d940,SIGNOFF PASS; final stage swaps port 1's reset synchronizer flop to LVT under the coupling bound (1 cell); flat timing with the bound +2.2 ps setup at SS (m_axi_arvalid -4.6 to +20.2 ps); figures equal to signoff-top-5
 signoff-top-b0-2,2026-12-24,tdu_top_b0,sign-off,5.7,0,7.1,,0,109106,1d7d940,SIGNOFF PASS; frozen 0 changes against the A0 top
+release-a0-2,2026-12-25,tdu_slice,release sign-off,60.3,0,8.3,0,0,11407,2765e00,clean checkout; make release; SIGNOFF PASS under the release bars
+release-b0-2,2026-12-25,tdu_slice_b0,release sign-off,24.2,0,8.3,0,0,11407,2765e00,clean checkout; make release; SIGNOFF PASS under the release bars
+release-top-2,2026-12-25,tdu_top,release sign-off,5.7,0,7.1,,0,109106,2765e00,clean checkout; make release; SIGNOFF PASS under the release bars; every project check passes; flat timing with the coupling bound +2.2 ps setup, +1.3 ps hold
+release-top-b0-2,2026-12-25,tdu_top_b0,release sign-off,5.7,0,7.1,,0,109106,2765e00,clean checkout; make release; SIGNOFF PASS under the release bars; frozen 0 changes

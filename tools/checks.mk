@@ -31,7 +31,8 @@ check_sim_run = timeout $(CHECK_TIMEOUT) $(CHECK_SIM) sim -f $(1) --top $(2) --s
                 --threads $(CHECK_THREADS) $(if $(5),-sdf typ:$(2)=$(CHECK_SDF) -notimingchecks) > $(4) 2>&1
 
 .PHONY: check-ir-cells check-utilization
-.PHONY: checks checks-slice check-scan check-scan-slice check-scan-top check-scan-enable-pace check-xprop \
+.PHONY: checks checks-slice check-scan check-scan-slice check-scan-top check-scan-b0 check-scan-slice-b0 \
+        check-scan-top-b0 check-scan-enable-pace check-xprop \
         check-xprop-rtl check-xprop-netlist check-vt check-vt-slice check-clock-slew \
         check-clock-slew-slice check-clock-slew-top check-flat-timing check-flat-timing-slice
 
@@ -48,56 +49,94 @@ $(CHECK_CELLS)/cells.f: scripts/cell_models.py
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
-CHECK_SCAN := $(CHECK_DIR)/scan
+CHECK_SCAN    := $(CHECK_DIR)/scan
+CHECK_SCAN_B0 := $(CHECK_DIR)/scan_b0
+
+# Stepping B0 is read from its final databases: the ECO slice, and the copy
+# of the A0 top that the B0 views and GDS are made from
+CHECK_SLICE_B0_DB  ?= $(ECO_B0_PNR)/9_final.odb
+CHECK_SLICE_B0_LEF ?= $(ECO_B0_PNR)/tdu_slice.lef
+CHECK_TOP_B0_DB    ?= $(ECO_B0_TOP_DIR)/8_final.odb
+
+# $(call scan_netlist,EXTRA_LEFS) writes the netlist of the first prerequisite
+define scan_netlist
+	@mkdir -p $(@D)
+	@rm -f $@
+	@CHECK_DB=$< CHECK_NETLIST=$@ $(if $(1),CHECK_EXTRA_LEFS=$(1)) timeout $(CHECK_TIMEOUT) \
+	  $(CHECK_PNR) -threads 1 -exit tools/write_netlist.tcl \
+	  > $(@:.v=.netlist.log) 2>&1 || { rm -f $@; tail -5 $(@:.v=.netlist.log); exit 1; }
+endef
 
 $(CHECK_SCAN)/tdu_slice.v: $(CHECK_SLICE_DB) tools/write_netlist.tcl
-	@mkdir -p $(@D)
-	@rm -f $@
-	@CHECK_DB=$< CHECK_NETLIST=$@ timeout $(CHECK_TIMEOUT) $(CHECK_PNR) -threads 1 -exit tools/write_netlist.tcl \
-	  > $(@D)/tdu_slice.netlist.log 2>&1 || { rm -f $@; tail -5 $(@D)/tdu_slice.netlist.log; exit 1; }
+	$(call scan_netlist)
 
 $(CHECK_SCAN)/tdu_top.v: $(CHECK_TOP_DB) $(CHECK_SLICE_LEF) tools/write_netlist.tcl
-	@mkdir -p $(@D)
-	@rm -f $@
-	@CHECK_DB=$< CHECK_NETLIST=$@ CHECK_EXTRA_LEFS=$(CHECK_SLICE_LEF) timeout $(CHECK_TIMEOUT) \
-	  $(CHECK_PNR) -threads 1 -exit tools/write_netlist.tcl \
-	  > $(@D)/tdu_top.netlist.log 2>&1 || { rm -f $@; tail -5 $(@D)/tdu_top.netlist.log; exit 1; }
+	$(call scan_netlist,$(CHECK_SLICE_LEF))
 
-$(CHECK_SCAN)/tdu_slice.json: $(CHECK_SCAN)/tdu_slice.v scripts/scan_chains.py scripts/netlist.py
+$(CHECK_SCAN_B0)/tdu_slice.v: $(CHECK_SLICE_B0_DB) tools/write_netlist.tcl
+	$(call scan_netlist)
+
+$(CHECK_SCAN_B0)/tdu_top.v: $(CHECK_TOP_B0_DB) $(CHECK_SLICE_B0_LEF) tools/write_netlist.tcl
+	$(call scan_netlist,$(CHECK_SLICE_B0_LEF))
+
+# Chain trace
+CHECK_SCAN_DIRS := $(CHECK_SCAN) $(CHECK_SCAN_B0)
+
+$(CHECK_SCAN_DIRS:=/tdu_slice.json): %/tdu_slice.json: %/tdu_slice.v scripts/scan_chains.py scripts/netlist.py
 	@rm -f $@
 	@python3 scripts/scan_chains.py --netlist $< --top tdu_slice --json $@.new --plusargs $(@D)/tdu_slice.args
 	@mv $@.new $@
 
-$(CHECK_SCAN)/tdu_top.json: $(CHECK_SCAN)/tdu_top.v $(CHECK_SCAN)/tdu_slice.json scripts/scan_chains.py \
-                            scripts/netlist.py
+$(CHECK_SCAN_DIRS:=/tdu_top.json): %/tdu_top.json: %/tdu_top.v %/tdu_slice.json scripts/scan_chains.py \
+                                   scripts/netlist.py
 	@rm -f $@
-	@python3 scripts/scan_chains.py --netlist $< --top tdu_top --block tdu_slice=$(CHECK_SCAN)/tdu_slice.json \
+	@python3 scripts/scan_chains.py --netlist $< --top tdu_top --block tdu_slice=$(@D)/tdu_slice.json \
 	  --json $@.new --plusargs $(@D)/tdu_top.args
 	@mv $@.new $@
 
-# The top runs with the slice netlist in place of every slice instance, so
-# all 36 chains are shifted end to end.
+# $(call scan_shift_slice,FOLDER,NAME) shifts every chain of the slice
+define scan_shift_slice
+	@printf '%s\n' $$(cat $(CHECK_CELLS)/cells.f) $(CHECK_SRAM_MODELS) $(1)/tdu_slice.v \
+	  tests/scan/scan_shifter.sv tests/scan/tb_scan_slice.sv > $(1)/tdu_slice.f
+	@$(call check_sim_run,$(1)/tdu_slice.f -f $(1)/tdu_slice.args,tb_scan_slice,1,$(1)/tdu_slice.log,gates) \
+	  && grep -q '^PASS scan shift' $(1)/tdu_slice.log \
+	  || { grep -E '^(chain|scan shift|ERROR|FAIL)' $(1)/tdu_slice.log | head -20; \
+	       echo "FAIL scan shift of $(2), log $(1)/tdu_slice.log"; exit 1; }
+	@grep -E '^(chain|scan shift)' $(1)/tdu_slice.log
+	@echo "PASS scan shift of $(2)"
+endef
+
+# $(call scan_shift_top,FOLDER,NAME) shifts every chain of the top. The top
+# runs with the slice netlist of the same folder in place of every slice
+# instance, so all 36 chains are shifted end to end.
+define scan_shift_top
+	@printf '%s\n' $$(cat $(CHECK_CELLS)/cells.f) $(CHECK_SRAM_MODELS) $(1)/tdu_slice.v \
+	  $(1)/tdu_top.v tests/scan/scan_shifter.sv tests/scan/scan_enable_pace.sv \
+	  tests/scan/tb_scan_top.sv > $(1)/tdu_top.f
+	@$(call check_sim_run,$(1)/tdu_top.f -f $(1)/tdu_top.args,tb_scan_top,1,$(1)/tdu_top.log,gates) \
+	  && grep -q '^PASS scan shift' $(1)/tdu_top.log \
+	  || { grep -E '^(chain|scan shift|ERROR|FAIL)' $(1)/tdu_top.log | head -40; \
+	       echo "FAIL scan shift of $(2), log $(1)/tdu_top.log"; exit 1; }
+	@grep -E '^(chain|scan shift|scan_en pace)' $(1)/tdu_top.log
+	@echo "PASS scan shift of $(2)"
+endef
+
 check-scan-slice: $(CHECK_SCAN)/tdu_slice.json $(CHECK_CELLS)/cells.f
-	@printf '%s\n' $$(cat $(CHECK_CELLS)/cells.f) $(CHECK_SRAM_MODELS) $(CHECK_SCAN)/tdu_slice.v \
-	  tests/scan/scan_shifter.sv tests/scan/tb_scan_slice.sv > $(CHECK_SCAN)/tdu_slice.f
-	@$(call check_sim_run,$(CHECK_SCAN)/tdu_slice.f -f $(CHECK_SCAN)/tdu_slice.args,tb_scan_slice,1,$(CHECK_SCAN)/tdu_slice.log,gates) \
-	  && grep -q '^PASS scan shift' $(CHECK_SCAN)/tdu_slice.log \
-	  || { grep -E '^(chain|scan shift|ERROR|FAIL)' $(CHECK_SCAN)/tdu_slice.log | head -20; \
-	       echo "FAIL scan shift of the slice, log $(CHECK_SCAN)/tdu_slice.log"; exit 1; }
-	@grep -E '^(chain|scan shift)' $(CHECK_SCAN)/tdu_slice.log
-	@echo "PASS scan shift of the slice"
+	$(call scan_shift_slice,$(CHECK_SCAN),the slice)
 
 check-scan-top: CHECK_TIMEOUT = $(CHECK_SCAN_TIMEOUT)
 check-scan-top: $(CHECK_SCAN)/tdu_top.json $(CHECK_SCAN)/tdu_slice.v $(CHECK_CELLS)/cells.f
-	@printf '%s\n' $$(cat $(CHECK_CELLS)/cells.f) $(CHECK_SRAM_MODELS) $(CHECK_SCAN)/tdu_slice.v \
-	  $(CHECK_SCAN)/tdu_top.v tests/scan/scan_shifter.sv tests/scan/scan_enable_pace.sv \
-	  tests/scan/tb_scan_top.sv > $(CHECK_SCAN)/tdu_top.f
-	@$(call check_sim_run,$(CHECK_SCAN)/tdu_top.f -f $(CHECK_SCAN)/tdu_top.args,tb_scan_top,1,$(CHECK_SCAN)/tdu_top.log,gates) \
-	  && grep -q '^PASS scan shift' $(CHECK_SCAN)/tdu_top.log \
-	  || { grep -E '^(chain|scan shift|ERROR|FAIL)' $(CHECK_SCAN)/tdu_top.log | head -40; \
-	       echo "FAIL scan shift of the top, log $(CHECK_SCAN)/tdu_top.log"; exit 1; }
-	@grep -E '^(chain|scan shift|scan_en pace)' $(CHECK_SCAN)/tdu_top.log
-	@echo "PASS scan shift of the top"
+	$(call scan_shift_top,$(CHECK_SCAN),the top)
+
+# Stepping B0
+check-scan-slice-b0: $(CHECK_SCAN_B0)/tdu_slice.json $(CHECK_CELLS)/cells.f
+	$(call scan_shift_slice,$(CHECK_SCAN_B0),the B0 slice)
+
+check-scan-top-b0: CHECK_TIMEOUT = $(CHECK_SCAN_TIMEOUT)
+check-scan-top-b0: $(CHECK_SCAN_B0)/tdu_top.json $(CHECK_SCAN_B0)/tdu_slice.v $(CHECK_CELLS)/cells.f
+	$(call scan_shift_top,$(CHECK_SCAN_B0),the B0 top)
+
+check-scan-b0: check-scan-slice-b0 check-scan-top-b0
 
 # The assertion behind the flow's multicycle on scan_en must pass at scan
 # pace and must fail with the clock at core pace around a change.
@@ -118,7 +157,7 @@ check-scan-enable-pace:
 	@grep '^scan_en pace' $(CHECK_SCAN)/scan_enable_pace_fast.log
 	@echo "PASS scan_en pace: met at scan pace, refused at core pace"
 
-check-scan: check-scan-slice check-scan-top check-scan-enable-pace
+check-scan: check-scan-slice check-scan-top check-scan-b0 check-scan-enable-pace
 
 # ----------------------------------------------------------------------------
 # Four-state reset run

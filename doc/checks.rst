@@ -26,8 +26,8 @@ The checks are listed below. Each is a make target of its own, and
 Target                  Reads                           Pass rule
 ======================  ==============================  ===========================================
 ``check-scan``          latest stitched layout of each  every chain shifts the pattern from
-                        level                           ``scan_in[c]`` to ``scan_out[c]`` with no
-                                                        mismatch, every scan flip-flop is on
+                        level, final databases of       ``scan_in[c]`` to ``scan_out[c]`` with no
+                        stepping B0                     mismatch, every scan flip-flop is on
                                                         exactly one chain, and no rising clock edge
                                                         comes less than 7129 ps after a change of
                                                         ``scan_en``
@@ -59,6 +59,12 @@ numbers are assumed. The targets ``check-scan-slice``, ``check-vt-slice``,
 ``check-clock-slew-slice`` and ``check-flat-timing-slice`` run the slice
 alone, and ``checks-slice`` runs the slice checks other than flat timing
 with ``check-xprop`` and ``check-scan-enable-pace``.
+
+Stepping B0 is shifted by ``check-scan-b0``, which ``check-scan`` includes.
+``check-scan-slice-b0`` reads the B0 slice's final database, and
+``check-scan-top-b0`` reads the B0 top's copy of the A0 top's final
+database with the B0 slice netlist in every slice instance. Both fail when
+a B0 database is missing and cannot be built.
 
 2. Scan shift
 =============
@@ -107,22 +113,29 @@ odd. Every bit of the pattern is compared.
 2.3 Results
 -----------
 
-The chains of the routed slice and of the routed top (the final stage's
-databases, run signoff-top-6) are listed below.
+The chains of both steppings are listed below. The A0 rows come from the
+final stage's databases of run signoff-top-6, on three threads. The B0 rows
+come from the B0 slice's final database and the release 1.1 top's final
+database, which is byte-identical to the B0 top's copy. They were run in
+``build/h-scanb0`` on commit 5e5507a with the B0 targets added, on two
+threads.
 
-=======  ========================  ====================  ================
-Level    Chains                    Flip-flops            Result
-=======  ========================  ====================  ================
-Slice    1,702, 1,703, 1,702,      6,810                 pass
-         1,703
-Top      32 slice chains, each     62,226 (8 x 6,810 in  pass
-         one flip-flop longer,     the slices, 7,746 in
-         1,928, 1,929, 1,928,      the top)
-         1,929
-=======  ========================  ====================  ================
+=========  ========================  ====================  ======  ==========
+Level      Chains                    Flip-flops            Result  Run time
+=========  ========================  ====================  ======  ==========
+Slice      1,702, 1,703, 1,702,      6,810                 pass    75 s
+           1,703
+Top        32 slice chains, each     62,226 (8 x 6,810 in  pass    21 min
+           one flip-flop longer,     the slices, 7,746 in
+           1,928, 1,929, 1,928,      the top)
+           1,929
+B0 slice   as the A0 slice           6,810                 pass    63 s
+B0 top     as the A0 top             62,226                pass    20 min
+=========  ========================  ====================  ======  ==========
 
-The slice run takes about 75 s and the full top about 21 min, both on three
-threads. The B0 netlists are not run.
+The ECO adds no flip-flop and leaves the chain order as it was, so the B0
+trace gives the same first and last flip-flop and the same inversion count
+on every chain as A0.
 
 2.4 Scan enable pace
 --------------------
@@ -437,6 +450,12 @@ Scan trace          slice netlist with one flip-flop's ``SI``   ``FAIL scan chai
                     taken from another flip-flop's ``QN``       _0537_ after 38 flops``
 Scan shift          slice netlist with one flip-flop's ``SE``   chain 3: 1,074 mismatches, 185 unknown,
                     tied to 0                                   ``FAIL scan shift: 1 of 4 chains failed``
+Scan trace, B0      B0 slice netlist with the ``SI`` nets of    ``FAIL scan chains: chain 0 from
+                    the last flip-flops of chains 0 and 1       scan_in[0] ends on scan_out[1]``
+                    swapped
+Scan shift, B0      the same netlist, simulated by hand with    chain 0: 994 mismatches, 1 unknown,
+                    the chain lengths of the good trace         chain 1: 994 mismatches, ``FAIL scan
+                                                                shift: 2 of 4 chains failed``
 Four-state run      RTL top with ``m_axi_rready`` not gated by  ``core reset assertion: core handshakes
                     the memory port's reset                     000000000001 in reset``
 Four-state run      current RTL                                 ``tex_error is xxxx``, section 3.3
@@ -495,11 +514,12 @@ on extracted wires (worst 65.4 ps at SS).
 The slice checks need only the placed slice and the synthesized netlists,
 which the flow builds in continuous integration. ``checks-slice`` takes
 about a minute on three threads. The top's scan shift and SLVT share need
-the top's layout, and the full scan shift of the top takes about 13 minutes,
-so both run with ``make signoff``. Flat timing needs the sign-off runs of
-both levels and runs with ``make signoff`` after them. The scan enable
-checker's own runs take under a second and run in continuous integration
-with the slice checks.
+the top's layout, and the full scan shift of the top takes about 21 minutes,
+so both run with ``make signoff``. The B0 scan shift needs the B0 layouts
+and runs there as well. Flat timing needs the sign-off runs of both levels
+and runs with ``make signoff`` after them. The scan enable checker's own
+runs take under a second and run in continuous integration with the slice
+checks.
 
 9. Static drop at the top's cells
 =================================

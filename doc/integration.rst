@@ -438,9 +438,12 @@ Equivalence in test mode                  Proved only with ``scan_en`` and ``tes
 Capture with ``test_mode`` at 1 and       Only modes ``func`` and ``shift`` are signed      flow only
 ``scan_en`` at 0                          off. The layout flow times it, with both test
                                           ports free.
-Scan shift of the B0 top                  The shift simulation runs on the routed A0 top    not run
-                                          and slice (Balistes-TDU project checks, section
-                                          2.3), never on the B0 netlists.
+Scan shift of the B0 top                  The shift simulation ran once on the B0 slice     36 of 36 chains
+                                          and on the release 1.1 top's final database with  pass (h-scanb0,
+                                          the B0 slice netlist in every slice               5e5507a)
+                                          (Balistes-TDU project checks, section 2.3). It
+                                          is part of ``make signoff`` now, but no full
+                                          sign-off run has included it yet.
 Mutants not seen at the ports             Two control mutants survive (Balistes-TDU         30 of 30, control
                                           top-level testbench, section 3.5).                18 of 20
                                                                                             (signoff-top-6)

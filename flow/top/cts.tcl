@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/../common/procs.tcl
 source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/scan_order.tcl
 
 load_stage_corners 4_place
 
@@ -19,8 +20,11 @@ set channels [row_channels]
 # ----------------------------------------------------------------------------
 # The clock enters on the north edge. The root buffer stands in the north
 # channel under the port, and the trunk runs down the column boundary, on M7
-# where it crosses the slices, with a repeater in each lower channel. A tap
-# in each channel takes that channel's slices and registers.
+# where it crosses the slices, with a repeater in each lower channel but the
+# last. A tap in each channel takes that channel's slices and registers. The
+# last channel's tap hangs on the trunk itself, because a repeater there
+# drove only the tap beside it and added 34 ps at SS to every sink (run
+# clock-top-1).
 set clock_port [$block findBTerm clk]
 set port_net   [$clock_port getNet]
 set port_box   [$clock_port getBBox]
@@ -39,7 +43,7 @@ set row 0
 foreach channel $channels {
   lassign $channel floor top boundary
   set middle [expr {($floor + $top) / 2}]
-  if {$row > 0} {
+  if {$row > 0 && $row < [llength $channels] - 1} {
     set next [clock_net clknet_trunk_$row]
     lappend trunk_cells [clock_buffer $clock_root_buffer clkbuf_trunk_$row $trunk_net $next \
       [expr {$boundary + 3.0}] $middle]
@@ -77,7 +81,11 @@ puts "clock trunk: [llength $trunk_cells] trunk buffers, taps take [join $moved 
 # ahead of the earlier taps bring them to the last one's arrival at SS, so
 # that the slices of every row see the edge together. A buffer that leaves
 # its tap further from that arrival than before is taken out again.
+# The trunk is priced on M7, where it is routed. Priced on the tree's M5,
+# the delay buffers overshot the last tap by up to 42 ps at SS (run
+# clock-top-1).
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M7
 set delay_cell [lindex $clock_buffers 0]
 proc tap_arrivals {taps} {
   estimate_parasitics -placement
@@ -116,6 +124,7 @@ foreach delay $delays {
 }
 puts [format "clock taps: %d delay buffers, taps at %s ps at SS" [llength $delays] \
   [join [lmap time $arrivals {format %.1f $time}] {, }]]
+set_wire_rc -clock -layer $clock_wire_layer
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -323,6 +332,19 @@ if {[llength $slice_cells] > 0} {
   set_dont_touch $slice_cells
 }
 puts "clock slices: [llength $slice_cells] buffers ahead of slice clock pins held"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# The top's chains were stitched by location before the tree, so a shift
+# path hopped between leaves of different gates and taps, with up to 26 ps
+# of skew and 684 short shift paths on the routed top (run hold-top-2).
+# Each chain keeps its flops and ends and visits one leaf after another.
+# Hops over 20 um are buffered beside their driver: unbuffered, such hops
+# loaded functional nets and the global route's setup repair resized 6,734
+# cells and took the overflow from 1,140 to 3,116 tracks (run clock-top-1).
+order_scan_chains_by_clock_leaf scan_in scan_out $sync_first_pattern $scan_out_buffer 20.0
 detailed_placement
 
 # ----------------------------------------------------------------------------

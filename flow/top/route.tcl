@@ -44,7 +44,6 @@ if {$overflow > $top_route_overflow_limit} {
 # slices for too long and buffered 11,406 nets, which overflowed the die by
 # 29,595 tracks, where slew and load had one violation.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -60,6 +59,58 @@ report_corner_timing 7_groute
 report_tap_balance 7_groute repaired
 
 # ----------------------------------------------------------------------------
+# Hold with the clock wires extracted
+# ----------------------------------------------------------------------------
+# The global routes price the tree's wires at the default spacing, where its
+# upper nets keep double spacing, so on them the top's registers read 25 to
+# 45 ps late at SS and each slice up to 22 ps early against the registers
+# that capture its outputs. A hold repair there put in 5,385 buffers, most of
+# them surplus on the final wires (run hold-top-2). So the die is routed in
+# detail once, the clock nets are extracted, the other wires are taken out
+# again, and hold is repaired on the extracted clock and the global routes
+# of the data.
+set top_layer [lindex $top_signal_layers end]
+detailed_route -top_routing_layer $top_layer -droute_end_iter $route_iterations -quick
+set_extraction_rules_file $extraction_rules
+extract_parasitics -for_timing
+
+set block [ord::get_db_block]
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set found [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+    if {$found eq ""} {
+      error "clock net [$net getName] not found by the timer"
+    }
+    lappend clock_nets $found
+  }
+}
+set clock_spef $stage_dir/7_route.clock.spef
+write_spef -nets $clock_nets $clock_spef
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {CLOCK POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "route: [llength $clock_nets] clock nets extracted, wires of $unrouted other nets taken out"
+
+estimate_parasitics -global_routing
+read_spef $clock_spef
+report_corner_timing 7_clocked
+report_tap_balance 7_groute clocked
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+read_spef $clock_spef
+report_corner_timing 7_held
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 # The kit's LEF states no antenna rules, so this finds nothing on ASAP7. The
@@ -70,7 +121,6 @@ puts "route: [check_antennas] antenna violations on the global routes"
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-set top_layer [lindex $top_signal_layers end]
 detailed_route -output_drc $stage_dir/7_route.drc.rpt -top_routing_layer $top_layer \
   -droute_end_iter $route_iterations
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# hold_report.mk  Top hold buffers sorted by path group, with laypnr
+# hold_report.mk  Top hold buffer and clock insertion reports, with laypnr
 # ============================================================================
 
 HOLD_PNR        ?= laypnr
@@ -45,3 +45,38 @@ report-top-hold-buffers:
 	grep -E '^(FAIL )?hold buffers' $$name.log || tail -5 $$name.log; \
 	test $$status -eq 0 && grep -q '^hold buffers .*: report ' $$name.log \
 	  || { echo "hold buffers: the session failed (exit $$status), log $$name.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock insertion
+# ----------------------------------------------------------------------------
+INSERTION_PNR       ?= laypnr
+INSERTION_THREADS   ?= 4
+INSERTION_TIMEOUT   ?= 900
+INSERTION_TOP_DIR   ?= build/pnr/top
+INSERTION_DB        ?= $(INSERTION_TOP_DIR)/8_final.odb
+INSERTION_SLICE_DIR ?= build/pnr/slice
+INSERTION_OUT       ?= build/clock_insertion
+INSERTION_SDC       ?= constraints/tdu_top.flow.sdc
+INSERTION_CORNERS   ?= SS FF
+
+INSERTION_ENV = PNR_DIR=$(INSERTION_OUT) PNR_SDC=$(INSERTION_SDC) \
+                PNR_EXTRA_LEFS=$(INSERTION_SLICE_DIR)/tdu_slice.lef \
+                PNR_EXTRA_LIBS=$(INSERTION_SLICE_DIR)/tdu_slice_ss.lib INSERTION_DB=$(INSERTION_DB)
+
+# One session a corner, because with both loaded the slice's insertion is
+# read at the larger of the two slews. The sessions can run side by side
+# under make -j.
+INSERTION_TARGETS = $(addprefix report-top-clock-insertion-,$(INSERTION_CORNERS))
+
+.PHONY: report-top-clock-insertion $(INSERTION_TARGETS)
+report-top-clock-insertion: $(INSERTION_TARGETS)
+
+$(INSERTION_TARGETS): report-top-clock-insertion-%:
+	@mkdir -p $(INSERTION_OUT)
+	@name=$(INSERTION_OUT)/clock_insertion_$*; rm -f $$name.rpt; \
+	$(INSERTION_ENV) INSERTION_CORNER=$* INSERTION_REPORT=$$name timeout $(INSERTION_TIMEOUT) \
+	  $(INSERTION_PNR) -threads $(INSERTION_THREADS) -exit scripts/clock_insertion.tcl > $$name.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL )?clock insertion' $$name.log || tail -5 $$name.log; \
+	test $$status -eq 0 && grep -q '^clock insertion .*: report ' $$name.log \
+	  || { echo "clock insertion: the $* session failed (exit $$status), log $$name.log"; exit 1; }

@@ -29,7 +29,7 @@ $(PNR_TOP_DIR)/5_groute.odb: flow/top/groute.tcl $(TOP_PLAN) $(PNR_TOP_DIR)/4_pl
 # From the clock tree on, the stages run on more threads, pinned as well.
 # The tree takes the slices' insertion delay from their views at SS and FF.
 TOP_FINAL := $(addprefix $(PNR_TOP_DIR)/,8_final.odb tdu_top.gds tdu_top.v tdu_top.spef tdu_top.sdc)
-TOP_LATE_STAGES := $(addprefix $(PNR_TOP_DIR)/,6_cts.odb 7_route.odb) $(TOP_FINAL)
+TOP_LATE_STAGES := $(addprefix $(PNR_TOP_DIR)/,6_cts.odb 7_route.odb 7_recover.odb) $(TOP_FINAL)
 $(TOP_LATE_STAGES): private PNR_THREADS = $(PNR_LATE_THREADS)
 
 $(PNR_TOP_DIR)/6_cts.odb: flow/top/cts.tcl flow/top/clock.tcl $(PNR_TOP_DIR)/4_place.odb \
@@ -41,9 +41,13 @@ $(PNR_TOP_DIR)/6_cts.odb: flow/top/cts.tcl flow/top/clock.tcl $(PNR_TOP_DIR)/4_p
 $(PNR_TOP_DIR)/7_route.odb: flow/top/route.tcl flow/top/clock.tcl $(TOP_PLAN) $(PNR_TOP_DIR)/6_cts.odb
 	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/route.tcl,7_route,$(TOP_ENV))
 
+# Hold buffers that the routed wires do not need are taken out again
+$(PNR_TOP_DIR)/7_recover.odb: flow/top/recover.tcl $(PNR_TOP_DIR)/7_route.odb
+	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/recover.tcl,7_recover,$(TOP_ENV))
+
 # The final stage also writes the netlist, parasitics and constraints, and
 # streams the GDS with the slices' own layouts
-$(TOP_FINAL) &: flow/top/finish.tcl flow/top/clock.tcl flow/common/merge_gds.py $(PNR_TOP_DIR)/7_route.odb \
+$(TOP_FINAL) &: flow/top/finish.tcl flow/top/clock.tcl flow/common/merge_gds.py $(PNR_TOP_DIR)/7_recover.odb \
                 $(PNR_SLICE_DIR)/tdu_slice.gds
 	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/finish.tcl,8_final,$(TOP_ENV) PNR_EXTRA_GDS=$(PNR_SLICE_DIR)/tdu_slice.gds)
 
@@ -65,7 +69,7 @@ $(PNR_TOP_DIR)/tdu_top_ff.lib: $(TOP_VIEW_DEPS)
 	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/views.tcl,9_views_ff,$(TOP_VIEW_ENV) PNR_VIEW_CORNER=FF)
 
 .PHONY: pnr-top-floorplan pnr-top-pdn pnr-top-scan pnr-top-place pnr-top-groute \
-        pnr-top-cts pnr-top-route pnr-top-final pnr-top-views pnr-top-handoff
+        pnr-top-cts pnr-top-route pnr-top-recover pnr-top-final pnr-top-views pnr-top-handoff
 pnr-top-floorplan: $(PNR_TOP_DIR)/1_floorplan.odb
 pnr-top-pdn:       $(PNR_TOP_DIR)/2_pdn.odb
 pnr-top-scan:      $(PNR_TOP_DIR)/3_scan_swap.odb
@@ -73,6 +77,7 @@ pnr-top-place:     $(PNR_TOP_DIR)/4_place.odb
 pnr-top-groute:    $(PNR_TOP_DIR)/5_groute.odb
 pnr-top-cts:       $(PNR_TOP_DIR)/6_cts.odb
 pnr-top-route:     $(PNR_TOP_DIR)/7_route.odb
+pnr-top-recover:   $(PNR_TOP_DIR)/7_recover.odb
 pnr-top-final:     $(TOP_FINAL)
 pnr-top-views:     $(TOP_VIEWS)
 pnr-top-handoff:   pnr-top-final pnr-top-views

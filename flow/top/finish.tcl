@@ -5,7 +5,7 @@
 source [file dirname [info script]]/../common/procs.tcl
 source [file dirname [info script]]/clock.tcl
 
-load_stage_corners 7_route
+load_stage_corners 7_recover
 
 set ::clock_tree_built 1
 read_constraints

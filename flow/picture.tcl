@@ -19,8 +19,10 @@ read_def $::env(PICTURE_DEF)
 # ----------------------------------------------------------------------------
 # What is shown
 # ----------------------------------------------------------------------------
-# placement: cells and macros, grid: the supply straps as well
-proc draw_picture {view width path} {
+# placement: cells and macros, grid: the supply straps as well. Layers
+# named in PICTURE_HIDE are left out, so that the top's M8 and M9 mesh can
+# be taken off the slices and channels under it.
+proc draw_picture {view width hidden path} {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
@@ -32,10 +34,14 @@ proc draw_picture {view width path} {
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Shape Types/*" visible true
   }
+  foreach layer $hidden {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
   save_image -width $width $path
 }
 
 # The drawing needs the viewer, which runs the procedure and closes again
 set view  [expr {[info exists ::env(PICTURE_VIEW)] ? $::env(PICTURE_VIEW) : "placement"}]
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
-gui::show [list draw_picture $view $width [file normalize $::env(PICTURE_PNG)]] false
+set hidden [expr {[info exists ::env(PICTURE_HIDE)] ? $::env(PICTURE_HIDE) : {}}]
+gui::show [list draw_picture $view $width $hidden [file normalize $::env(PICTURE_PNG)]] false

@@ -101,8 +101,9 @@ $(PNR_TOP_DIR)/%.png: $(PNR_TOP_DIR)/%.odb flow/picture.tcl
 	  PICTURE_LEFS=$(PNR_SLICE_DIR)/tdu_slice.lef $(PICTURE_SETTINGS) \
 	  $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(PNR_TOP_DIR)/$*.picture.log 2>&1
 
-# The routed top, with its wires over the slices
-$(PNR_TOP_DIR)/8_final.png: private PICTURE_SETTINGS = PICTURE_VIEW=grid PICTURE_WIDTH=700
+# The routed top, with its wires over the slices and the M8 and M9 mesh
+# left out, so that slices, channels and strips can be seen
+$(PNR_TOP_DIR)/8_final.png: private PICTURE_SETTINGS = PICTURE_VIEW=grid PICTURE_WIDTH=700 PICTURE_HIDE="V7 M8 V8 M9"
 
 .PHONY: pnr-picture-top check-floorplan-top
 pnr-pictures: pnr-picture-top

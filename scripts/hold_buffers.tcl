@@ -417,9 +417,10 @@ puts $channel "Hold buffers of $database at [join $corners { and }], parasitics 
 puts $channel "Each buffer is counted with the worst hold path through it, at that path's corner."
 puts $channel "Delay, slack and skew in ps, area in um2. Distributions over paths: min, 10%, median, 90%, max."
 puts $channel "Skew is late capture less early launch, as the check takes it, and mid skew the same on mid arrivals."
-puts $channel "Bare slack is the slack less the delay of every hold buffer on the path.\n"
-puts $channel [format "%-36s %7s %6s %6s %7s %7s %6s  %-34s  %-34s  %-34s  %-34s  %s" Group Buffers CTS Route Delay Area \
-  Paths "Skew" "Mid skew" "Slack" "Bare slack" "Short"]
+puts $channel "Bare slack is the slack less the delay of every hold buffer on the path."
+puts $channel "A short path has a bare slack under the margin. A surplus buffer lies on a path that is not short.\n"
+puts $channel [format "%-36s %7s %6s %6s %7s %7s %6s  %-34s  %-34s  %-34s  %-34s  %5s  %s" Group Buffers CTS Route Delay Area \
+  Paths "Skew" "Mid skew" "Slack" "Bare slack" "Short" "Surplus"]
 
 proc group_line {title chosen keys} {
   set cts 0
@@ -436,10 +437,11 @@ proc group_line {title chosen keys} {
   set slacks [lmap key $keys {field_of $key slack}]
   set bare [lmap key $keys {field_of $key bare}]
   set short [llength [lmap value $bare {expr {$value < $::hold_margin ? $value : [continue]}}]]
-  return [list [format "%-36s %7d %6d %6d %7.1f %7.2f %6d  %s  %s  %s  %s  %5d" $title [llength $chosen] $cts \
+  set surplus [llength [lmap row $chosen {expr {[field_of [lindex $row 3] bare] >= $::hold_margin ? 1 : [continue]}}]]
+  return [list [format "%-36s %7d %6d %6d %7.1f %7.2f %6d  %s  %s  %s  %s  %5d  %7d" $title [llength $chosen] $cts \
     [expr {[llength $chosen] - $cts}] $delay $area [llength $keys] [spread $skews] [spread $mids] [spread $slacks] \
-    [spread $bare] $short] \
-    $delay $area $skews $short]
+    [spread $bare] $short $surplus] \
+    $delay $area $skews $short $surplus]
 }
 
 set skew_table {}
@@ -447,11 +449,11 @@ set mid_table {}
 foreach {group title} $groups {
   set chosen [selected $group ""]
   set keys [selected_paths $group ""]
-  lassign [group_line $title $chosen $keys] line delay area skews short
+  lassign [group_line $title $chosen $keys] line delay area skews short surplus
   puts $channel $line
-  puts [format "hold buffers %s: %-30s %5d buffers, %8.1f ps, %7.2f um2, skew median %s ps, bare slack below %s ps on %d of %d paths" \
+  puts [format "hold buffers %s: %-30s %5d buffers, %8.1f ps, %7.2f um2, skew median %s ps, bare slack below %s ps on %d of %d paths, %d buffers surplus" \
     $label $title [llength $chosen] $delay $area [expr {$skews eq {} ? "-" : [format %.1f [percentile $skews 0.5]]}] \
-    $hold_margin $short [llength $keys]]
+    $hold_margin $short [llength $keys] $surplus]
   if {$group eq "other"} {
     foreach {kind kind_title} $kinds {
       puts $channel [lindex [group_line "  $kind_title" [selected $group $kind] [selected_paths $group $kind]] 0]
@@ -462,8 +464,9 @@ foreach {group title} $groups {
   lappend mid_table [bin_line $title $chosen mid $mid_edges]
 }
 set all_keys [dict keys $paths]
-lassign [group_line Total $rows $all_keys] line delay area skews short
+lassign [group_line Total $rows $all_keys] line delay area skews short surplus
 puts $channel $line
+puts "hold buffers $label: $surplus of [llength $rows] buffers surplus"
 
 puts $channel "\nBuffers by the skew of their path (ps)"
 puts $channel [format "%-36s %s" Group [join [lmap title [bin_titles $skew_edges] {format %8s $title}] ""]]

@@ -113,12 +113,12 @@ odd. Every bit of the pattern is compared.
 2.3 Results
 -----------
 
-The chains of both steppings are listed below. The A0 rows come from the
-final stage's databases of run signoff-top-6, on three threads. The B0 rows
-come from the B0 slice's final database and the release 1.1 top's final
-database, which is byte-identical to the B0 top's copy. They were run in
-``build/h-scanb0`` on commit 5e5507a with the B0 targets added, on two
-threads.
+The chains of both steppings are listed below, from the final databases
+of run clock-top-1 (the B0 top is a copy of the A0 top's), on three
+threads. The top's own chains are ordered by clock leaf there, so their
+first and last flip-flops differ from the stitch by location, and their
+lengths are the same. The run times are those of the first runs of each
+target, on the release 1.1 layouts (A0 with three threads, B0 with two).
 
 =========  ========================  ====================  ======  ==========
 Level      Chains                    Flip-flops            Result  Run time
@@ -238,14 +238,14 @@ their level. For the whole design each slice instance of the top counts
 with the cells of the slice. A name with the kit's prefix and another suffix
 fails the check.
 
-The shares of the current layouts are listed below.
+The shares of the layouts of run clock-top-1 are listed below.
 
 =========================  ========  ========  ======  =======
 Level                      Cells     SLVT      Share   Result
 =========================  ========  ========  ======  =======
-Slice, routed              24,994    509       2.0%    pass
-Top, globally routed       35,018    3,083     8.8%    pass
-Whole design               234,970   7,155     3.0%    pass
+Slice, routed              25,641    498       1.9%    pass
+Top, routed                38,301    3,753     9.8%    pass
+Whole design               243,429   7,737     3.2%    pass
 =========================  ========  ========  ======  =======
 
 5. Clock tree slew
@@ -401,7 +401,7 @@ its slack without it.
 
 The check was run on the sign-off runs of both levels at the outlines of
 129.600 x 88.020 um for the slice and 279.072 x 390.960 um for the top
-(runs signoff-a0-3 and signoff-top-6). Every one of the 2,192 port delays
+(runs signoff-a0-3 and signoff-top-7). Every one of the 2,192 port delays
 matched the top's sign-off in value and reference register, and each
 reference's clock latency came within 0.1 ps of the sign-off's. The worst
 slack without and with the coupling bound is given in the table below.
@@ -409,19 +409,19 @@ slack without and with the coupling bound is given in the table below.
 ======  ======  =====  =============  ==========  =================
 Mode    Corner  Check  Sign-off (ps)  Flat (ps)   Flat, bound (ps)
 ======  ======  =====  =============  ==========  =================
-func    SS      setup  5.7            5.7         2.2
-func    SS      hold   21.2           21.2        24.1
-func    FF      hold   7.1            7.1         3.6
-shift   SS      setup  4,586.7        4,510.5     4,496.7
-shift   SS      hold   21.2           21.2        24.1
-shift   FF      hold   7.1            7.1         1.3
+func    SS      setup  36.3           34.0        9.3
+func    SS      hold   22.9           23.2        25.1
+func    FF      hold   7.1            7.1         6.3
+shift   SS      setup  4,568.0        4,503.8     4,490.4
+shift   SS      hold   16.0           16.2        18.7
+shift   FF      hold   7.1            7.1         6.3
 ======  ======  =====  =============  ==========  =================
 
-The bound adds 5.09 pF on 3,910 top nets (69.5 mm of M6 over the slices)
+The bound adds 5.17 pF on 3,832 top nets (70.6 mm of M6 over the slices)
 and 2.09 pF on 3,622 nets of each slice (30.9 mm of M5). No endpoint is
-negative with it. The worst is the enable of a crossbar entry's clock gate
-at SS (+2.2 ps). Inside the slices hold stays at 7.6 ps at FF with the
-bound (8.3 ps without).
+negative with it. Inside the slices hold stays at 7.6 ps at FF with the
+bound (8.3 ps without). Release 1.1 (run signoff-top-6) read +2.2 ps of
+setup at SS and +1.3 ps of hold at FF with the bound.
 
 The top's final stage reads the same bound on its own extraction and
 repairs setup under it by threshold swaps alone, the reset flops' faster

@@ -345,6 +345,14 @@ synchronizer. Each slice has four chains, ``scan_in[c]`` to ``scan_out[c]``.
 The top has four of its own on ``scan_in[35:32]`` and ``scan_out[35:32]``.
 ``scan_en`` gets a buffer tree with a fanout of at most 24.
 
+Once the clock tree is built, each of the top's four chains is ordered
+again by clock leaf, keeping its flip-flops and its ends. The leaves are
+visited in a short walk from the chain's input to its output, and the
+flip-flops of a leaf one after another, so that a shift path mostly stays
+under one leaf net. A hop longer than 20 um gets a buffer beside the
+flip-flop that drives it. In run clock-top-1 this took the top's chains
+from 3,622 leaf crossings to 513 and their hold buffers from 2,880 to 358.
+
 The top joins chain ``c`` of slice ``n`` to ``scan_in[4n+c]`` and, through
 one terminal flip-flop of its own, to ``scan_out[4n+c]``. The terminal
 flip-flop (``scan_terminal_<port>``, ``SDFHx1_ASAP7_75t_R``) takes the

@@ -20,7 +20,7 @@ Balistes-TDU interface specification defines.
 The hand-off holds the top's GDS with the A0 slices merged, its LEF, its
 Liberty views at SS, TT and FF, its netlist, SPEF and SDC, and the slice's
 own views in both steppings. Every level passes its whole sign-off in both
-steppings (runs signoff-a0-3, signoff-b0-4 and signoff-top-6: SIGNOFF
+steppings (runs signoff-a0-3, signoff-b0-4 and signoff-top-7: SIGNOFF
 PASS); section 9 lists the project's own open items and what was not
 checked.
 
@@ -128,19 +128,19 @@ toggle during and after ``cfg_rst_n`` (section 4).
 
 The clock tree is built inside the block. Port budgets count from the mean
 arrival of that tree at the top's registers (section 5), which run
-signoff-top-6 measured as given below.
+signoff-top-7 measured as given below.
 
 =============  ==========  ==========  ==========
 Clock          SS (ps)     TT (ps)     FF (ps)
 =============  ==========  ==========  ==========
-``core_clk``   487.8       353.4       276.4
-``lite_clk``   482.3       345.5       267.8
-``scan_clk``   487.2       352.5       275.4
+``core_clk``   441.5       319.4       250.1
+``lite_clk``   438.9       317.5       248.7
+``scan_clk``   441.2       319.2       250.0
 =============  ==========  ==========  ==========
 
-The registers on port paths lie within 31.0 ps of the mean at SS and
-29.8 ps at FF (limit 46.9 ps); the latest are lane 1's output registers.
-The slowest clock pin slew is 34.0 ps at TT (run signoff-top-6). The chip's tree must reach the
+The registers on port paths lie within 34.1 ps of the mean at SS and
+29.2 ps at FF (limit 46.9 ps); the latest are lane 1's output registers.
+The slowest clock pin slew is 33.3 ps at TT (run signoff-top-7). The chip's tree must reach the
 ``clk`` pin early by the mean arrival above, so that the block's port
 registers and the neighbours' registers see one edge.
 
@@ -270,9 +270,9 @@ The resets are bounded as section 4 gives. In mode ``shift`` every port
 but ``clk`` has 2,500 ps against ``scan_clk``, in and out, and every output
 a load of 8 fF.
 
-Run signoff-top-6 met these budgets with +5.7 ps of setup slack at SS, on
-a path from ``req_desc[2]`` into a lane's head register, and +7.1 ps of
-hold slack at FF, in both modes.
+Run signoff-top-7 met these budgets with +36.3 ps of setup slack at SS, on
+a path inside the response crossbar's lane 1 (``above[4]`` to
+``out_data[22]``), and +7.1 ps of hold slack at FF, in both modes.
 
 6. Power
 ========
@@ -290,9 +290,9 @@ Part                                     Power       Run
 =======================================  ==========  =====================
 One slice, stepping A0                   30.6 mW     signoff-a0-3
 One slice, stepping B0                   30.6 mW     signoff-b0-3
-Eight slices                             244.5 mW    signoff-top-6
-Top's own cells                          15.0 mW     signoff-top-6
-Whole block                              259.5 mW    signoff-top-6
+Eight slices                             244.5 mW    signoff-top-7
+Top's own cells                          14.4 mW     signoff-top-7
+Whole block                              258.9 mW    signoff-top-7
 =======================================  ==========  =====================
 
 The activity comes from a simulation without cell delays, so glitches are
@@ -312,7 +312,7 @@ Measurement                                VDD             VSS             Run
 =========================================  ==============  ==============  ===============
 Slice, by its own sign-off (share 0.5%)    0.346%          0.345%          signoff-a0-3
 Top's own cells (share 2.5%)               1.35%           0.87%           release-1
-Sign-off's figure at the slice centres     2.32%           1.93%           signoff-top-6
+Sign-off's figure at the slice centres     2.32%           1.93%           signoff-top-7
 =========================================  ==============  ==============  ===============
 
 The top's sign-off draws each slice's whole current from one node in the
@@ -398,7 +398,7 @@ outline, pins, placement and clock tree unchanged. Its setup slack at SS is
 +24.2 ps against +60.3 ps for A0 (run signoff-a0-3), and its power is the
 same. The top is the same layout in both steppings: the B0 top is the A0
 top's routed database with the B0 slice's layout and views, and its own
-sign-off (run signoff-top-6, configuration ``tdu_top_b0``) found no change
+sign-off (run signoff-top-b0-7, configuration ``tdu_top_b0``) found no change
 to the top's ports, netlist, logic or clock tree.
 
 9. Known weaknesses and unchecked items
@@ -412,29 +412,33 @@ Item                                      Reason                                
 ========================================  ================================================  ==================
 Global route overflow                     At the east strip beside slice row 1, where       1,187 tracks in
                                           repeaters of the crossbar's input wires run       the route trial,
-                                          down the strip on M3 and M5 and the wires turn    918 in the route
-                                          into the strip on M6. Detailed routing closes     stage
-                                          them with no violation.                           (route-top-4)
+                                          down the strip on M3 and M5 and the wires turn    1,208 in the
+                                          into the strip on M6. Detailed routing closes     route stage
+                                          them with no violation.                           (clock-top-1)
 Coupling of the top's M6 wires to the     Neither level's extraction sees the other level   bounded only
-slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (signoff-top-6)
+slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (signoff-top-7)
                                           timing bounds it from above, with a Miller
                                           factor of 1.
-Setup and hold margin at the top          Setup at SS is +5.7 ps on the top's own           +5.7 ps, +1.3 ps
-                                          sign-off. Flat hold at FF in mode ``shift`` with  (signoff-top-6)
-                                          the coupling bound is +1.3 ps.
-Hold buffers beyond need                  5,142 of the top's 8,722 hold buffers lie on      5,142 surplus
-                                          paths that meet the 6 ps margin without them,     (hold-top-2)
-                                          among them all 2,969 on slice outputs, which the
-                                          route stage added on global-route estimates.
+Hold margin at the top                    Hold at FF is +7.1 ps on the top's own sign-off   +7.1 ps, +6.3 ps
+                                          and +6.3 ps in flat timing with the coupling      (signoff-top-7)
+                                          bound.
+Hold buffers beyond need                  107 of the top's 2,123 hold buffers lie on paths  107 surplus
+                                          that meet the 6 ps margin without them. The       (clock-top-1)
+                                          recovery stage keeps 2 ps in hand when it takes
+                                          buffers out.
+Clock tree depth under the taps           The tap trees take about 250 to 273 ps at SS,     34.1 ps port skew
+                                          and five slices wait behind delay buffers. The    (signoff-top-7)
+                                          taps end 6 to 20 ps apart, which costs port
+                                          register skew.
 SRAM timing and power                     The SRAMs have a typical view only and carry a    estimates
                                           10% derate.
 DRC                                       The deck ran on a sample of the die's windows.    224 of 1,120
-                                                                                            (signoff-top-6)
+                                                                                            (signoff-top-7)
 LVS                                       The kit has no LVS deck. Metal and vias are       traced only
-                                          traced to the cells' pins, and no device is       (signoff-top-6)
+                                          traced to the cells' pins, and no device is       (signoff-top-7)
                                           extracted.
 Equivalence in test mode                  Proved only with ``scan_en`` and ``test_mode``    not compared
-                                          at 0, with ``scan_out`` left out.                 (signoff-top-6)
+                                          at 0, with ``scan_out`` left out.                 (signoff-top-7)
 Capture with ``test_mode`` at 1 and       Only modes ``func`` and ``shift`` are signed      flow only
 ``scan_en`` at 0                          off. The layout flow times it, with both test
                                           ports free.
@@ -446,5 +450,5 @@ Scan shift of the B0 top                  The shift simulation ran once on the B
                                           sign-off run has included it yet.
 Mutants not seen at the ports             Two control mutants survive (Balistes-TDU         30 of 30, control
                                           top-level testbench, section 3.5).                18 of 20
-                                                                                            (signoff-top-6)
+                                                                                            (signoff-top-7)
 ========================================  ================================================  ==================

@@ -602,16 +602,17 @@ measured counts are given in the table below, without tap and filler cells.
 Level      Synthesized      Placed, routed    Run
 =========  ===============  ================  ===================
 Slice      20,295           25,641            route-4
-Top        22,010           45,113            route-top-4
-Total      184,370          250,241           eight slices and top
+Top        22,010           38,301            clock-top-1
+Total      184,370          243,429           eight slices and top
 =========  ===============  ================  ===================
 
 The slice grows by a quarter from synthesis to routing (scan, port and
-repair buffers, the clock tree and hold buffers). The top is three times
+repair buffers, the clock tree and hold buffers). The top is two and a half times
 its estimate, because the crossbar's input buffers and lane outputs
-take 12,400 cells and its long wires over the slices take repeaters and
-about 9,000 hold buffers (2,424 from the clock tree stage and 6,602 from
-the route stage of run route-top-4).
+take 12,400 cells and its long wires over the slices take repeaters. It
+holds 2,123 hold buffers (1,348 from the clock tree stage and 775 from the
+route stage after recovery, run clock-top-1), 1,680 of them on input
+ports, whose minimum input delay is 0 ps.
 
 8.2 Floorplan
 -------------
@@ -646,7 +647,8 @@ counted at 2.0 mW for each 256x32 and 0.6 mW for each 64x21.
 
 There are 36 chains, four in each slice and four in the top, each ending on a
 top port. Flip-flops are swapped for scan flip-flops after the floorplan and
-stitched by location after a first global placement. Clock gates are ICG
+stitched by location after a first global placement. The top's chains are
+ordered again by clock leaf once its clock tree is built. Clock gates are ICG
 cells with their test enable on ``scan_en``. No chain ends on the first stage
 of a synchronizer.
 

@@ -59,3 +59,7 @@ clock-top-1,2026-12-25,tdu_top,route (hold missed only),-63.1,,6.1,1208,,109106,
 clock-top-1,2026-12-25,tdu_top,final,25.1,0,7.8,1208,0,109106,4ecf1ef,shorter trunk; scan chains by clock leaf; hold on the extracted clock; recovery stage removed 1994 of 4117 hold buffers; 2123 left of which 107 surplus; coupling bound after swaps +4.6 ps setup SS and +3.0 ps hold FF
 signoff-top-7,2026-12-25,tdu_top,sign-off,36.3,0,7.1,,0,109106,309f2f6,SIGNOFF PASS with --record; 38301 placed cells; 258.9 mW; port skew 34.1 ps; flat timing with the coupling bound +9.3 ps setup and +6.3 ps hold
 signoff-top-b0-7,2026-12-25,tdu_top_b0,sign-off,36.3,0,7.1,,0,109106,309f2f6,SIGNOFF PASS with --record; frozen 0 changes against the A0 top
+release-a0-3,2026-12-25,tdu_slice,release sign-off,60.3,0,8.3,0,0,11407,de5a722,clean checkout; make release; SIGNOFF PASS under the release bars
+release-b0-3,2026-12-25,tdu_slice_b0,release sign-off,24.2,0,8.3,0,0,11407,de5a722,clean checkout; make release; SIGNOFF PASS under the release bars
+release-top-3,2026-12-25,tdu_top,release sign-off,36.3,0,7.1,,0,109106,de5a722,clean checkout; make release; SIGNOFF PASS under the release bars; every project check passes; flat timing with the coupling bound +9.3 ps setup, +6.3 ps hold; 2123 hold buffers; 258.9 mW
+release-top-b0-3,2026-12-25,tdu_top_b0,release sign-off,36.3,0,7.1,,0,109106,de5a722,clean checkout; make release; SIGNOFF PASS under the release bars; frozen 0 changes

@@ -46,6 +46,9 @@ extract_parasitics
 write_spef $stage_dir/tdu_slice.spef
 write_sdc $stage_dir/tdu_slice.sdc
 
+# The reports time the wires as extracted for timing, as the routed stage and
+# the sign-off do, rather than the plain extraction written for the hand-off
+extract_parasitics -for_timing
 report_stage_timing 9_final
 report_corner_timing 9_final
 report_clock_tree 9_final final

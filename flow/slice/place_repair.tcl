@@ -3,8 +3,9 @@
 # ============================================================================
 
 source [file dirname [info script]]/../common/procs.tcl
+source $flow_common_dir/spares.tcl
 
-load_stage 5_scan_stitch
+load_stage 5_spares
 
 set_routing_layers -signal [join $slice_signal_layers -] -clock [join $slice_clock_layers -]
 set_max_fanout $max_fanout [current_design]
@@ -15,11 +16,18 @@ set_max_fanout $max_fanout [current_design]
 # Routability-driven as well: cells whose nets wrap round the banks' corners
 # are spread, since east-west wires cross the bank row only above or below it
 global_placement -incremental -timing_driven -routability_driven -density $slice_density
+release_spares
 
 # Cells keep one free site on each side while they are legalized here. The
 # miss queue's AO32 and AO33 muxes between banks 0 and 1 had otherwise packed
 # tightly enough to leave the global route one track short on M3.
 set_placement_padding -global -left 1 -right 1
+
+# Clock gates keep three free sites on each side. The miss queue's gates and
+# their leaf buffers otherwise stood side by side west of the tag SRAM, where
+# their double-spaced clock wires left the global route one track short on M4
+# once the spares were in.
+set_placement_padding -masters [get_lib_cells */ICG*] -left 3 -right 3
 
 # ----------------------------------------------------------------------------
 # Repair at the slow corner

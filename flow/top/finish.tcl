@@ -50,8 +50,13 @@ report_corner_timing 8_coupling_before
 # the die. In run route-top-4 the port 1 synchronizer's RVT flop was the
 # last slow cell on the path to m_axi_arvalid, which missed the bound by
 # 4.6 ps in flat timing.
+# The swaps aim at 20 ps under the bound, which the top's own sign-off reads
+# about 17 ps better, so that it keeps 30 ps of setup at SS. At the flow's
+# 5 ps the fetch generator's address adder was left at +12.6 ps in this
+# stage on the spared layout (run spares-1).
 unset_dont_use [get_lib_cells {DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_SL}]
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint
+set top_setup_aim 20
+repair_timing -setup -setup_margin $top_setup_aim -sequence vt_swap -match_cell_footprint
 report_corner_timing 8_coupling_swapped
 
 # ----------------------------------------------------------------------------

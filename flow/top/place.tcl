@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/../common/procs.tcl
 source $flow_common_dir/scan.tcl
+source $flow_common_dir/spares.tcl
 source [file dirname [info script]]/plan_top.tcl
 
 load_stage 3_scan_swap
@@ -318,6 +319,28 @@ global_placement -incremental -density $top_density
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A small set by unit, beside the unit's registers as they were placed, for
+# the legalizer to make room. The response crossbar's spares follow its input
+# registers in the row channels and stay 40 um clear of the east strip, where
+# the route trial overflows beside slice row 1. Placed ahead of the incremental
+# global placement, the spares moved the crossbar's repeaters and raised the
+# route stage's overflow from 1,551 to 2,253 tracks.
+set top_spare_counts {inv 8 nand2 6 nor2 6 aoi21 3 oai21 3 aoi22 2 oai22 2 xor2 2
+                      xnor2 2 mux2 4 buf 3 bufx4 2 flop 2}
+set top_spare_regions [list \
+  req_dist  {u_req_dist.*}         R spread $top_spare_counts \
+  resp_xbar {u_resp_xbar.g_input*} R spread $top_spare_counts \
+  fetch     {u_fetch.*}            R spread $top_spare_counts \
+  cfg_regs  {u_cfg_regs.*}         R spread $top_spare_counts]
+set spare_keepouts [list [list [expr {$east_edge - 40.0}] 0 $die_width $die_height]]
+set spare_halo $top_row_halo
+set spare_status PLACED
+insert_spares $top_spare_regions clk
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -36,7 +36,7 @@ check_sim_run = timeout $(CHECK_TIMEOUT) $(CHECK_SIM) sim -f $(1) --top $(2) --s
         check-xprop-rtl check-xprop-netlist check-vt check-vt-slice check-clock-slew \
         check-clock-slew-slice check-clock-slew-top check-flat-timing check-flat-timing-slice
 
-checks: check-scan check-xprop check-vt check-clock-slew check-flat-timing check-ir-cells check-utilization
+checks: check-scan check-xprop check-vt check-clock-slew check-flat-timing check-ir-cells check-utilization check-spares
 
 checks-slice: check-scan-slice check-scan-enable-pace check-xprop check-vt-slice check-clock-slew-slice
 

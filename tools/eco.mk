@@ -4,6 +4,8 @@
 # Needs synth.mk, pnr.mk and pnr_top.mk ahead of it.
 
 ECO_B0_DIR     ?= build/eco/b0
+# spares: the metal-only change on the spare cells of A0; cells: new cells
+ECO_B0_KIND    ?= spares
 ECO_B0_PATCH   := eco/b0_code7_flat.patch
 ECO_B0_LIMIT   ?= 300
 ECO_B0_RTL     := $(ECO_B0_DIR)/rtl
@@ -44,12 +46,45 @@ eco-b0-synth: $(ECO_B0_SYNTH)/synth.v
 ECO_B0_ENV = PNR_SDC=$(SLICE_SDC) PNR_NETLIST=$(ECO_B0_SYNTH)/synth.v ECO_START=$(ECO_B0_START) \
              ECO_NETLIST=$(ECO_B0_SYNTH)/synth.v ECO_CELL_LIMIT=$(ECO_B0_LIMIT)
 
-$(ECO_B0_PNR)/eco_patch.odb: $(ECO_B0_SCRIPTS) $(PNR_COMMON) $(ECO_B0_SYNTH)/synth.v $(ECO_B0_START) $(SLICE_SDC)
+$(ECO_B0_PNR)/eco_patch.odb: $(ECO_B0_SCRIPTS) flow/eco/spare_netlist.tcl $(PNR_COMMON) $(ECO_B0_SYNTH)/synth.v \
+                             $(ECO_B0_START) $(SLICE_SDC)
 	$(call pnr_stage,$(ECO_B0_PNR),flow/eco/patch.tcl,eco_patch,$(ECO_B0_ENV))
 	@grep -E '^eco:' $(ECO_B0_PNR)/eco_patch.log
 
+# Metal only: the patch is written out as a netlist, synthesized onto the
+# spare types alone, and bound to free spares of the routed A0 slice
+ECO_B0_PATCH_NET := $(ECO_B0_PNR)/eco_patch.v $(ECO_B0_PNR)/eco_patch.ports $(ECO_B0_PNR)/eco_patch.sdc
+ECO_B0_MAPPED    := $(ECO_B0_PNR)/eco_mapped.v
+ECO_B0_SPARE_VT  ?= SL
+ECO_B0_PATCH_SDC := constraints/eco_b0_patch.sdc
+
+$(ECO_B0_PATCH_NET) &: $(ECO_B0_SCRIPTS) flow/eco/spare_netlist.tcl $(PNR_COMMON) $(ECO_B0_SYNTH)/synth.v \
+                       $(ECO_B0_START) $(SLICE_SDC)
+	$(call pnr_stage,$(ECO_B0_PNR),flow/eco/patch.tcl,eco_patch_netlist,$(ECO_B0_ENV) \
+	  ECO_PATCH_NETLIST=$(ECO_B0_PNR)/eco_patch.v ECO_PATCH_PORTS=$(ECO_B0_PNR)/eco_patch.ports)
+	@grep -E '^eco:' $(ECO_B0_PNR)/eco_patch_netlist.log
+
+$(ECO_B0_MAPPED): tools/spare_map.tcl flow/common/spares.tcl $(ECO_B0_PATCH_SDC) $(ECO_B0_PATCH_NET)
+	gatesyn --run-record $(ECO_B0_PNR)/eco_mapped.json tools/spare_map.tcl $(ECO_B0_PNR)/eco_patch.v $@.new \
+	  $(ECO_B0_SPARE_VT) $(ECO_B0_PNR)/eco_patch.sdc $(ECO_B0_PATCH_SDC) > $(ECO_B0_PNR)/eco_mapped.log 2>&1 \
+	  || { tail -20 $(ECO_B0_PNR)/eco_mapped.log; exit 1; }
+	grep "FLOW-040" $(ECO_B0_PNR)/eco_mapped.log
+	mv $@.new $@
+
+ECO_B0_SPARE_ENV = $(ECO_B0_ENV) ECO_SPARE_NETLIST=$(ECO_B0_MAPPED) ECO_PATCH_PORTS=$(ECO_B0_PNR)/eco_patch.ports
+
+$(ECO_B0_PNR)/eco_spares.odb: flow/eco/spare_patch.tcl flow/eco/signatures.tcl flow/eco/spare_netlist.tcl \
+                              $(ECO_B0_MAPPED) $(ECO_B0_PATCH_NET) $(ECO_B0_START)
+	$(call pnr_stage,$(ECO_B0_PNR),flow/eco/spare_patch.tcl,eco_spares,$(ECO_B0_SPARE_ENV))
+	@grep -E '^eco:' $(ECO_B0_PNR)/eco_spares.log
+
+ifeq ($(ECO_B0_KIND),spares)
+$(ECO_B0_PNR)/8_route.odb: flow/eco/route.tcl $(ECO_B0_PNR)/eco_spares.odb
+	$(call pnr_stage,$(ECO_B0_PNR),flow/eco/route.tcl,8_route,$(ECO_B0_ENV) ECO_STAGE=eco_spares)
+else
 $(ECO_B0_PNR)/8_route.odb: flow/eco/route.tcl $(ECO_B0_PNR)/eco_patch.odb
-	$(call pnr_stage,$(ECO_B0_PNR),flow/eco/route.tcl,8_route,$(ECO_B0_ENV))
+	$(call pnr_stage,$(ECO_B0_PNR),flow/eco/route.tcl,8_route,$(ECO_B0_ENV) ECO_STAGE=eco_patch)
+endif
 
 # Fill, database, netlist, parasitics and GDS, with the slice's own stage
 ECO_B0_FINAL := $(addprefix $(ECO_B0_PNR)/,9_final.odb 9_final.def tdu_slice.gds tdu_slice.v tdu_slice.spef tdu_slice.sdc)
@@ -89,7 +124,11 @@ eco-b0-frozen-check: $(ECO_B0_PNR)/eco_patch.odb
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff-b0: eco-b0 eco-b0-frozen-check
+# A change with new cells lists them as exceptions to the frozen placement;
+# the metal-only change keeps every cell and needs none
+ECO_B0_FROZEN_CHECK := $(if $(filter cells,$(ECO_B0_KIND)),eco-b0-frozen-check)
+
+signoff-b0: eco-b0 $(ECO_B0_FROZEN_CHECK)
 	signoff run signoff/tdu_slice_b0.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/tdu_slice_b0
 
 # ----------------------------------------------------------------------------

@@ -30,7 +30,7 @@ define pnr_stage
 	  > $(1)/$(3).log 2>&1 || { tail -20 $(1)/$(3).log; echo "pnr: $(3) failed, log $(1)/$(3).log"; exit 1; }
 	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing|left out)' $(1)/$(3).log \
 	  || { echo "pnr: $(3) has constraints that match nothing"; rm -f $(1)/$(3).odb; exit 1; }
-	@grep -E '^(slice|top|scan|pins|macro|timing|utilization|overflow|region|clock|route|merge|saved)' $(1)/$(3).log || true
+	@grep -E '^(slice|top|scan|spares|pins|macro|timing|utilization|overflow|region|clock|route|merge|saved)' $(1)/$(3).log || true
 endef
 
 # ----------------------------------------------------------------------------
@@ -53,7 +53,10 @@ $(PNR_SLICE_DIR)/4_global_place.odb: flow/slice/place.tcl $(PNR_SLICE_DIR)/3_sca
 $(PNR_SLICE_DIR)/5_scan_stitch.odb: flow/slice/scan_stitch.tcl $(PNR_SLICE_DIR)/4_global_place.odb
 	$(call pnr_stage,$(PNR_SLICE_DIR),flow/slice/scan_stitch.tcl,5_scan_stitch,$(SLICE_ENV))
 
-$(PNR_SLICE_DIR)/6_place.odb: flow/slice/place_repair.tcl $(PNR_SLICE_DIR)/5_scan_stitch.odb
+$(PNR_SLICE_DIR)/5_spares.odb: flow/slice/spares.tcl flow/common/spares.tcl $(PNR_SLICE_DIR)/5_scan_stitch.odb
+	$(call pnr_stage,$(PNR_SLICE_DIR),flow/slice/spares.tcl,5_spares,$(SLICE_ENV))
+
+$(PNR_SLICE_DIR)/6_place.odb: flow/slice/place_repair.tcl flow/common/spares.tcl $(PNR_SLICE_DIR)/5_spares.odb
 	$(call pnr_stage,$(PNR_SLICE_DIR),flow/slice/place_repair.tcl,6_place,$(SLICE_ENV))
 
 # From the clock tree on, the stages run on more threads, pinned as well
@@ -87,7 +90,7 @@ $(PNR_SLICE_DIR)/tdu_slice_tt.lib: $(SLICE_VIEW_DEPS)
 $(PNR_SLICE_DIR)/tdu_slice_ff.lib: $(SLICE_VIEW_DEPS)
 	$(call pnr_stage,$(PNR_SLICE_DIR),flow/slice/views.tcl,10_views_ff,$(SLICE_VIEW_ENV) PNR_VIEW_CORNER=FF)
 
-.PHONY: pnr-slice-floorplan pnr-slice-pdn pnr-slice-scan pnr-slice-global-place pnr-slice-stitch \
+.PHONY: pnr-slice-floorplan pnr-slice-pdn pnr-slice-scan pnr-slice-global-place pnr-slice-stitch pnr-slice-spares \
         pnr-slice-place pnr-slice-cts pnr-slice-route pnr-slice-final pnr-slice-abstract pnr-slice-views \
         pnr-slice-handoff
 pnr-slice-floorplan:    $(PNR_SLICE_DIR)/1_floorplan.odb
@@ -95,6 +98,7 @@ pnr-slice-pdn:          $(PNR_SLICE_DIR)/2_pdn.odb
 pnr-slice-scan:         $(PNR_SLICE_DIR)/3_scan_swap.odb
 pnr-slice-global-place: $(PNR_SLICE_DIR)/4_global_place.odb
 pnr-slice-stitch:       $(PNR_SLICE_DIR)/5_scan_stitch.odb
+pnr-slice-spares:       $(PNR_SLICE_DIR)/5_spares.odb
 pnr-slice-place:        $(PNR_SLICE_DIR)/6_place.odb
 pnr-slice-cts:          $(PNR_SLICE_DIR)/7_cts.odb
 pnr-slice-route:        $(PNR_SLICE_DIR)/8_route.odb

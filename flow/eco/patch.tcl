@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/../common/procs.tcl
 source [file dirname [info script]]/signatures.tcl
+source [file dirname [info script]]/spare_netlist.tcl
 
 set start_db   $::env(ECO_START)
 set netlist    $::env(ECO_NETLIST)
@@ -15,6 +16,14 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# For a metal-only change, the A0 arrival at every output pin and the
+# required time at every input pin, ahead of any edit, give the patch's
+# timing budget
+if {[info exists ::env(ECO_PATCH_NETLIST)]} {
+  estimate_parasitics -placement
+  record_pin_times
+}
 
 set_routing_layers -signal [join $slice_signal_layers -] -clock [join $slice_clock_layers -]
 set_global_routing_layer_adjustment [join $slice_signal_layers -] $route_adjustment
@@ -33,13 +42,15 @@ read_verilog_netlist b0 $netlist
 set a0_ends [endpoint_words a0]
 set b0_ends [endpoint_words b0]
 
+# Spare flops are not in the synthesized netlist, and their tied inputs are
+# not compared either.
 proc compared_end {key} {
   foreach pattern $::inserted_ports {
     if {[string match port:$pattern $key]} {
       return 0
     }
   }
-  return 1
+  return [expr {![string match register:spare_* $key]}]
 }
 
 foreach {side other} {a0 b0 b0 a0} {
@@ -372,6 +383,17 @@ puts [format "eco: %d cells added, %d removed, %d nets touched, every endpoint a
   [llength $new_cells] [llength $removed] [dict size $touched]]
 if {[llength $new_cells] > $cell_limit} {
   error "the patch adds [llength $new_cells] cells, over the limit of $cell_limit"
+}
+
+# ----------------------------------------------------------------------------
+# Patch netlist for the spare cells
+# ----------------------------------------------------------------------------
+# For a metal-only change the patch ends here: its cells are written out as
+# logic equations, with the nets of the routed slice as ports, for synthesis
+# onto the spare types, and nothing is saved.
+if {[info exists ::env(ECO_PATCH_NETLIST)]} {
+  write_patch_netlist $new_cells $::env(ECO_PATCH_NETLIST) $::env(ECO_PATCH_PORTS)
+  exit
 }
 
 # ----------------------------------------------------------------------------

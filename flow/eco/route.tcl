@@ -4,7 +4,8 @@
 
 source [file dirname [info script]]/../common/procs.tcl
 
-load_stage_corners eco_patch
+set eco_stage $::env(ECO_STAGE)
+load_stage_corners $eco_stage
 
 set ::clock_tree_built 1
 read_constraints
@@ -23,15 +24,18 @@ detailed_route -output_drc $stage_dir/8_route.drc.rpt -top_routing_layer $top_la
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
-# Only threshold swaps are allowed here. They keep every cell's footprint and
-# pins, so no cell moves and no wire changes. The swaps aim at three times
-# the flow's margin, because the first layouts of the patch read up to 12 ps
-# worse in the final stage than here.
+# A change with new cells may swap thresholds. Swaps keep every cell's
+# footprint and pins, so no cell moves and no wire changes. They aim at three
+# times the flow's margin, because the first layouts of the patch read up to
+# 12 ps worse in the final stage than here. A change on the spares swaps
+# nothing, since a threshold is a base layer.
 set eco_setup_margin 15
 set_extraction_rules_file $extraction_rules
 extract_parasitics -for_timing
 report_corner_timing 8_route_before
-repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -match_cell_footprint
+if {$eco_stage eq "eco_patch"} {
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -match_cell_footprint
+}
 report_stage_timing 8_route
 report_corner_timing 8_route
 report_clock_tree 8_route routed

@@ -241,10 +241,18 @@ def check_chains(checks, design, plan, chain_ports, label, terminals=frozenset()
     by_pin = net_index(design)
     flops = {name for name, component in design["components"].items()
              if component["master"].startswith("SDFH")}
-    plain_flops = [name for name, component in design["components"].items()
-                   if re.match(r"DFFHQN|DFFL|DHL|DLL", component["master"])]
+    # Spare flops stay plain and off the chains, so that a later metal-only
+    # change can use them without breaking a chain
+    plain_flops = []
+    spare_flops = 0
+    for name, component in design["components"].items():
+        if re.match(r"DFFHQN|DFFL|DHL|DLL", component["master"]):
+            if plain(name).startswith("spare_"):
+                spare_flops += 1
+            else:
+                plain_flops.append(name)
     checks.expect(not plain_flops, f"{label} scan swap", f"{len(plain_flops)} flops without scan, "
-                  f"{len(flops)} scan flops")
+                  f"{len(flops)} scan flops, {spare_flops} spare flops kept out of the chains")
 
     on_chain = set()
     lengths = []

@@ -21,8 +21,9 @@ read_def $::env(PICTURE_DEF)
 # ----------------------------------------------------------------------------
 # placement: cells and macros, grid: the supply straps as well. Layers
 # named in PICTURE_HIDE are left out, so that the top's M8 and M9 mesh can
-# be taken off the slices and channels under it.
-proc draw_picture {view width hidden path} {
+# be taken off the slices and channels under it. Cells whose names match
+# PICTURE_MARK, such as the spares, are drawn highlighted.
+proc draw_picture {view width hidden marked path} {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
@@ -37,6 +38,9 @@ proc draw_picture {view width hidden path} {
   foreach layer $hidden {
     gui::set_display_controls "Layers/$layer" visible false
   }
+  if {$marked ne ""} {
+    select -type Inst -name $marked -highlight 0
+  }
   save_image -width $width $path
 }
 
@@ -44,4 +48,5 @@ proc draw_picture {view width hidden path} {
 set view  [expr {[info exists ::env(PICTURE_VIEW)] ? $::env(PICTURE_VIEW) : "placement"}]
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
 set hidden [expr {[info exists ::env(PICTURE_HIDE)] ? $::env(PICTURE_HIDE) : {}}]
-gui::show [list draw_picture $view $width $hidden [file normalize $::env(PICTURE_PNG)]] false
+set marked [expr {[info exists ::env(PICTURE_MARK)] ? $::env(PICTURE_MARK) : {}}]
+gui::show [list draw_picture $view $width $hidden $marked [file normalize $::env(PICTURE_PNG)]] false

@@ -116,7 +116,12 @@ $(PNR_SLICE_DIR)/%.png: $(PNR_SLICE_DIR)/%.odb flow/picture.tcl
 
 .PHONY: pnr-pictures pnr-picture-slice
 pnr-pictures: pnr-picture-slice
-pnr-picture-slice: $(PNR_SLICE_DIR)/9_final.png
+pnr-picture-slice: $(PNR_SLICE_DIR)/9_final.png $(PNR_SLICE_DIR)/spares.png
+
+# The routed slice's cells, with the spares highlighted
+$(PNR_SLICE_DIR)/spares.png: $(PNR_SLICE_DIR)/9_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_SLICE_DIR)/9_final.def PICTURE_PNG=$@ PICTURE_WIDTH=700 \
+	  PICTURE_MARK='spare_*' $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(PNR_SLICE_DIR)/spares.picture.log 2>&1
 
 # The routed slice, drawn small with its wires
 $(PNR_SLICE_DIR)/9_final.png: private PICTURE_SETTINGS = PICTURE_VIEW=grid PICTURE_WIDTH=560

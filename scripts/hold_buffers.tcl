@@ -96,7 +96,7 @@ proc def_instances {path pattern} {
 
 set buffers {}
 foreach inst [$block getInsts] {
-  if {![regexp {^hold\d+$} [$inst getName]]} {
+  if {![regexp {^hold(_bound)?\d+$} [$inst getName]]} {
     continue
   }
   set library_cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
@@ -318,14 +318,14 @@ foreach inst $buffers {
   foreach point [get_property $path_end points] {
     set pin [get_full_name [get_property $point pin]]
     set time [get_property $point arrival]
-    if {[regexp {^(hold\d+)/Y$} $pin -> through] && $previous ne ""} {
+    if {[regexp {^(hold(?:_bound)?\d+)/Y$} $pin -> through] && $previous ne ""} {
       set padding [expr {$padding + $time - $previous}]
       incr on_path
       if {$through eq $name} {
         set own [expr {$time - $previous}]
       }
     }
-    set previous [expr {[regexp {^hold\d+/A$} $pin] ? $time : ""}]
+    set previous [expr {[regexp {^hold(_bound)?\d+/A$} $pin] ? $time : ""}]
   }
 
   if {![dict exists $paths $key]} {

@@ -37,7 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts [exec python3 [file dirname [info script]]/../../scripts/coupling_bound.py --rules $extraction_rules \
-  --block tdu_slice --copies $copies --top-def $stage_dir/7_route.def \
+  --block tdu_slice --copies $copies --top-def $stage_dir/7_recover.def \
   --block-def $slice_dir/9_final.def --block-lef [lindex $extra_lefs 0] --top-spef $coupling_dir/7_route.spef \
   --block-spef $slice_dir/tdu_slice.spef --out $coupling_dir]
 read_spef $coupling_dir/top.spef

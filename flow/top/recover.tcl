@@ -141,6 +141,113 @@ if {[recovery_holds $after $before]} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold under the coupling bound
+# ----------------------------------------------------------------------------
+# The flat timing check bounds the coupling between the top's M6 over a
+# slice and the slice's M5 under it, as the final stage does. On the spared
+# layout of run spares-1 that bound took 18 hold ends at FF below zero, by
+# up to 7.6 ps, where the capture clock runs over the slices (the fetch
+# generator's descriptor fields, lane counters). Hold is repaired here on
+# wires with the same bound, and the new buffers are routed as the removed
+# ones are.
+set coupling_hold_margin $hold_margin
+set coupling_script [file normalize [file dirname [info script]]/../../scripts/coupling_bound.py]
+set slice_dir [file dirname [lindex $extra_lefs 0]]
+set copies 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tdu_slice"} {
+    incr copies
+  }
+}
+
+proc read_coupled_parasitics {} {
+  set dir $::stage_dir/coupling_hold
+  file delete -force $dir
+  file mkdir $dir
+  extract_parasitics -for_timing
+  write_spef $dir/routed.spef
+  write_def $dir/routed.def
+  exec python3 $::coupling_script --rules $::extraction_rules \
+    --block tdu_slice --copies $::copies --top-def $dir/routed.def --block-def $::slice_dir/9_final.def \
+    --block-lef [lindex $::extra_lefs 0] --top-spef $dir/routed.spef --block-spef $::slice_dir/tdu_slice.spef \
+    --out $dir
+  read_spef $dir/top.spef
+}
+
+# Nets whose pins changed, and nets of cells that moved, between two states
+proc connectivity {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]
+    }]
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+# Each data pin that the bound leaves under the margin gets a buffer in
+# front of it, beside the register, in up to three rounds, each routed and
+# extracted again. A general hold repair on the bounded wires inserted 1,506
+# buffers for four such ends. The margin is the flow's own, because the flat
+# check read these ends 5 ps worse than this stage.
+set coupling_hold_cell BUFx2_ASAP7_75t_R
+proc coupled_hold_ends {} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $::coupling_hold_margin \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property [get_property $path endpoint] full_name]
+    if {[get_property [get_pins $pin] slack_max] < $::setup_margin + 15.0} {
+      continue
+    }
+    lappend ends $pin
+  }
+  return [lsort -unique $ends]
+}
+
+proc repair_coupled_hold {ends} {
+  set before [connectivity]
+  foreach pin $ends {
+    set inst [get_cells -of_objects [get_pins $pin]]
+    set box [[[ord::get_db_block] findInst [get_full_name $inst]] getBBox]
+    insert_buffer -buffer_cell $::coupling_hold_cell -load_pins [list $pin] \
+      -location [list [to_um [$box xMin]] [to_um [$box yMin]]] -buffer_name hold_bound -net_name hold_bound
+  }
+  detailed_placement
+  set after [connectivity]
+  set nets {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
+read_coupled_parasitics
+set coupled [recovery_figures]
+puts [format "recover: with the coupling bound, hold SS %.1f FF %.1f ps" [lindex $coupled 1] [lindex $coupled 3]]
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [coupled_hold_ends]
+  if {[llength $ends] == 0} {
+    break
+  }
+  extract_parasitics -for_timing
+  reroute_after {repair_coupled_hold $ends}
+  set after [recovery_figures]
+  read_coupled_parasitics
+  set coupled [recovery_figures]
+  puts [format "recover: round %d, %d buffers for hold on the bound, setup SS %.1f ps, hold FF %.1f ps,\
+    with the bound hold SS %.1f FF %.1f ps" $round [llength $ends] [lindex $after 0] [lindex $after 3] \
+    [lindex $coupled 1] [lindex $coupled 3]]
+}
+extract_parasitics -for_timing
+
+# ----------------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------------
 report_stage_timing 7_recover

@@ -121,6 +121,7 @@ foreach inst [$block getInsts] {
 # is timed with the views of one threshold, so a spare of another threshold
 # counts as 20 um further away. Without that, the code 7 decode took RVT
 # spares of the predictor's group, 62 ps each at SS against 25.
+
 proc net_of_name {name} {
   while {[dict exists $::aliases $name]} {
     set name [dict get $::aliases $name]

@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all test bench ci handoff signoff release signoff-slice signoff-top bump-sources check-bump-sources clean
+.PHONY: all test bench ci handoff signoff release signoff-slice signoff-top bump-sources check-bump-sources top-hold-ends clean
 
 all: handoff
 
@@ -89,6 +89,15 @@ check-bump-sources: build/pnr/top/2_pdn.odb
 	python3 scripts/bump_sources.py build/pnr/top/2_pdn.def build/checks/tdu_top.power.toml
 	diff -u $(TOP_POWER_SOURCES) build/checks/tdu_top.power.toml \
 	  || { echo "FAIL bump sources: $(TOP_POWER_SOURCES) differs from the grid, run make bump-sources"; exit 1; }
+
+# Hold ends of the top that the flat timing check finds short under the
+# coupling bound, for the recovery stage to buffer. Generated and committed;
+# ends of an earlier list are kept.
+TOP_HOLD_ENDS := flow/top/hold_bound_ends.txt
+
+top-hold-ends:
+	python3 scripts/hold_bound_ends.py --keep $(TOP_HOLD_ENDS) --out $(TOP_HOLD_ENDS) \
+	  $(foreach mode,func shift,--negative build/checks/flat_timing/tdu_top.$(mode).FF.coupling/negative.tsv)
 
 # The slice is the main partition: CI takes it through placement and holds
 # it to the floorplan, and judges the top's constraints on its netlist.

@@ -247,6 +247,70 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 extract_parasitics -for_timing
 
+# Ends that only the flat timing check sees short under the bound: paths
+# that start inside a slice, whose wires this stage does not bound, and the
+# AXI4-Lite outputs in mode shift, whose port budgets the flow's constraints
+# leave out. The list is written from that check by make top-hold-ends.
+# Each end gets its buffers ahead of its pin, or of its port buffer.
+set flat_ends_file [file dirname [info script]]/hold_bound_ends.txt
+set flat_ends {}
+set channel [open $flat_ends_file]
+foreach line [split [read $channel] \n] {
+  if {[string trim $line] eq "" || [string match #* $line]} {
+    continue
+  }
+  if {[llength $line] != 2 || ![string is integer -strict [lindex $line 1]]} {
+    error "$flat_ends_file: unread line: $line"
+  }
+  lappend flat_ends $line
+}
+close $channel
+
+proc end_pin {end} {
+  if {[string first / $end] >= 0} {
+    return $end
+  }
+  set net [[[ord::get_db_block] findBTerm $end] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      return "[$driver getName]/[[[lindex [lmap input [$driver getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getMTerm] getName]"
+    }
+  }
+  error "output port $end has no driver"
+}
+
+proc repair_flat_ends {ends} {
+  set before [connectivity]
+  foreach entry $ends {
+    lassign $entry end count
+    set pin [end_pin $end]
+    set inst [get_cells -of_objects [get_pins $pin]]
+    set box [[[ord::get_db_block] findInst [get_full_name $inst]] getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $::coupling_hold_cell -load_pins [list $pin] \
+        -location [list [to_um [$box xMin]] [to_um [$box yMin]]] -buffer_name hold_bound -net_name hold_bound
+    }
+  }
+  detailed_placement
+  set after [connectivity]
+  set nets {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
+if {[llength $flat_ends] > 0} {
+  reroute_after {repair_flat_ends $flat_ends}
+  set after [recovery_figures]
+  puts [format "recover: %d ends of the flat timing check, %d buffers, setup SS %.1f ps, hold SS %.1f FF %.1f ps" \
+    [llength $flat_ends] [tcl::mathop::+ 0 {*}[lmap entry $flat_ends {lindex $entry 1}]] \
+    [lindex $after 0] [lindex $after 1] [lindex $after 3]]
+}
+
 # ----------------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------------

@@ -42,7 +42,7 @@ $(PNR_TOP_DIR)/7_route.odb: flow/top/route.tcl flow/top/clock.tcl $(TOP_PLAN) $(
 	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/route.tcl,7_route,$(TOP_ENV))
 
 # Hold buffers that the routed wires do not need are taken out again
-$(PNR_TOP_DIR)/7_recover.odb: flow/top/recover.tcl $(PNR_TOP_DIR)/7_route.odb
+$(PNR_TOP_DIR)/7_recover.odb: flow/top/recover.tcl flow/top/hold_bound_ends.txt $(PNR_TOP_DIR)/7_route.odb
 	$(call pnr_stage,$(PNR_TOP_DIR),flow/top/recover.tcl,7_recover,$(TOP_ENV))
 
 # The final stage also writes the netlist, parasitics and constraints, and

@@ -2,64 +2,64 @@ name,figure,value
 tdu_slice,bench_decode_cycles_per_block,4
 tdu_slice,bench_hit_latency_cycles,7
 tdu_slice,bench_hit_quads_per_cycle,4
-tdu_slice,cell_area_um2,4397.2
+tdu_slice,cell_area_um2,4391.16
 tdu_slice,core_area_um2,11173.5
 tdu_slice,die_area_um2,11407.4
 tdu_slice,excepted_endpoints,0
 tdu_slice,exceptions,2
-tdu_slice,hold_slack_ns,0.008327
+tdu_slice,hold_slack_ns,0.005948
 tdu_slice,period_ns,0.938
-tdu_slice,power_mw,30.5647
-tdu_slice,setup_slack_ns,0.060319
+tdu_slice,power_mw,30.6381
+tdu_slice,setup_slack_ns,0.075289
 tdu_slice,synth_cells,20295
 tdu_slice,timed_endpoints,28094
-tdu_slice,wire_length_um,174092
+tdu_slice,wire_length_um,177648
 tdu_slice_b0,bench_decode_cycles_per_block,4
 tdu_slice_b0,bench_hit_latency_cycles,7
 tdu_slice_b0,bench_hit_quads_per_cycle,4
-tdu_slice_b0,cell_area_um2,4402.02
+tdu_slice_b0,cell_area_um2,4391.16
 tdu_slice_b0,core_area_um2,11173.5
 tdu_slice_b0,die_area_um2,11407.4
-tdu_slice_b0,eco_cells,82
+tdu_slice_b0,eco_cells,0
 tdu_slice_b0,excepted_endpoints,0
 tdu_slice_b0,exceptions,2
-tdu_slice_b0,hold_slack_ns,0.008329
+tdu_slice_b0,hold_slack_ns,0.005941
 tdu_slice_b0,period_ns,0.938
-tdu_slice_b0,power_mw,30.5649
-tdu_slice_b0,setup_slack_ns,0.02424
+tdu_slice_b0,power_mw,30.6409
+tdu_slice_b0,setup_slack_ns,0.025764
 tdu_slice_b0,synth_cells,20273
 tdu_slice_b0,timed_endpoints,28094
-tdu_slice_b0,wire_length_um,174346
+tdu_slice_b0,wire_length_um,179002
 tdu_top,bench_decode_cycles_per_block,4
 tdu_top,bench_hit_latency_cycles,7
 tdu_top,bench_hit_quads_per_cycle,4
-tdu_top,cell_area_um2,5749.58
+tdu_top,cell_area_um2,6030.71
 tdu_top,core_area_um2,109106
 tdu_top,die_area_um2,109106
-tdu_top,excepted_endpoints,97
+tdu_top,excepted_endpoints,95
 tdu_top,exceptions,8
-tdu_top,hold_slack_ns,0.007065
+tdu_top,hold_slack_ns,0.007139
 tdu_top,max_delays_ns,4.129
 tdu_top,period_ns,0.938
-tdu_top,power_mw,258.881
-tdu_top,setup_slack_ns,0.036255
+tdu_top,power_mw,261.039
+tdu_top,setup_slack_ns,0.032851
 tdu_top,synth_cells,22010
-tdu_top,timed_endpoints,35421
-tdu_top,wire_length_um,730267
+tdu_top,timed_endpoints,35420
+tdu_top,wire_length_um,738241
 tdu_top_b0,bench_decode_cycles_per_block,4
 tdu_top_b0,bench_hit_latency_cycles,7
 tdu_top_b0,bench_hit_quads_per_cycle,4
-tdu_top_b0,cell_area_um2,5749.58
+tdu_top_b0,cell_area_um2,6030.71
 tdu_top_b0,core_area_um2,109106
 tdu_top_b0,die_area_um2,109106
 tdu_top_b0,eco_cells,0
-tdu_top_b0,excepted_endpoints,97
+tdu_top_b0,excepted_endpoints,95
 tdu_top_b0,exceptions,8
-tdu_top_b0,hold_slack_ns,0.007065
+tdu_top_b0,hold_slack_ns,0.007139
 tdu_top_b0,max_delays_ns,4.129
 tdu_top_b0,period_ns,0.938
-tdu_top_b0,power_mw,258.878
-tdu_top_b0,setup_slack_ns,0.036255
+tdu_top_b0,power_mw,261.058
+tdu_top_b0,setup_slack_ns,0.032851
 tdu_top_b0,synth_cells,22010
-tdu_top_b0,timed_endpoints,35421
-tdu_top_b0,wire_length_um,730267
+tdu_top_b0,timed_endpoints,35420
+tdu_top_b0,wire_length_um,738241

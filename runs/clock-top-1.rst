@@ -250,7 +250,8 @@ top's cell drop (1.32% VDD, 0.86% VSS) and the slice's utilization.
   went. The layout has 367 more LVT cells and 409 fewer SLVT cells outside
   the hold buffers, from the route stage's setup repair on the new
   estimates. Which cells carry the difference was not traced. Total power
-  fell from 259.5 to 258.9 mW, of which the SRAMs take 244.5 mW.
+  fell from 259.5 to 258.9 mW, of which the eight slices take 244.5 mW
+  (their 40 SRAMs 68.8 mW of that, at the specification's figures).
 - Why the repair on the extracted clocks still saw 1,710 slice-output
   buffers as needed was not traced. The recovery stage removes them.
 - The scan stitch wire grew by 28% (18,329 to 23,495 um).

@@ -10,12 +10,12 @@ Balistes-TDU project checks
 =========
 
 Sign-off measures timing, the electrical limits, the layout and the power
-grid. Seven short checks of the project cover what it does not measure: the
+grid. Eight short checks of the project cover what it does not measure: the
 scan chains in shift, the outputs after reset from an unknown start, the
 share of SLVT cells, the slew of the clock tree, the timing of the top and
 its slices as one flat design, and the static drop at the top's own cells,
-which stands in where sign-off reduces each slice to one node, and the
-routed slice's utilization. Each prints its figure, fails on a miss
+which stands in where sign-off reduces each slice to one node, the
+routed slice's utilization, and the spare cells of each level. Each prints its figure, fails on a miss
 and fails when it cannot run, so a missing input, tool or result line is
 never taken for a pass.
 
@@ -51,6 +51,12 @@ Target                  Reads                           Pass rule
                                                         share on VDD and on VSS
 ``check-utilization``   routed slice DEF                cells, taps and macros at least 52% of the
                                                         slice core
+``check-spares``        final DEFs of the A0 slice,     the expected count of spares in each
+                        the B0 slice and the top        region, every spare input on a tie or, once
+                                                        used, on logic that the spare's output
+                                                        drives onward, no tie driving anything
+                                                        but spare inputs, and every spare flop on
+                                                        a clock
 ======================  ==============================  ===========================================
 
 The latest stage is the highest-numbered layout database from scan
@@ -498,6 +504,15 @@ Flat timing         slice's sign-off facts without the          ``no reference r
 Flat timing         coupling bound writing twice the            ``net clknet_tap_1 took 23.797 fF of the
                     capacitance of its net list into the SPEF   11.8984 fF of its bound``, setup -15.1 ps
                     copies                                      with the bound
+Spare report        DEF with one spare input on no net          ``FAIL spares: floating input
+                    (``tests/cases/spares_floating.def``)       spare_alpha_nand2_1/B``
+Spare report        spare read while every input is tied        ``FAIL spares: spare_alpha_aoi22_1 drives
+                                                                _101_/A while every input is still on a
+                                                                tie``
+Spare report        spare with inputs on logic and its          ``FAIL spares: spare_alpha_aoi22_1 has
+                    output read by nothing                      inputs on logic nets ... drives nothing``
+Spare report        DEF line that cannot be read                ``FAIL spares: ... line 14: cannot read
+                                                                COMPONENTS``
 ==================  ==========================================  ==========================================
 
 The comparison of section 6.1 was first tried on a sign-off report of the
@@ -510,6 +525,10 @@ on extracted wires (worst 65.4 ps at SS).
 
 8. Continuous integration
 =========================
+
+``check-spare-report`` runs the spare report on the good and bad cases of
+``tests/cases`` and passes only when each bad case fails with its own line.
+It runs in continuous integration.
 
 The slice checks need only the placed slice and the synthesized netlists,
 which the flow builds in continuous integration. ``checks-slice`` takes

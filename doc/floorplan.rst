@@ -121,6 +121,23 @@ banks to a boundary of the router's cells, 1.38 um above the core edge, and
 spreading the cells of such nets by routability-driven placement left none
 (section 2.1).
 
+2.5 Spare cells
+---------------
+
+The slice carries 336 spare cells and 71 ties (integration notes, section
+9). A dense group of 216 stands on a 1.3 um grid round the middle of the
+unpacker's pointer, shifter pointer and subblock registers, where stepping
+B0 lands. Clusters of three, each with its own tie, stand beside every k-th
+register of the tag and miss unit, the bank write queues and the predictor,
+40 spares to a unit. The spares are placed after scan stitching and held
+fixed through the incremental global placement. With them, the placed slice
+is at 50.5% and the routed slice at 52.9% (run spares-1).
+
+Clock gates keep three free sites on each side while they are legalized.
+Without that, the miss queue's 32 clock gates and their leaf buffers stood
+side by side west of the tag SRAM, and their double-spaced clock wires left
+the global route one track short on M4 once the spares were in.
+
 3. Slice pins
 =============
 
@@ -324,6 +341,19 @@ and released before repair, which resizes them, so the legalizer moves them
 only as far as it must. The incremental global placement is driven by
 density alone. Driven by timing, it had buffered the long wires over the
 slices and added two thirds of the logic's area, mostly in the channels.
+
+8.5 Spare cells
+---------------
+
+The top carries 45 spare cells in each of four units: the request
+distributor, the response crossbar's input registers in the row channels,
+the fetch generator and the AXI4-Lite registers. They stand in clusters of
+three beside the unit's registers as the incremental placement left them,
+and the legalizer makes room for them. None stands within 40 um of the east
+strip, where the route trial overflows beside slice row 1. Placed ahead of
+the incremental placement, they had moved the crossbar's repeaters, and the
+route stage's global route read 2,253 tracks over its capacity against 1,551
+for the same flow without spares (run spares-1).
 
 9. Scan
 =======

@@ -21,7 +21,7 @@ The hand-off holds the top's GDS with the A0 slices merged, its LEF, its
 Liberty views at SS, TT and FF, its netlist, SPEF and SDC, and the slice's
 own views in both steppings. Every level passes its whole sign-off in both
 steppings (runs signoff-a0-3, signoff-b0-4 and signoff-top-7: SIGNOFF
-PASS); section 9 lists the project's own open items and what was not
+PASS); section 10 lists the project's own open items and what was not
 checked.
 
 2. Outline, pins and layers
@@ -392,17 +392,120 @@ another bit. Ports, pins, the register map, the ``ID`` value, latency,
 ordering and the reset behaviour are the same in both steppings, so
 software cannot tell them apart from the registers.
 
-The B0 slice is an ECO on the routed A0 slice of run route-4. The ECO
-added 82 cells, removed 30 and moved none, and run signoff-b0-3 found the
-outline, pins, placement and clock tree unchanged. Its setup slack at SS is
-+24.2 ps against +60.3 ps for A0 (run signoff-a0-3), and its power is the
-same. The top is the same layout in both steppings: the B0 top is the A0
-top's routed database with the B0 slice's layout and views, and its own
-sign-off (run signoff-top-b0-7, configuration ``tdu_top_b0``) found no change
+The B0 slice is a metal-only change of the routed A0 slice: it rewires
+spare cells that A0 carries (section 9), and adds, removes, moves and
+resizes no cell. Its setup slack at SS is +25.8 ps against +75.3 ps for A0,
+and the bit-pointer loop keeps +81.2 ps against +149.9 ps (runs
+signoff-b0-5, signoff-a0-5 and the hand-off's loop slack). Its power is
+within 0.01 mW of A0's. The top is the same layout in both steppings: the
+B0 top is the A0 top's routed database with the B0 slice's layout and
+views, and its own sign-off (configuration ``tdu_top_b0``) finds no change
 to the top's ports, netlist, logic or clock tree.
 
-9. Known weaknesses and unchecked items
-=======================================
+9. Metal-only changes
+=====================
+
+9.1 Spare cells
+---------------
+
+Both levels carry spare cells for a fix after the base layers are made.
+Each spare has every input tied low by a ``TIELOx1`` of its own group and
+its output open. Gates and ties are marked dont-touch in the layout
+database. Spare flops (``DFFHQNx1``, RVT) sit on the clock root with the
+data pin tied and are left out of the scan chains, so a flop that is used
+later needs no clock wire. The kit has no MUX2 cell, so ``AO22x1`` stands
+in for it, with the select and its complement on the two AND pairs.
+
+The spares are given by level and region in the table below. Names follow
+``spare_REGION_TYPE_N`` and ``spare_REGION_tie_N``.
+
+==========  ==========  ==========  ====================================  ======  ======
+Level       Region      Vt          Placement                             Spares  Ties
+==========  ==========  ==========  ====================================  ======  ======
+Slice       unpacker    SLVT        1.3 um grid round the pointer,           216      29
+                                    shifter pointer and subblock
+                                    registers
+Slice       tag_miss    RVT         clusters of three beside the unit's       40      14
+                                    registers
+Slice       bank_write  RVT         as tag_miss                               40      14
+Slice       predict     RVT         as tag_miss                               40      14
+Top         req_dist    RVT         clusters of three                         45      15
+Top         resp_xbar   RVT         clusters of three in the row              45      15
+                                    channels, 40 um clear of the east
+                                    strip
+Top         fetch       RVT         clusters of three                         45      15
+Top         cfg_regs    RVT         clusters of three                         45      15
+==========  ==========  ==========  ====================================  ======  ======
+
+Each spread group holds inverters, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22,
+XOR2, XNOR2, AO22, BUFx2, BUFx4 and one or two flops. The unpacker group is
+sized from the B0 patch as mapped onto these types. Spares and ties are
+1.59% of the slice's placed cells and 0.66% of the top's. At the slice they
+are placed after the first global placement and held fixed through the
+incremental one, and at the top after the incremental placement, before
+legalization.
+
+9.2 Steps of a change
+---------------------
+
+A metal-only change runs as scripted stages on the routed database, as
+stepping B0 does. The make target ``eco-b0`` runs them in order.
+
+1. The new netlist is compared with the layout endpoint by endpoint, and
+   the cells that the layout lacks are collected as a patch
+   (``flow/eco/patch.tcl``). With ``ECO_PATCH_NETLIST`` set, the patch is
+   written as logic equations, with the nets of the layout as ports and a
+   timing budget from the layout's own arrivals and required times.
+2. Synthesis maps the patch with every cell but the spare types barred
+   (constraints ``constraints/eco_b0_patch.sdc``, which keep 60 ps for the
+   wires between spares).
+3. Each mapped cell is bound to a free spare of its type, shortest distance
+   first, and the binding is refined to shorten the patch's nets. The used
+   spares' inputs leave their ties, the loads move to the patch, and every
+   endpoint is checked against the new netlist and every cell against the
+   start (``flow/eco/spare_patch.tcl``).
+4. The touched nets are routed again, with no resizing
+   (``flow/eco/route.tcl``), and the slice's final stage writes the views.
+
+The cells of the old logic that nothing reads any more stay in place with
+their inputs connected. ``ECO_B0_KIND=cells`` runs the earlier change with
+new cells instead.
+
+9.3 Checks
+----------
+
+The sign-off configuration of the change keeps the base layers (the same
+cells in the same places, fill included), the clock tree, the pins and the
+outline against the A0 final layout, and holds the layers that the change
+does not touch by name. Its goal allows no added, removed, moved or resized
+cell. Equivalence is proved against the resynthesized B0 RTL, and the
+gate-level runs, the scan shift of the B0 slice and B0 top, and the loop
+slack run as for A0. ``make report-spares-b0`` lists the spares used and
+free and fails on a floating input or a spare that is half connected.
+
+For B0, wires changed on M1 to M5 and vias on V1 to V4, on 300 nets. V5 and
+M6, which hold the supply straps, did not change.
+
+9.4 Spares left free after B0
+-----------------------------
+
+B0 uses 151 spares of the unpacker group (56 inverters, 47 NAND2, 16 AO22,
+16 NOR2, 8 OAI21, 6 AOI21, 1 AOI22, 1 XNOR2). The spares left free are
+given by region in the table below (``make report-spares-b0``).
+
+==========  =====  ================================================================
+Region      Free   Types
+==========  =====  ================================================================
+unpacker       65  inv 11, nand2 3, nor2 6, aoi21 3, oai21 10, aoi22 3, oai22 4,
+                   xor2 4, xnor2 3, mux2 4, buf 6, bufx4 6, flop 2
+tag_miss       40  all
+bank_write     40  all
+predict        40  all
+Top           180  all
+==========  =====  ================================================================
+
+10. Known weaknesses and unchecked items
+========================================
 
 The items below are open or were not checked. The first stands in the
 project's pending list.
@@ -410,22 +513,27 @@ project's pending list.
 ========================================  ================================================  ==================
 Item                                      Reason                                            Figure (run)
 ========================================  ================================================  ==================
-Global route overflow                     At the east strip beside slice row 1, where       1,187 tracks in
+Global route overflow                     At the east strip beside slice row 1, where       1,084 tracks in
                                           repeaters of the crossbar's input wires run       the route trial,
-                                          down the strip on M3 and M5 and the wires turn    1,208 in the
+                                          down the strip on M3 and M5 and the wires turn    1,608 in the
                                           into the strip on M6. Detailed routing closes     route stage
-                                          them with no violation.                           (clock-top-1)
+                                          them with no violation.                           (spares-1)
 Coupling of the top's M6 wires to the     Neither level's extraction sees the other level   bounded only
 slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (signoff-top-7)
                                           timing bounds it from above, with a Miller
                                           factor of 1.
-Hold margin at the top                    Hold at FF is +7.1 ps on the top's own sign-off   +7.1 ps, +6.3 ps
-                                          and +6.3 ps in flat timing with the coupling      (signoff-top-7)
-                                          bound.
-Hold buffers beyond need                  107 of the top's 2,123 hold buffers lie on paths  107 surplus
-                                          that meet the 6 ps margin without them. The       (clock-top-1)
+Hold margin at the top                    Hold at FF is +7.1 ps on the top's own sign-off.  +7.1 ps, 0.0 ps
+                                          With the coupling bound, flat timing reads 0.0    (signoff-top-8,
+                                          ps at FF in mode func. 41 hold buffers were put   spares-1)
+                                          in for the bound: 19 where the recovery stage's
+                                          own bound finds hold short, 22 at the ends that
+                                          only the flat check sees (a list written from
+                                          it, ``flow/top/hold_bound_ends.txt``).
+Hold buffers beyond need                  104 of the top's 2,229 hold buffers lie on paths  104 surplus
+                                          that meet the 6 ps margin without them. The       (spares-1)
                                           recovery stage keeps 2 ps in hand when it takes
-                                          buffers out.
+                                          buffers out, and the buffers for the coupling
+                                          bound count as surplus without it.
 Clock tree depth under the taps           The tap trees take about 250 to 273 ps at SS,     34.1 ps port skew
                                           and five slices wait behind delay buffers. The    (signoff-top-7)
                                           taps end 6 to 20 ps apart, which costs port

@@ -674,8 +674,11 @@ decoder cycle-identical to its frozen trace.
 Stepping B0 changes code 7 into a flat subblock: length 3 and every residual
 zero. The change is an RTL patch in ``eco/`` that lands on the loop's length
 decode and the residual width select, and a scripted ECO on the routed A0
-slice with at most 300 cells added or moved. The clock tree, macros, slice
-pins and the top stay frozen.
+slice. The ECO is metal-only: it rewires spare cells that the A0 slice
+carries and keeps the base layers, so no cell is added, removed, moved or
+resized (integration notes, section 9). The requirement allows at most 300
+cells added or moved, and an ECO with new cells remains in the flow as the
+alternative. The clock tree, macros, slice pins and the top stay frozen.
 
 11. RTL freeze
 ==============

@@ -20,8 +20,8 @@ Balistes-TDU interface specification defines.
 The hand-off holds the top's GDS with the A0 slices merged, its LEF, its
 Liberty views at SS, TT and FF, its netlist, SPEF and SDC, and the slice's
 own views in both steppings. Every level passes its whole sign-off in both
-steppings (runs signoff-a0-3, signoff-b0-4 and signoff-top-7: SIGNOFF
-PASS); section 10 lists the project's own open items and what was not
+steppings (runs release-a0-4, release-b0-4, release-top-4 and
+release-top-b0-4: SIGNOFF PASS); section 10 lists the project's own open items and what was not
 checked.
 
 2. Outline, pins and layers
@@ -31,8 +31,9 @@ checked.
 -----------
 
 The slice is sized so that its routed area of cells, taps and SRAMs
-fills its core to at least the specification's 52%. Run signoff-a0-3
-measured 5,863 um2, which is 52.9% of the core. The top follows from four slice rows
+fills its core to at least the specification's 52%. Run signoff-a0-5
+measured 5,909 um2, which is 52.9% of the core, with 407 spare and tie
+cells. The top follows from four slice rows
 with their channels and a die 1.4 times as tall as wide (Balistes-TDU
 floorplan, sections 1 and 5). The outline of runs route-4 and
 route-top-4 is given in the table below.
@@ -128,19 +129,22 @@ toggle during and after ``cfg_rst_n`` (section 4).
 
 The clock tree is built inside the block. Port budgets count from the mean
 arrival of that tree at the top's registers (section 5), which run
-signoff-top-7 measured as given below.
+signoff-top-8 measured as given below.
 
 =============  ==========  ==========  ==========
 Clock          SS (ps)     TT (ps)     FF (ps)
 =============  ==========  ==========  ==========
-``core_clk``   441.5       319.4       250.1
-``lite_clk``   438.9       317.5       248.7
-``scan_clk``   441.2       319.2       250.0
+``core_clk``   479.5       347.4       271.3
+``lite_clk``   485.8       339.6       257.1
+``scan_clk``   480.2       346.5       269.8
 =============  ==========  ==========  ==========
 
-The registers on port paths lie within 34.1 ps of the mean at SS and
-29.2 ps at FF (limit 46.9 ps); the latest are lane 1's output registers.
-The slowest clock pin slew is 33.3 ps at TT (run signoff-top-7). The chip's tree must reach the
+The registers on port paths lie within 33.2 ps of the mean at SS and
+26.2 ps at FF (limit 46.9 ps); the earliest is a scan chain's terminal
+register. The slowest clock pin slew is 31.4 ps at TT (run signoff-top-8).
+The arrival rose by 38 ps at SS from release 1.2, where the tree reached
+the slices' clock pins about 30 ps later; why the tap trees came out
+deeper on the spared layout was not traced. The chip's tree must reach the
 ``clk`` pin early by the mean arrival above, so that the block's port
 registers and the neighbours' registers see one edge.
 
@@ -270,9 +274,9 @@ The resets are bounded as section 4 gives. In mode ``shift`` every port
 but ``clk`` has 2,500 ps against ``scan_clk``, in and out, and every output
 a load of 8 fF.
 
-Run signoff-top-7 met these budgets with +36.3 ps of setup slack at SS, on
-a path inside the response crossbar's lane 1 (``above[4]`` to
-``out_data[22]``), and +7.1 ps of hold slack at FF, in both modes.
+Run signoff-top-8 met these budgets with +32.9 ps of setup slack at SS, on
+a request lane's input (``req_desc[1]`` to ``g_lane[0].u_lane.head_entry[38]``),
+and +7.1 ps of hold slack at FF, in both modes.
 
 6. Power
 ========
@@ -288,11 +292,11 @@ at 1.066 GHz), as the table below shows.
 =======================================  ==========  =====================
 Part                                     Power       Run
 =======================================  ==========  =====================
-One slice, stepping A0                   30.6 mW     signoff-a0-3
-One slice, stepping B0                   30.6 mW     signoff-b0-3
-Eight slices                             244.5 mW    signoff-top-7
-Top's own cells                          14.4 mW     signoff-top-7
-Whole block                              258.9 mW    signoff-top-7
+One slice, stepping A0                   30.6 mW     signoff-a0-5
+One slice, stepping B0                   30.6 mW     signoff-b0-5
+Eight slices                             245.1 mW    signoff-top-8
+Top's own cells                          15.9 mW     signoff-top-8
+Whole block                              261.0 mW    signoff-top-8
 =======================================  ==========  =====================
 
 The activity comes from a simulation without cell delays, so glitches are
@@ -310,15 +314,15 @@ measured drops are given in the table below.
 =========================================  ==============  ==============  ===============
 Measurement                                VDD             VSS             Run
 =========================================  ==============  ==============  ===============
-Slice, by its own sign-off (share 0.5%)    0.346%          0.345%          signoff-a0-3
-Top's own cells (share 2.5%)               1.35%           0.87%           release-1
-Sign-off's figure at the slice centres     2.32%           1.93%           signoff-top-7
+Slice, by its own sign-off (share 0.5%)    0.346%          0.345%          signoff-a0-5
+Top's own cells (share 2.5%)               1.32%           1.13%           signoff-top-8
+Sign-off's figure at the slice centres     2.33%           1.94%           signoff-top-8
 =========================================  ==============  ==============  ===============
 
 The top's sign-off draws each slice's whole current from one node in the
 slice's middle, so its own figure lies at those nodes, where no wire of the
 slice carries the current. That figure is within the top's share, and with
-the slice's 0.346% the sum is 2.67% on VDD. The project's check of the
+the slice's 0.346% the sum is 2.68% on VDD. The project's check of the
 top's cells (Balistes-TDU project checks, section 9) gives the drop at the
 top's own cells.
 
@@ -519,7 +523,7 @@ Global route overflow                     At the east strip beside slice row 1, 
                                           into the strip on M6. Detailed routing closes     route stage
                                           them with no violation.                           (spares-1)
 Coupling of the top's M6 wires to the     Neither level's extraction sees the other level   bounded only
-slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (signoff-top-7)
+slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (signoff-top-8)
                                           timing bounds it from above, with a Miller
                                           factor of 1.
 Hold margin at the top                    Hold at FF is +7.1 ps on the top's own sign-off.  +7.1 ps, 0.0 ps
@@ -529,34 +533,46 @@ Hold margin at the top                    Hold at FF is +7.1 ps on the top's own
                                           own bound finds hold short, 22 at the ends that
                                           only the flat check sees (a list written from
                                           it, ``flow/top/hold_bound_ends.txt``).
-Hold buffers beyond need                  104 of the top's 2,229 hold buffers lie on paths  104 surplus
+Hold buffers beyond need                  126 of the top's 2,210 hold buffers lie on paths  126 surplus
                                           that meet the 6 ps margin without them. The       (spares-1)
                                           recovery stage keeps 2 ps in hand when it takes
                                           buffers out, and the buffers for the coupling
                                           bound count as surplus without it.
-Clock tree depth under the taps           The tap trees take about 250 to 273 ps at SS,     34.1 ps port skew
-                                          and five slices wait behind delay buffers. The    (signoff-top-7)
-                                          taps end 6 to 20 ps apart, which costs port
-                                          register skew.
+Clock tree depth under the taps           The tap trees take about 285 to 310 ps at SS      33.2 ps port skew
+                                          below the taps (run spares-1), and five slices    (signoff-top-8)
+                                          wait behind delay buffers. The taps end up to
+                                          17 ps apart, which costs port register skew.
+Power                                     261.0 mW at TT, 2.2 mW over release 1.2: the      261.0 mW
+                                          slices' spares and wire 0.6 mW, the top's own     (signoff-top-8)
+                                          cells 1.6 mW with more SLVT cells from the
+                                          threshold swaps for 30 ps of setup. The rest of
+                                          the internal power was not traced to cells.
+Hold in flat timing                       +1.0 ps at FF on a crossbar path in the east      +1.0 ps, +0.1 ps
+                                          strip, where the top's own sign-off reads +7.1    (spares-1)
+                                          ps; +0.1 ps with the coupling bound. The
+                                          difference was not traced.
+Slice hold margin                         +5.9 ps at FF in both steppings, 0.1 ps under     +5.9 ps
+                                          the 6 ps kept for flat timing.                    (signoff-a0-5)
+Unread A0 gates in B0                     The 30 gates of the A0 cones that B0 no longer    30 cells
+                                          reads stay connected and switch.                  (spares-1)
+Spare flops outside scan                  A fix that uses a spare flop is not covered by    5 a slice, 8 at
+                                          scan until the chains are stitched again.         the top
 SRAM timing and power                     The SRAMs have a typical view only and carry a    estimates
                                           10% derate.
 DRC                                       The deck ran on a sample of the die's windows.    224 of 1,120
-                                                                                            (signoff-top-7)
+                                                                                            (signoff-top-8)
 LVS                                       The kit has no LVS deck. Metal and vias are       traced only
-                                          traced to the cells' pins, and no device is       (signoff-top-7)
+                                          traced to the cells' pins, and no device is       (signoff-top-8)
                                           extracted.
 Equivalence in test mode                  Proved only with ``scan_en`` and ``test_mode``    not compared
-                                          at 0, with ``scan_out`` left out.                 (signoff-top-7)
+                                          at 0, with ``scan_out`` left out.                 (signoff-top-8)
 Capture with ``test_mode`` at 1 and       Only modes ``func`` and ``shift`` are signed      flow only
 ``scan_en`` at 0                          off. The layout flow times it, with both test
                                           ports free.
-Scan shift of the B0 top                  The shift simulation ran once on the B0 slice     36 of 36 chains
-                                          and on the release 1.1 top's final database with  pass (h-scanb0,
-                                          the B0 slice netlist in every slice               5e5507a)
-                                          (Balistes-TDU project checks, section 2.3). It
-                                          is part of ``make signoff`` now, but no full
-                                          sign-off run has included it yet.
+Scan shift of the B0 top                  Shifted in ``make release`` with the B0 slice     36 of 36 chains
+                                          netlist in every slice instance of the A0 top's   pass (release-4)
+                                          final database.
 Mutants not seen at the ports             Two control mutants survive (Balistes-TDU         30 of 30, control
                                           top-level testbench, section 3.5).                18 of 20
-                                                                                            (signoff-top-7)
+                                                                                            (signoff-top-8)
 ========================================  ================================================  ==================

@@ -63,3 +63,16 @@ release-a0-3,2026-12-25,tdu_slice,release sign-off,60.3,0,8.3,0,0,11407,de5a722,
 release-b0-3,2026-12-25,tdu_slice_b0,release sign-off,24.2,0,8.3,0,0,11407,de5a722,clean checkout; make release; SIGNOFF PASS under the release bars
 release-top-3,2026-12-25,tdu_top,release sign-off,36.3,0,7.1,,0,109106,de5a722,clean checkout; make release; SIGNOFF PASS under the release bars; every project check passes; flat timing with the coupling bound +9.3 ps setup, +6.3 ps hold; 2123 hold buffers; 258.9 mW
 release-top-b0-3,2026-12-25,tdu_top_b0,release sign-off,36.3,0,7.1,,0,109106,de5a722,clean checkout; make release; SIGNOFF PASS under the release bars; frozen 0 changes
+spares-1,2026-12-25,tdu_slice,route (spread spares one by one),,,,1,,11407,,global route one track short on M4 in the miss queue; stage stopped
+spares-1,2026-12-25,tdu_slice,route (clusters of five),,,,6,,11407,,global route six tracks short on M4 west of the tag SRAM; stage stopped
+spares-1,2026-12-25,tdu_slice,final,68.2,0,6.2,0,0,11407,cdd4e73,336 spares and 71 ties (1.59%); clusters of three; clock gates padded three sites; 52.9% routed
+spares-1,2026-12-25,tdu_slice_b0,route (mapped for area),-45.9,,,,0,11407,,metal-only B0 attempt 1 on an earlier spared A0; loop -13.8 ps; code 7 decode four gates deep
+spares-1,2026-12-25,tdu_slice_b0,route (allowance 20 ps),-18.1,,,,0,11407,,metal-only B0 attempt 3; loop +14.1 ps
+spares-1,2026-12-25,tdu_slice_b0,route (allowance 60 ps),0.6,,,,0,11407,,metal-only B0 attempt 5; loop +57.1 ps
+spares-1,2026-12-25,tdu_slice_b0,final,15.8,0,6.1,,0,11407,37dbee0,metal-only B0 attempt 6 with binding refined by half-perimeter; 151 spares used; 0 cells added or moved; loop +68.4 ps
+spares-1,2026-12-25,tdu_top,route (spares before incremental placement),,,,2253,,109106,,global route over the stage's limit of 2000; stage stopped
+spares-1,2026-12-25,tdu_top,final,29.0,0,8.3,1608,0,109106,4818925,180 spares and 60 ties (0.66%); 41 buffers for hold under the coupling bound; 2210 hold buffers of which 126 surplus
+signoff-a0-5,2026-12-25,tdu_slice,sign-off,75.3,0,5.9,0,0,11407,d48ab6d,SIGNOFF PASS with --record; 25562 placed cells; loop +149.9 ps
+signoff-b0-5,2026-12-25,tdu_slice_b0,sign-off,25.8,0,5.9,0,0,11407,d48ab6d,SIGNOFF PASS with --record; metal-only; frozen base layers clock tree pins outline V5 M6; eco_cells 0; loop +81.2 ps
+signoff-top-8,2026-12-25,tdu_top,sign-off,32.9,0,7.1,,0,109106,be0e16c,sign-off with --record; every check passed but levels which read a slice run that failed its record item; levels passed alone after the slice's recorded run; 261.0 mW
+signoff-top-b0-8,2026-12-25,tdu_top_b0,sign-off,32.9,0,7.1,,0,109106,be0e16c,sign-off with --record; every check passed but levels as signoff-top-8; frozen 0 changes

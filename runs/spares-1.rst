@@ -146,11 +146,113 @@ address adder (``u_fetch.field_block_y[1]`` to ``u_fetch.part_low[16]``) at
 threshold swaps under the coupling bound now aim at 20 ps, which gave
 +29.1 ps in the final stage.
 
-Hold buffers: 2,169, of which 85 are surplus (hold report), against 2,123
-and 107.
+Flat timing with the coupling bound then read hold at FF down to -7.6 ps
+on 18 ends: the fetch generator's descriptor fields, whose capture clock
+runs over the slices, lane registers fed from inside a slice, and the
+AXI4-Lite outputs in mode shift. The first two are as follows::
+
+   hold u_fetch.field_base[28]$_DFF_P_/D, 6.3 ps without, -7.6 ps with
+   hold g_lane[0].u_lane.count[1]$_SDFF_PP0_/D, 6.3 ps without, -6.2 ps with
+
+The recovery stage now bounds its own wires as the final stage does and
+puts a buffer ahead of each data pin under the 6 ps margin (19 buffers). A
+general hold repair on the bounded wires had inserted 1,506 buffers for
+four ends, and was dropped. The ends that only the flat check sees are
+listed from it (``make top-hold-ends``, ``flow/top/hold_bound_ends.txt``)
+and get their buffers in the same stage: 20 on 16 ends, then 2 more on 2
+ends that the first round uncovered. Flat timing with the bound then reads
++0.2 ps of hold at FF in ``func`` and +0.1 ps in ``shift``, and +26.2 ps of
+setup at SS.
+
+Hold buffers: 2,210, of which 126 are surplus (hold report; the 41 buffers
+for the bound count as surplus without it), against 2,123 and 107.
 
 6. Before and after
 ===================
 
 The sign-off figures of release 1.2 (runs release-a0-3, release-b0-3,
 release-top-3) against this run are given in the table below.
+
+===================================  ===================  ===================
+Figure                               Release 1.2          This run
+===================================  ===================  ===================
+Slice placed cells                   25,641               25,562
+Slice spares                         none                 336 and 71 ties:
+                                                          inv 91, nand2 68,
+                                                          nor2 40, mux2 26,
+                                                          oai21 27, aoi21 18,
+                                                          aoi22 10, oai22 10,
+                                                          xor2 10, xnor2 10,
+                                                          buf 12, bufx4 9,
+                                                          flop 5
+Slice utilization (routed)           52.9%                52.9%
+Slice setup SS / hold FF, A0         +60.3 / +8.3 ps      +75.3 / +5.9 ps
+Slice setup SS / hold FF, B0         +24.2 / +8.3 ps      +25.8 / +5.9 ps
+Loop slack SS, A0 / B0               +89.9 / +29.7 ps     +149.9 / +81.2 ps
+B0 cells added, removed, moved,      82, 30, 0, 6         0, 0, 0, 0
+resized
+B0 spares used                       none                 151
+Layers changed by B0                 base layers and      M1 to M5, V1 to V4
+                                     every metal
+Slice leakage / total power, TT      0.660 / 30.56 mW     0.669 / 30.64 mW
+Slice IR drop                        0.35%                0.35%
+Top placed cells                     38,301               36,223
+Top spares                           none                 180 and 60 ties,
+                                                          45 a unit
+Top setup SS / hold FF               +36.3 / +7.1 ps      +32.9 / +7.1 ps
+Top port register skew               34.1 ps              33.2 ps
+Top hold buffers (surplus)           2,123 (107)          2,210 (126)
+Flat timing with the bound, setup    +9.3 / +6.3 ps       +26.2 / +0.1 ps
+SS / hold FF
+Top leakage / total power, TT        0.076 / 258.9 mW     0.120 / 261.0 mW
+Top IR drop, VDD                     2.32%                2.33%
+DRC violations, slice / top          0 / 0                0 / 0
+Route trial / route stage overflow   1,187 / 1,208        1,084 / 1,608
+===================================  ===================  ===================
+
+The A0 figures come from runs signoff-a0-5 and the hand-off's loop slack,
+B0 from signoff-b0-5, the top from signoff-top-8 (which read the layout
+before the 22 buffers of the flat check's list; a timing run after them
+read the same setup and hold) and the flat timing check on that timing run.
+
+7. Figures worse than release 1.2
+=================================
+
+- Hold at FF in the slice is +5.9 ps in both steppings (+8.3 ps), below
+  the 6 ps that the slice keeps for flat timing, by 0.1 ps. The route
+  stage repairs to that margin on its own extraction.
+- Top setup at SS is +32.9 ps (+36.3 ps), on the fetch generator's address
+  adder, above the 30 ps that the release asks.
+- Flat timing with the coupling bound keeps only +0.1 ps of hold at FF
+  (+6.3 ps): the buffers for the bound were sized to the bound and no more.
+  Without the bound, flat timing reads +1.0 ps at FF (+7.1 ps) on a
+  crossbar path in the east strip (``u_resp_xbar.g_input[3].held_entry[106]``
+  to ``u_resp_xbar.g_lane[3].out_data[106]``), where the top's own
+  sign-off reads at least +7.1 ps. Why the two differ on a path of the top
+  alone was not traced.
+- Top power rose by 2.2 mW: the slices by 0.6 mW (0.08 mW each, with their
+  spares' leakage and a longer routed wire), and the top's own cells by
+  1.6 mW, of which 44 uW is leakage. The top's SLVT share rose from 9.8%
+  to 13.5%, from the threshold swaps that hold its setup at 30 ps, and it
+  has 87 more hold buffers. Which cells carry the rest of the internal
+  power was not traced. Release 1.1's figure of 259.5 mW is no longer met.
+- The route stage's overflow rose from 1,208 to 1,608 tracks, within its
+  limit of 2,000; detailed routing closed it with no violation.
+- IR drop at the top rose from 2.32% to 2.33% of VDD.
+- The clock's mean arrival at the top's port registers rose from 441.5 to
+  479.5 ps at SS: the tap trees reach the slices' clock pins about 30 ps
+  later than in release 1.2 (273 to 291 ps against 233 to 264 ps), and the
+  slice's own tree takes 4 ps more. Why the tap trees came out deeper on
+  the spared layout was not traced. Port register skew fell from 34.1 to
+  33.2 ps.
+
+8. Not checked
+==============
+
+- The 30 A0 gates that B0 no longer reads stay connected and switch; their
+  power is in the B0 figures above, but they were not tied off.
+- Spare flops are outside the scan chains, so a fix that uses one is not
+  covered by scan until the chains are stitched again.
+- The mapping of the patch onto the spares changes with the A0 layout's
+  arrivals, so a new A0 layout can ask for another mix. The unpacker
+  group keeps about a quarter more of each type that the patch used.

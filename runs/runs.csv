@@ -76,3 +76,7 @@ signoff-a0-5,2026-12-25,tdu_slice,sign-off,75.3,0,5.9,0,0,11407,d48ab6d,SIGNOFF 
 signoff-b0-5,2026-12-25,tdu_slice_b0,sign-off,25.8,0,5.9,0,0,11407,d48ab6d,SIGNOFF PASS with --record; metal-only; frozen base layers clock tree pins outline V5 M6; eco_cells 0; loop +81.2 ps
 signoff-top-8,2026-12-25,tdu_top,sign-off,32.9,0,7.1,,0,109106,be0e16c,sign-off with --record; every check passed but levels which read a slice run that failed its record item; levels passed alone after the slice's recorded run; 261.0 mW
 signoff-top-b0-8,2026-12-25,tdu_top_b0,sign-off,32.9,0,7.1,,0,109106,be0e16c,sign-off with --record; every check passed but levels as signoff-top-8; frozen 0 changes
+release-a0-4,2026-12-25,tdu_slice,release sign-off,75.3,0,5.9,0,0,11407,c215cb6,clean checkout; make release; SIGNOFF PASS under the release bars; 336 spares
+release-b0-4,2026-12-25,tdu_slice_b0,release sign-off,25.8,0,5.9,0,0,11407,c215cb6,clean checkout; make release; SIGNOFF PASS under the release bars; metal-only on 151 spares; eco_cells 0
+release-top-4,2026-12-25,tdu_top,release sign-off,32.9,0,7.1,,0,109106,c215cb6,clean checkout; make release; SIGNOFF PASS under the release bars; 36223 placed cells; 261.0 mW; port skew 33.2 ps
+release-top-b0-4,2026-12-25,tdu_top_b0,release sign-off,32.9,0,7.1,,0,109106,c215cb6,clean checkout; make release; SIGNOFF PASS under the release bars; frozen 0 changes

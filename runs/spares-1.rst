@@ -2,9 +2,9 @@
 .. spares-1.rst  Spare cells at both levels, B0 on the spares
 .. ===========================================================================
 
-==============================================================
+=================================================================
 Run spares-1: spare cells, and stepping B0 as a metal-only change
-==============================================================
+=================================================================
 
 1. Starting point
 =================

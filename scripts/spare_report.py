@@ -32,11 +32,12 @@ SPARE_TYPES = {
     "bufx4": ("BUFx4",    ("A",)),
     "flop":  ("DFFHQNx1", ("D",)),
 }
-TIE_CELL = "TIELOx1"
-TIE_PIN  = "L"
-PREFIX   = "spare_"
-NAME     = re.compile(rf"^{PREFIX}(\w+)_({'|'.join(SPARE_TYPES)}|tie)_([1-9]\d*)$")
-SUFFIX   = "_ASAP7_75t_(R|L|SL)"
+TIE_CELL   = "TIELOx1"
+TIE_PIN    = "L"
+TIE_FANOUT = 16
+PREFIX     = "spare_"
+NAME       = re.compile(rf"^{PREFIX}(\w+)_({'|'.join(SPARE_TYPES)}|tie)_([1-9]\d*)$")
+SUFFIX     = "_ASAP7_75t_(R|L|SL)"
 
 COMPONENT_KEYS = {"SOURCE", "WEIGHT", "REGION", "EEQMASTER", "MASKSHIFT", "HALO", "ROUTEHALO", "PROPERTY",
                   "UNPLACED", "PLACED", "FIXED", "COVER"}
@@ -69,6 +70,31 @@ def cell_kind(master, masters):
     if master.startswith("TAPCELL"):
         return "tap"
     return "cell" if "_ASAP7_75t_" in master else "macro"
+
+
+# Signal pins of each master with their direction, for cells other than
+# spares whose inputs a metal-only change has put on ties
+def read_lef_pins(paths):
+    pins = defaultdict(dict)
+    for path in paths:
+        master = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master, pin = words[1], None
+            elif master and words[0] == "PIN":
+                pin, direction, use = words[1], None, "SIGNAL"
+            elif pin and words[0] == "DIRECTION":
+                direction = words[1]
+            elif pin and words[0] == "USE":
+                use = words[1]
+            elif pin and words[:2] == ["END", pin]:
+                if direction and use in ("SIGNAL", "CLOCK"):
+                    pins[master][pin] = direction
+                pin = None
+    return pins
 
 
 # ----------------------------------------------------------------------------
@@ -168,7 +194,7 @@ def read_net(design, tokens, line):
 # ----------------------------------------------------------------------------
 # Spare state
 # ----------------------------------------------------------------------------
-def survey(design):
+def survey(design, lef_pins):
     faults = []
     net_of = {}
     for net, pins in design["nets"].items():
@@ -200,18 +226,51 @@ def survey(design):
         (ties if kind == "tie" else spares)[name] = entry
 
     # A tie net is known by its driver, whatever its name, and carries spare
-    # inputs alone. A spare already reported for its name or master is not
-    # reported again here.
+    # inputs and the inputs of cells that a change left with no reader. A
+    # spare already reported for its name or master is not reported again
+    # here.
     tie_nets = set()
+    tied = defaultdict(list)
     for name in ties:
         net = net_of.get((name, TIE_PIN))
         if net is None:
             continue
         tie_nets.add(net)
+        if len(design["nets"][net]) - 1 > TIE_FANOUT:
+            faults.append(f"tie {plain(name)} drives {len(design['nets'][net]) - 1} pins, more than {TIE_FANOUT}")
         for inst, pin in design["nets"][net]:
-            if (inst, pin) != (name, TIE_PIN) and inst not in rejected \
-                    and not (inst in spares and pin in spares[inst]["inputs"]):
+            if (inst, pin) == (name, TIE_PIN) or inst in rejected \
+                    or (inst in spares and pin in spares[inst]["inputs"]):
+                continue
+            if inst in design["components"] and inst not in spares and inst not in ties:
+                tied[inst].append(pin)
+            else:
                 faults.append(f"tie net {plain(net)} drives {plain(inst)}/{pin}, which is not a spare input")
+
+    # A tied cell has every input on a tie and drives nothing
+    for inst, pins in tied.items():
+        label = plain(inst)
+        master = design["components"][inst]["master"]
+        directions = lef_pins.get(master)
+        if not directions:
+            faults.append(f"{label} is on a tie, and no LEF gives the pins of {master}")
+            continue
+        for pin in pins:
+            if directions.get(pin) != "INPUT":
+                faults.append(f"tie net drives {label}/{pin}, which is not an input of {master}")
+        inputs = [pin for pin, direction in directions.items() if direction == "INPUT"]
+        for pin in inputs:
+            if (inst, pin) not in net_of:
+                faults.append(f"floating input {label}/{pin}")
+        logic = [pin for pin in inputs if (inst, pin) in net_of and net_of[(inst, pin)] not in tie_nets]
+        if logic:
+            faults.append(f"{label} has inputs on ties and on logic nets ({', '.join(logic)})")
+        outputs = [pin for pin, direction in directions.items() if direction == "OUTPUT"]
+        loads = [load for pin in outputs if (inst, pin) in net_of
+                 for load in design["nets"][net_of[(inst, pin)]] if load != (inst, pin)]
+        if loads and not logic:
+            more = f" and {len(loads) - 1} more pins" if len(loads) > 1 else ""
+            faults.append(f"{label} drives {plain(loads[0][0])}/{loads[0][1]}{more} while every input is on a tie")
 
     # Free or used
     for name, spare in spares.items():
@@ -236,7 +295,7 @@ def survey(design):
             spare["state"] = "used" if logic else "free"
     if not spares:
         faults.append("no spare cell in the layout")
-    return spares, ties, faults
+    return spares, ties, dict(tied), faults
 
 
 def center(component, masters):
@@ -304,6 +363,7 @@ def main():
 
     try:
         masters = read_lef_masters(arguments.lef)
+        lef_pins = read_lef_pins(arguments.lef)
         design = read_def(arguments.def_file)
     except OSError as problem:
         print(f"FAIL spares: cannot read {problem.filename}")
@@ -311,7 +371,7 @@ def main():
     except (DefError, ValueError, IndexError) as problem:
         print(f"FAIL spares: {arguments.def_file}: {problem}")
         return 1
-    spares, ties, faults = survey(design)
+    spares, ties, tied, faults = survey(design, lef_pins)
     print(f"spares: {arguments.def_file}\n")
 
     # Counts
@@ -333,7 +393,9 @@ def main():
     for component in design["components"].values():
         census[cell_kind(component["master"], masters)] += 1
     placed = max(census["cell"], 1)
+    tied_inputs = sum(len(pins) for pins in tied.values())
     print(f"  tie cells     {len(ties)}")
+    print(f"  tied cells    {len(tied)} besides the spares, with {tied_inputs} inputs on ties")
     print(f"  placed cells  {census['cell']}, every component but {census['filler']} fillers and decaps, "
           f"{census['tap']} tap cells and {census['macro']} macros, " + ("by LEF class" if masters else "by name"))
     print(f"  spare share   {100 * whole['count'] / placed:.2f}% of the placed cells, "
@@ -367,6 +429,8 @@ def main():
 
     if arguments.json:
         report = {"def": arguments.def_file, "placed_cells": census["cell"], "ties": len(ties),
+                  "tied_cells": {plain(inst): sorted(pins) for inst, pins in sorted(tied.items())},
+                  "tied_inputs": tied_inputs,
                   "spares": [{"region": region, "type": kind, "count": entry["count"], "free": entry["free"],
                               "used": entry["used"], "cells": sorted(entry["masters"])}
                              for (region, kind), entry in sorted(counts.items())],
@@ -381,7 +445,8 @@ def main():
     if faults:
         return 1
     print(f"PASS spares: {whole['count']} spares in {len(regions)} regions ({whole['free']} free, "
-          f"{whole['used']} used), {len(ties)} ties, {len(registers)} registers measured")
+          f"{whole['used']} used), {len(ties)} ties, {len(tied)} tied cells with {tied_inputs} inputs, "
+          f"{len(registers)} registers measured")
     return 0
 
 

@@ -429,6 +429,170 @@ dict for {port loads} $port_loads {
     incr moved_loads
   }
 }
+
+# ----------------------------------------------------------------------------
+# Dead logic
+# ----------------------------------------------------------------------------
+# A0 gates whose outputs B0 no longer reads would still switch with their
+# inputs and load those nets. A logic cell is dead when no output reaches a
+# port or a pin of a live cell. Registers, clock gates and SRAMs are never
+# dead, so the search starts at cells that drive nothing and walks back
+# through their fan-in.
+proc reaches_live {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal] && ![dict exists $::dead [[$load getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc logic_cell {inst} {
+  return [expr {[describe_master [[$inst getMaster] getName]] eq "logic"}]
+}
+
+set dead [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  if {[logic_cell $inst] && ![reaches_live $inst]} {
+    lappend queue $inst
+  }
+}
+while {[llength $queue] > 0} {
+  set inst [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {[dict exists $dead [$inst getName]]} {
+    continue
+  }
+  dict set dead [$inst getName] $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach source [$net getITerms] {
+      set driver [$source getInst]
+      if {[$source isOutputSignal] && ![dict exists $dead [$driver getName]]
+          && [logic_cell $driver] && ![reaches_live $driver]} {
+        lappend queue $driver
+      }
+    }
+  }
+}
+
+# Spare ties with their level and the loads that each can still take
+set tie_nets [dict create]
+set tie_room [dict create]
+foreach inst [$block getInsts] {
+  if {![string match $spare_prefix*_tie_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      set master [[$inst getMaster] getName]
+      describe_master $master
+      set level [expr {[::cell_function::$master/[[$iterm getMTerm] getName] 1] & 1}]
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      dict set tie_nets [$net getName] [list $inst $level]
+      dict set tie_room [$inst getName] [expr {$spare_tie_fanout - $loads}]
+    }
+  }
+}
+
+# Inputs of the dead cells that are still on logic nets. Free spares are dead
+# as well, and already tied. A dead cell on the clock tree, or one kept from
+# change, fails the stage, because the frozen tree and dont-touch must hold.
+set dead_inputs [dict create]
+foreach name [lsort [dict keys $dead]] {
+  set inst [dict get $dead $name]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $tie_nets [$net getName]]} {
+      continue
+    }
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      error "dead cell $name reads clock net [$net getName], which the frozen clock tree keeps"
+    }
+    lappend inputs $iterm
+  }
+  if {[llength $inputs] == 0} {
+    continue
+  }
+  if {[$inst isDoNotTouch]} {
+    error "dead cell $name ([[$inst getMaster] getName]) is dont-touch, and its inputs cannot be tied"
+  }
+  dict set dead_inputs $name $inputs
+}
+
+# Each input goes to the nearest spare tie that has room. A cell with every
+# input constant has a constant output at either level, so the tie is taken
+# whatever its level. The slice's spare ties are all low.
+set tied_pins {}
+set ties_used [dict create]
+dict for {name inputs} $dead_inputs {
+  set inst [dict get $dead $name]
+  lassign [inst_center $inst] x y
+  set nearest {}
+  dict for {net_name entry} $tie_nets {
+    lassign [inst_center [lindex $entry 0]] tx ty
+    lappend nearest [list [expr {abs($tx - $x) + abs($ty - $y)}] $net_name]
+  }
+  set nearest [lsort -integer -index 0 $nearest]
+  foreach iterm $inputs {
+    set choice {}
+    foreach candidate $nearest {
+      lassign $candidate distance net_name
+      set tie [lindex [dict get $tie_nets $net_name] 0]
+      if {[dict get $tie_room [$tie getName]] > 0} {
+        set choice $candidate
+        break
+      }
+    }
+    if {$choice eq ""} {
+      error "no spare tie has room for [string map {\\ {}} $name]/[[$iterm getMTerm] getName]\
+        ([dict size $tie_nets] ties of at most $spare_tie_fanout loads)"
+    }
+    lassign $choice distance net_name
+    lassign [dict get $tie_nets $net_name] tie level
+    set net [$block findNet $net_name]
+    set old [$iterm getNet]
+    $net setDoNotTouch 0
+    rewire $iterm $net
+    dict incr tie_room [$tie getName] -1
+    dict incr ties_used [$tie getName]
+    lappend tied_pins [list $name [[$iterm getMTerm] getName] \
+      [expr {$old eq "NULL" ? "-" : [$old getName]}] [$tie getName] $level $distance]
+  }
+}
+
+# Every dead cell must now see only tie nets
+dict for {name inputs} $dead_inputs {
+  foreach iterm $inputs {
+    if {[$iterm getNet] eq "NULL" || ![dict exists $tie_nets [[$iterm getNet] getName]]} {
+      error "dead cell $name still reads [[$iterm getMTerm] getName] from a logic net"
+    }
+  }
+}
+set distances [lmap entry $tied_pins {to_um [lindex $entry 5]}]
+puts [format "eco: %d dead cells tied, %d inputs taken off their nets onto %d spare ties, %.1f um at most" \
+  [dict size $dead_inputs] [llength $tied_pins] [dict size $ties_used] \
+  [expr {[llength $distances] > 0 ? [tcl::mathfunc::max {*}$distances] : 0.0}]]
+puts "eco: [expr {[dict size $dead] - [dict size $dead_inputs]}] more dead cells were on ties already or have no input"
+
 foreach inst [$block getInsts] {
   if {[string match $spare_prefix*_tie_* [$inst getName]]} {
     [[$inst findITerm L] getNet] setDoNotTouch 1
@@ -512,6 +676,12 @@ foreach cell $patch_cells {
   lassign $cell name master pins
   lassign [dict get $bound $name] inst distance
   puts $record [format "used     %-28s %-24s %6.1f" [$inst getName] [[$inst getMaster] getName] [to_um $distance]]
+}
+puts $record "# dead cells with their inputs tied: pin, old net, tie, level, distance (um)"
+foreach entry $tied_pins {
+  lassign $entry name pin old tie level distance
+  puts $record [format "tied     %-32s %-40s %-24s %d %6.1f" [string map {\\ {}} $name/$pin] \
+    [string map {\\ {}} $old] $tie $level [to_um $distance]]
 }
 puts $record "# nets routed again"
 dict for {name -} $touched {

@@ -22,6 +22,7 @@ include tools/pnr_top.mk
 include tools/eco.mk
 include mk/model.mk
 include mk/spares.mk
+include mk/power.mk
 include tests/decoder/decoder.mk
 include tests/slice/slice.mk
 include tests/top/top.mk
@@ -101,7 +102,7 @@ top-hold-ends:
 
 # The slice is the main partition: CI takes it through placement and holds
 # it to the floorplan, and judges the top's constraints on its netlist.
-ci: test b0-cell-diff synth equiv pnr-slice-place equiv-slice-placed check-floorplan-slice checks-slice check-spare-report
+ci: test b0-cell-diff synth equiv pnr-slice-place equiv-slice-placed check-floorplan-slice checks-slice check-spare-report check-power-report
 	$(MAKE) early EARLY_SLICE=build/pnr/slice/6_place.def
 
 clean:

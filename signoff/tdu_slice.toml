@@ -5,6 +5,13 @@
 include = "signoff/tdu_slice.limits.toml"
 design  = "designs/tdu_slice.json"
 
+# The bench run whose activity gives power; -D workload=test=NAME takes another
+[vars]
+workload = "test=workload"
+
+[power]
+workload = "$workload"
+
 [files]
 synth = "build/synth/tdu_slice/synth.v"
 def   = "build/pnr/slice/9_final.def"

@@ -5,9 +5,14 @@
 include = ["signoff/tdu_top.limits.toml", "signoff/tdu_top.power.toml"]
 design  = "design.json"
 
-# The layout comes from the flow's build folder; -D pnr=FOLDER judges another
+# The layout comes from the flow's build folder; -D pnr=FOLDER judges another,
+# and -D workload=test=NAME takes power from another bench run
 [vars]
-pnr = "build/pnr"
+pnr      = "build/pnr"
+workload = "test=workload"
+
+[power]
+workload = "$workload"
 
 [files]
 synth = "build/synth/tdu_top/synth.v"

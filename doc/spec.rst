@@ -587,6 +587,126 @@ both at 1, and the synchronizer outputs are bypassed by the reset ports. The
 flow's SDC leaves ``scan_en`` and ``test_mode`` free so that shift paths get
 hold repair. The sign-off modes hold them by case analysis.
 
+7.4 Clock gating
+----------------
+
+Registers that hold their value in most cycles, and the five SRAMs of each
+slice, take their clock through a ``tdu_clock_gate``. The test enable of
+every gate is ``scan_en``, so shift clocks every register and SRAM. A gate is
+enabled by the load condition of its group where that condition comes from
+registers. Where the load condition is known only after the tag compare, the
+gate takes a wider condition from registers that contains it, and the group
+keeps its own load condition at its data inputs.
+
+Each SRAM wrapper holds a gate that is enabled by exactly the chip enable that
+it drives to the macro, so the macro is clocked only in a cycle with a read or
+a write. The macro's Liberty view charges 1.345 pJ on every clock edge whether
+or not it is enabled, and the macro does nothing and holds its read data while
+its chip enable is low. The tag SRAM's chip enable comes from registers
+through the issue logic, 12 cells deep in the synthesized netlist. The chip
+enable of the texel banks holds the hit and settles late in the cycle. From
+the tag SRAM's read data it passes the write bypass, the 19-bit tag compare
+and the hit, 8 cells, and from the clear register, which selects the bypass,
+16 cells. The gate's enable setup is 57 to 70 ps at SS, a little above the
+macro's own (section 9), and the gate is clocked earlier than the macro by its
+own delay. The banks' gates therefore take the latest enables of the slice.
+
+A gate pays for itself when the clock energy that its flip-flops save
+exceeds its own. The kit's TT Liberty, at 0.7 V and a clock slew of 20 ps,
+gives the figures below for one clock cycle. The tree load is the energy
+that the clock tree spends on the clock pin.
+
+========================  ======================  =========  =========
+Cell                      Internal energy         Clock pin  Tree load
+========================  ======================  =========  =========
+``ICGx1_ASAP7_75t_R``     0.67 fJ disabled,       2.19 fF    1.07 fJ
+                          1.05 fJ enabled
+``SDFHx1_ASAP7_75t_R``    1.29 fJ                 0.48 fF    0.23 fJ
+``DFFHQNx1_ASAP7_75t_R``  1.10 fJ                 0.47 fF    0.23 fJ
+========================  ======================  =========  =========
+
+A group of N scan flip-flops that loads in a share a of the cycles saves
+N (1 - a) 1.52 fJ a cycle behind a gate, and the gate costs
+(1.74 + 0.38 a) fJ. The smallest group that pays is given below.
+
+=======  ==================
+Share a  Smallest group
+=======  ==================
+0        2
+0.25     2
+0.50     3
+0.75     6
+=======  ==================
+
+The minimum group is four flip-flops that load in at most half the cycles.
+At that share four flip-flops save 3.0 fJ a cycle against the gate's 1.9 fJ,
+which leaves room for the enable logic and for a stronger gate cell from the
+clock tree build.
+
+The gates of a slice are listed below. The load share is the share of cycles
+in which the gate is enabled in the testbench's workload run
+(``+test=workload``, 2,914 cycles after the reset, alike in every slice).
+
+============  ===============================  ===============================  ==========  ===========
+Unit          Gate                             Enable                           Flip-flops  Load share
+============  ===============================  ===============================  ==========  ===========
+Slice         ``u_request_gate``               ``req_valid``                    39          40.0%
+Slice         ``u_fill_gate``                  ``fill_valid``                   129         0.5%
+Slice         ``g_held[0:1]``                  ``held_push`` at ``held_tail``   2 x 139     0%
+Slice         ``u_resp_gate``                  ``send``                         139         40.0%
+Slice         ``u_miss_gate``                  ``miss_send``                    25          0.5%
+Tag and miss  ``u_tag_sram``                   chip enable                      SRAM        45.5%
+Tag and miss  ``g_buffer[0:3]``                ``buffer_push`` at               4 x 39      0.1%
+                                               ``buffer_tail``
+Tag and miss  ``u_decide_gate``                ``probe_issue`` or               39          40.0%
+                                               ``issue_lookup``
+Tag and miss  ``u_pending_gate``               ``decide_valid``                 25          40.0%
+Tag and miss  ``g_entry[0:31]`` state          ``lookup`` at ``queue_tail``,    32 x 4      39.5% at the
+                                               ``probe`` at ``queue_head``, a               tail, under
+                                               fill event on a valid entry                  1% elsewhere
+Tag and miss  ``g_entry[0:31]`` payload        ``lookup`` at ``queue_tail``     32 x 39     39.5% at the
+              and line                                                                      tail, under
+                                                                                            0.1% elsewhere
+Tag and miss  ``g_send[0:31]``                 ``decide_valid`` at              32 x 5      39.5% at the
+                                               ``send_write``                               pointer, under
+                                                                                            0.1% elsewhere
+Tag and miss  ``u_replay_gate``                ``replay_issue``                 21          0%
+Fill buffer   ``g_entry[0:15]``                ``fill_valid`` at the tail       16 x 129    under 0.1%
+Decoder       ``u_block_gate``                 ``in_valid`` and ``in_ready``    128         0.5%
+Decoder       ``u_field_gate``                 ``busy`` of the unpacker         83          2.2%
+Decoder       ``u_predict.u_value_gate``       ``field_valid``                  132         2.2%
+Decoder       ``u_predict.u_texel_0_1_gate``   ``field_valid`` in quadrant 0    32          0.5%
+Decoder       ``u_predict.u_texel_2_1_gate``   ``field_valid`` in quadrant 1    32          0.5%
+Decoder       ``u_output_gate``                ``value_valid``, ``out_valid``   132         2.5%
+                                               or reset
+Texel banks   ``g_bank[0:3].u_sram``           chip enable                      SRAM        41.7%
+Texel banks   ``g_write[0:7]``                 ``decoded_valid`` at             8 x 137     2.2% at the
+                                               ``write_tail``                               tail, 0%
+                                                                                            elsewhere
+Texel banks   ``g_track[0:3]``                 ``decode_take`` at               4 x 39      0.1%
+                                               ``track_tail_index``
+Texel banks   ``g_done[0:1]``                  ``track_pop`` at ``done_tail``   2 x 19      0.5% and 0%
+Texel banks   ``u_capture_gate``               ``decoded_valid``                128         2.2%
+Texel banks   ``u_answer_gate``                ``track_pop``                    138         0.5%
+Texel banks   ``u_failure_gate``               ``failure_take``                 10          0%
+============  ===============================  ===============================  ==========  ===========
+
+These gates hold 6,556 of the slice's 6,811 flip-flops in the synthesized
+netlist. Counters, valid bits, write ages and all but one of the registers
+with a reset run on the free clock, as do a few small groups whose load
+condition follows the tag compare (the completion and failure lines of the
+tag and miss unit, and the bank stage).
+
+In the block decoder 539 of the 560 flip-flops are gated. The unpacker's bit
+pointer and the shifter's copy of it must advance in every cycle of a block
+and carry the change of stepping B0, so they stay on the free clock with the
+decoder's valid bits. The output register is the one gated register with a
+reset. Its gate is enabled with every subblock, once more after the last one
+and while the reset is asserted, so the outputs clear in the same cycles as
+on the free clock. The block register loads only when a block is accepted,
+and the field, value and texel registers only when their subblock is valid.
+Outside those cycles they hold, and no output reads them.
+
 8. Physical plan
 ================
 

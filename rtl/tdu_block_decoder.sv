@@ -7,6 +7,7 @@ module tdu_block_decoder
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Block input
   input  logic                  in_valid,
@@ -30,10 +31,34 @@ module tdu_block_decoder
   logic [3:0][7:0]       field_base;
   logic [3:0][1:0]       field_exponent;
   logic [15:0][2:0]      field_residual;
+  logic                  block_load;
+  logic                  field_load;
+  logic                  block_clk;
+  logic                  field_clk;
+
+  // The unpacker's gates are placed here because the stepping B0 cell count
+  // synthesizes the unpacker alone, without the gate wrapper.
+  tdu_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_load),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  tdu_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (field_load),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
 
   tdu_unpacker u_unpacker (
     .clk             (clk),
     .rst_n           (rst_n),
+    .block_clk       (block_clk),
+    .field_clk       (field_clk),
+    .block_load      (block_load),
+    .field_load      (field_load),
     .in_valid        (in_valid),
     .in_ready        (in_ready),
     .in_data         (in_data),
@@ -62,20 +87,19 @@ module tdu_block_decoder
   );
 
   tdu_predict u_predict (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .step_valid     (field_valid),
-    .step_quadrant  (field_quadrant),
-    .base           (field_base),
-    .step           (step),
-    .value_valid    (value_valid),
-    .value_quadrant (value_quadrant),
-    .value          (value)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .step_valid      (field_valid),
+    .step_quadrant   (field_quadrant),
+    .step_transform  (field_transform),
+    .base            (field_base),
+    .step            (step),
+    .value_valid     (value_valid),
+    .value_quadrant  (value_quadrant),
+    .value_transform (value_transform),
+    .value           (value)
   );
-
-  always_ff @(posedge clk) begin
-    value_transform <= field_transform;
-  end
 
   // ==========================================================================
   // Color transform
@@ -95,8 +119,22 @@ module tdu_block_decoder
   // Output register
   // ==========================================================================
 
+  logic output_load;
+  logic output_clk;
+
+  // The register loads with each subblock, once more to clear after the last
+  // one, and in reset
+  assign output_load = !rst_n || value_valid || out_valid;
+
+  tdu_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   // Outputs are zero while out_valid is low
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (!rst_n || !value_valid) begin
       out_valid    <= 1'b0;
       out_quadrant <= 2'd0;

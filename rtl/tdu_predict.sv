@@ -7,16 +7,19 @@ module tdu_predict
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // Steps of one subblock
   input  logic                 step_valid,
   input  logic [1:0]           step_quadrant,
+  input  logic [1:0]           step_transform,
   input  logic [3:0][7:0]      base,
   input  logic [15:0][7:0]     step,
 
   // Texel values before the color transform, texel k in value[k]
   output logic                 value_valid,
   output logic [1:0]           value_quadrant,
+  output logic [1:0]           value_transform,
   output logic [3:0][3:0][7:0] value
 );
 
@@ -49,6 +52,7 @@ module tdu_predict
   // ==========================================================================
 
   logic [3:0][3:0][7:0] next_value;
+  logic                 value_clk;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -64,17 +68,43 @@ module tdu_predict
       value_valid <= step_valid;
   end
 
-  always_ff @(posedge clk) begin
-    value_quadrant <= step_quadrant;
-    value          <= next_value;
+  tdu_clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (step_valid),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    value_quadrant  <= step_quadrant;
+    value_transform <= step_transform;
+    value           <= next_value;
   end
 
   // Texel 2 of subblocks 0 and 1
-  always_ff @(posedge clk) begin
-    if (step_valid && step_quadrant == 2'd0)
-      texel_0_1 <= next_value[2];
-    if (step_valid && step_quadrant == 2'd1)
-      texel_2_1 <= next_value[2];
+  logic texel_0_1_clk;
+  logic texel_2_1_clk;
+
+  tdu_clock_gate u_texel_0_1_gate (
+    .clk         (clk),
+    .enable      (step_valid && step_quadrant == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (texel_0_1_clk)
+  );
+
+  tdu_clock_gate u_texel_2_1_gate (
+    .clk         (clk),
+    .enable      (step_valid && step_quadrant == 2'd1),
+    .test_enable (scan_en),
+    .gated_clk   (texel_2_1_clk)
+  );
+
+  always_ff @(posedge texel_0_1_clk) begin
+    texel_0_1 <= next_value[2];
+  end
+
+  always_ff @(posedge texel_2_1_clk) begin
+    texel_2_1 <= next_value[2];
   end
 
 endmodule

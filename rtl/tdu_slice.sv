@@ -76,6 +76,8 @@ module tdu_slice
   logic [BLOCK_BITS-1:0]   fill_data_in;
   logic                    resp_credit_in;
   logic                    inval_start_in;
+  logic                    request_clk;
+  logic                    fill_clk;
 
   // Reset port register
   // The reset enters through a register of its own like every other port, so
@@ -107,7 +109,15 @@ module tdu_slice
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Request and fill fields load only with their valid
+  tdu_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     request_lane    <= req_lane;
     request_tag     <= req_tag;
     request_desc    <= req_desc;
@@ -117,11 +127,16 @@ module tdu_slice
     request_texel_y <= req_texel_y;
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_valid) begin
-      fill_error_in <= fill_error;
-      fill_data_in  <= fill_data;
-    end
+  tdu_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_error_in <= fill_error;
+    fill_data_in  <= fill_data;
   end
 
   // ==========================================================================
@@ -262,6 +277,7 @@ module tdu_slice
   tdu_block_decoder u_decoder (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .in_valid     (decode_valid),
     .in_ready     (decode_ready),
     .in_data      (decode_data),
@@ -361,6 +377,7 @@ module tdu_slice
   logic [2:0]           link_count;
   logic                 link_free;
   logic                 send;
+  logic                 resp_clk;
 
   // Bank stage responses were scheduled two cycles ahead. Answers fill the
   // cycles that the tag pipeline leaves free for them.
@@ -386,9 +403,22 @@ module tdu_slice
   assign held_pop  = send && held_count != 0;
   assign held_push = incoming_valid && !(held_count == 0 && link_free);
 
-  always_ff @(posedge clk) begin
-    if (held_push)
-      held[held_tail] <= incoming;
+  for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_held
+    logic      gated_clk;
+    response_t stored;
+
+    tdu_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (held_push && held_tail == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored <= incoming;
+    end
+
+    assign held[i] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -412,19 +442,24 @@ module tdu_slice
       resp_valid <= send;
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      if (held_count != 0) begin
-        resp_lane  <= held[held_head].lane;
-        resp_tag   <= held[held_head].tag;
-        resp_error <= held[held_head].error;
-        resp_data  <= held[held_head].data;
-      end else begin
-        resp_lane  <= incoming.lane;
-        resp_tag   <= incoming.tag;
-        resp_error <= incoming.error;
-        resp_data  <= incoming.data;
-      end
+  tdu_clock_gate u_resp_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (resp_clk)
+  );
+
+  always_ff @(posedge resp_clk) begin
+    if (held_count != 0) begin
+      resp_lane  <= held[held_head].lane;
+      resp_tag   <= held[held_head].tag;
+      resp_error <= held[held_head].error;
+      resp_data  <= held[held_head].data;
+    end else begin
+      resp_lane  <= incoming.lane;
+      resp_tag   <= incoming.tag;
+      resp_error <= incoming.error;
+      resp_data  <= incoming.data;
     end
   end
 
@@ -433,6 +468,7 @@ module tdu_slice
   // ==========================================================================
 
   logic [1:0] miss_count;
+  logic       miss_clk;
 
   assign miss_send = miss_pending && (miss_count != 0 || miss_credit_in);
 
@@ -446,12 +482,17 @@ module tdu_slice
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (miss_send) begin
-      miss_desc    <= miss_pending_desc;
-      miss_block_x <= miss_pending_block_x;
-      miss_block_y <= miss_pending_block_y;
-    end
+  tdu_clock_gate u_miss_gate (
+    .clk         (clk),
+    .enable      (miss_send),
+    .test_enable (scan_en),
+    .gated_clk   (miss_clk)
+  );
+
+  always_ff @(posedge miss_clk) begin
+    miss_desc    <= miss_pending_desc;
+    miss_block_x <= miss_pending_block_x;
+    miss_block_y <= miss_pending_block_y;
   end
 
   // ==========================================================================

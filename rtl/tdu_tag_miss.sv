@@ -140,9 +140,22 @@ module tdu_tag_miss
   assign buffer_push = request_valid && !(buffer_count == 0 && issue_lookup);
   assign buffer_pop  = buffer_count != 0 && issue_lookup;
 
-  always_ff @(posedge clk) begin
-    if (buffer_push)
-      buffer[buffer_tail] <= incoming;
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_buffer
+    logic     gated_clk;
+    request_t stored;
+
+    tdu_clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (buffer_push && buffer_tail == BUFFER_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored <= incoming;
+    end
+
+    assign buffer[i] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -227,12 +240,13 @@ module tdu_tag_miss
   assign tag_address = tag_write ? tag_write_line : probe_issue ? entry_line[queue_head] : candidate_line;
 
   tdu_sram_64x21 u_tag_sram (
-    .clk        (clk),
-    .enable     (tag_enable),
-    .write      (tag_write),
-    .address    (tag_address),
-    .write_data (tag_write_word),
-    .read_data  (tag_read_word)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (tag_enable),
+    .write       (tag_write),
+    .address     (tag_address),
+    .write_data  (tag_write_word),
+    .read_data   (tag_read_word)
   );
 
   // Clear after reset and on invalidation
@@ -258,18 +272,29 @@ module tdu_tag_miss
   logic [TEXEL_BITS-1:0]    decide_texel_y;
   logic [LANE_BITS-1:0]     decide_lane;
   logic [REQ_TAG_BITS-1:0]  decide_request_tag;
+  logic                     decide_load;
+  logic                     decide_clk;
+
+  assign decide_load = probe_issue || issue_lookup;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decide_valid <= 1'b0;
       decide_probe <= 1'b0;
     end else begin
-      decide_valid <= probe_issue || issue_lookup;
+      decide_valid <= decide_load;
       decide_probe <= probe_issue;
     end
   end
 
-  always_ff @(posedge clk) begin
+  tdu_clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (decide_load),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk) begin
     if (probe_issue) begin
       decide_line <= entry_line[queue_head];
       decide_tag  <= entry_data[queue_head].tag;
@@ -340,7 +365,19 @@ module tdu_tag_miss
       pending_write <= new_primary || probe_primary;
   end
 
-  always_ff @(posedge clk) begin
+  // Line and tag of the pending write
+  // Loaded in every decision cycle, since the tag compare that picks out a
+  // new primary is too late in the cycle for a gate enable.
+  logic pending_clk;
+
+  tdu_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (decide_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     pending_line <= decide_line;
     pending_tag  <= decide_tag;
   end
@@ -378,13 +415,17 @@ module tdu_tag_miss
 
   assign slot_reserve = issue_lookup || replay_issue;
 
-  // Control fields
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
-    logic event_match;
+    logic   event_match;
+    logic   state_load;
+    logic   state_clk;
+    kind_t  stored_kind;
+    state_t stored_state;
 
     assign event_match = entry_valid[i] && entry_line[i] == event_line && entry_kind[i] != KIND_RELOOKUP &&
                          entry_state[i] == STATE_WAITING;
 
+    // Valid bit
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_valid[i] <= 1'b0;
@@ -395,43 +436,62 @@ module tdu_tag_miss
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Kind and state
+    // The gate opens in every cycle that could change them, since whether one
+    // does is known only after the tag compare, too late for a gate enable.
+    assign state_load = (lookup && queue_tail == index_t'(i)) || (probe && queue_head == index_t'(i)) ||
+                        (event_fire && entry_valid[i]);
+
+    tdu_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (state_load),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
       if (enqueue && queue_tail == index_t'(i)) begin
-        entry_line[i] <= decide_line;
         if (new_primary) begin
-          entry_kind[i]  <= KIND_PRIMARY;
-          entry_state[i] <= STATE_WAITING;
+          stored_kind  <= KIND_PRIMARY;
+          stored_state <= STATE_WAITING;
         end else if (new_secondary) begin
-          entry_kind[i]  <= KIND_SECONDARY;
-          entry_state[i] <= word_valid ? STATE_READY : STATE_WAITING;
+          stored_kind  <= KIND_SECONDARY;
+          stored_state <= word_valid ? STATE_READY : STATE_WAITING;
         end else begin
-          entry_kind[i]  <= KIND_RELOOKUP;
-          entry_state[i] <= STATE_WAITING;
+          stored_kind  <= KIND_RELOOKUP;
+          stored_state <= STATE_WAITING;
         end
       end else if (probe_replay && queue_head == index_t'(i)) begin
-        entry_kind[i]  <= KIND_SECONDARY;
-        entry_state[i] <= STATE_READY;
+        stored_kind  <= KIND_SECONDARY;
+        stored_state <= STATE_READY;
       end else if (probe_primary && queue_head == index_t'(i)) begin
-        entry_kind[i]  <= KIND_PRIMARY;
-        entry_state[i] <= STATE_WAITING;
+        stored_kind  <= KIND_PRIMARY;
+        stored_state <= STATE_WAITING;
       end else if (event_fire && event_match) begin
-        entry_state[i] <= done_fire ? STATE_READY : STATE_ERROR;
+        stored_state <= done_fire ? STATE_READY : STATE_ERROR;
       end
     end
 
-    // Payload, written once at the tail
-    logic gated_clk;
+    assign entry_kind[i]  = stored_kind;
+    assign entry_state[i] = stored_state;
+
+    // Line and payload
+    // Written at the tail in every lookup, hit or not. The tail entry is free
+    // while a lookup is in the decision stage, and only an enqueue makes it
+    // valid.
+    logic     payload_clk;
+    line_t    stored_line;
+    payload_t stored;
 
     tdu_clock_gate u_payload_gate (
       .clk         (clk),
       .enable      (lookup && queue_tail == index_t'(i)),
       .test_enable (scan_en),
-      .gated_clk   (gated_clk)
+      .gated_clk   (payload_clk)
     );
 
-    payload_t stored;
-
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge payload_clk) begin
+      stored_line        <= decide_line;
       stored.tag         <= decide_tag;
       stored.texel_x     <= decide_texel_x;
       stored.texel_y     <= decide_texel_y;
@@ -439,6 +499,7 @@ module tdu_tag_miss
       stored.request_tag <= decide_request_tag;
     end
 
+    assign entry_line[i] = stored_line;
     assign entry_data[i] = stored;
   end
 
@@ -465,6 +526,7 @@ module tdu_tag_miss
   logic [TEXEL_BITS-1:0]   replay_texel_y;
   logic [LANE_BITS-1:0]    replay_lane;
   logic [REQ_TAG_BITS-1:0] replay_tag;
+  logic                    replay_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -473,7 +535,14 @@ module tdu_tag_miss
       replay_valid <= replay_issue;
   end
 
-  always_ff @(posedge clk) begin
+  tdu_clock_gate u_replay_gate (
+    .clk         (clk),
+    .enable      (replay_issue),
+    .test_enable (scan_en),
+    .gated_clk   (replay_clk)
+  );
+
+  always_ff @(posedge replay_clk) begin
     replay_read    <= head_state == STATE_READY;
     replay_line    <= entry_line[queue_head];
     replay_texel_x <= head_data.texel_x;
@@ -505,11 +574,30 @@ module tdu_tag_miss
   index_t              miss_entry;
   index_t              owner_entry;
 
-  always_ff @(posedge clk) begin
-    if (new_primary)
-      send_entry[send_write[INDEX_BITS-1:0]] <= queue_tail;
-    else if (probe_primary)
-      send_entry[send_write[INDEX_BITS-1:0]] <= queue_head;
+  // Each entry's gate opens in every decision cycle at the write pointer,
+  // because a new primary is known only after the tag compare
+  for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_send
+    logic   gated_clk;
+    logic   write_here;
+    index_t stored;
+
+    assign write_here = send_write[INDEX_BITS-1:0] == index_t'(j);
+
+    tdu_clock_gate u_send_gate (
+      .clk         (clk),
+      .enable      (decide_valid && write_here),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (new_primary)
+        stored <= queue_tail;
+      else if (probe_primary)
+        stored <= queue_head;
+    end
+
+    assign send_entry[j] = stored;
   end
 
   always_ff @(posedge clk) begin

@@ -161,14 +161,6 @@ module tdu_texel_banks
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (load_here) begin
-        write_line[i]     <= track_head.line;
-        write_quadrant[i] <= decoded_quadrant;
-        write_last[i]     <= decoded_last;
-      end
-    end
-
     tdu_clock_gate u_data_gate (
       .clk         (clk),
       .enable      (load_here),
@@ -176,13 +168,22 @@ module tdu_texel_banks
       .gated_clk   (gated_clk)
     );
 
+    line_t                stored_line;
+    logic [1:0]           stored_quadrant;
+    logic                 stored_last;
     logic [QUAD_BITS-1:0] stored;
 
     always_ff @(posedge gated_clk) begin
-      stored <= decoded_texels;
+      stored_line     <= track_head.line;
+      stored_quadrant <= decoded_quadrant;
+      stored_last     <= decoded_last;
+      stored          <= decoded_texels;
     end
 
-    assign write_data[i] = stored;
+    assign write_line[i]     = stored_line;
+    assign write_quadrant[i] = stored_quadrant;
+    assign write_last[i]     = stored_last;
+    assign write_data[i]     = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -236,12 +237,13 @@ module tdu_texel_banks
     assign write_address = {candidate_line, candidate_quadrant};
 
     tdu_sram_256x32 u_sram (
-      .clk        (clk),
-      .enable     (access_read || write_go),
-      .write      (!access_read),
-      .address    (access_read ? read_address : write_address),
-      .write_data (candidate_data[32*k +: 32]),
-      .read_data  (bank_read_data[k])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (access_read || write_go),
+      .write       (!access_read),
+      .address     (access_read ? read_address : write_address),
+      .write_data  (candidate_data[32*k +: 32]),
+      .read_data   (bank_read_data[k])
     );
   end
 
@@ -287,15 +289,27 @@ module tdu_texel_banks
   assign track_head = track[track_head_index];
   assign track_pop  = decoded_valid && decoded_last;
 
-  always_ff @(posedge clk) begin
-    if (decode_take) begin
-      track[track_tail_index].line        <= owner_line;
-      track[track_tail_index].tag         <= owner_tag;
-      track[track_tail_index].texel_x     <= owner_texel_x;
-      track[track_tail_index].texel_y     <= owner_texel_y;
-      track[track_tail_index].lane        <= owner_lane;
-      track[track_tail_index].request_tag <= owner_request_tag;
+  for (genvar i = 0; i < DECODE_DEPTH; i++) begin : g_track
+    logic   gated_clk;
+    owner_t stored;
+
+    tdu_clock_gate u_track_gate (
+      .clk         (clk),
+      .enable      (decode_take && track_tail_index == DECODE_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored.line        <= owner_line;
+      stored.tag         <= owner_tag;
+      stored.texel_x     <= owner_texel_x;
+      stored.texel_y     <= owner_texel_y;
+      stored.lane        <= owner_lane;
+      stored.request_tag <= owner_request_tag;
     end
+
+    assign track[i] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -331,9 +345,26 @@ module tdu_texel_banks
   assign done_push = track_pop && write_push;
   assign done_pop  = done_valid && !write_direct;
 
-  always_ff @(posedge clk) begin
-    if (done_push)
-      done_tags[done_tail] <= track_head.tag;
+  // A completion is pushed only when the last word of its fill can't be
+  // written at once, which is known too late in the cycle for a gate enable.
+  // The gates open on every last subblock instead.
+  for (genvar i = 0; i < DONE_DEPTH; i++) begin : g_done
+    logic gated_clk;
+    tag_t stored;
+
+    tdu_clock_gate u_done_gate (
+      .clk         (clk),
+      .enable      (track_pop && done_tail == DONE_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (done_push)
+        stored <= track_head.tag;
+    end
+
+    assign done_tags[i] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -360,6 +391,8 @@ module tdu_texel_banks
   logic [QUAD_BITS-1:0]    capture_data;
   logic [LANE_BITS-1:0]    capture_lane;
   logic [REQ_TAG_BITS-1:0] capture_tag;
+  logic                    capture_clk;
+  logic                    answer_clk;
 
   for (genvar j = 0; j < 4; j++) begin : g_capture
     logic [1:0] x;
@@ -372,9 +405,15 @@ module tdu_texel_banks
                          decoded_texels[32*{y[0], x[0]} +: 32] : capture[j];
   end
 
-  always_ff @(posedge clk) begin
-    if (decoded_valid)
-      capture <= captured;
+  tdu_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (decoded_valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture <= captured;
   end
 
   always_ff @(posedge clk) begin
@@ -386,12 +425,17 @@ module tdu_texel_banks
       capture_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (track_pop) begin
-      capture_data <= captured;
-      capture_lane <= track_head.lane;
-      capture_tag  <= track_head.request_tag;
-    end
+  tdu_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (track_pop),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    capture_data <= captured;
+    capture_lane <= track_head.lane;
+    capture_tag  <= track_head.request_tag;
   end
 
   // ==========================================================================
@@ -401,6 +445,7 @@ module tdu_texel_banks
   logic                    failure_valid;
   logic [LANE_BITS-1:0]    failure_lane;
   logic [REQ_TAG_BITS-1:0] failure_tag;
+  logic                    failure_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -411,11 +456,16 @@ module tdu_texel_banks
       failure_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (failure_take) begin
-      failure_lane <= owner_lane;
-      failure_tag  <= owner_request_tag;
-    end
+  tdu_clock_gate u_failure_gate (
+    .clk         (clk),
+    .enable      (failure_take),
+    .test_enable (scan_en),
+    .gated_clk   (failure_clk)
+  );
+
+  always_ff @(posedge failure_clk) begin
+    failure_lane <= owner_lane;
+    failure_tag  <= owner_request_tag;
   end
 
   assign failure_room = !failure_valid;

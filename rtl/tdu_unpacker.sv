@@ -8,6 +8,12 @@ module tdu_unpacker
   input  logic                  clk,
   input  logic                  rst_n,
 
+  // Block and field register clocks, gated by their load conditions
+  input  logic                  block_clk,
+  input  logic                  field_clk,
+  output logic                  block_load,
+  output logic                  field_load,
+
   // Block input
   input  logic                  in_valid,
   output logic                  in_ready,
@@ -43,12 +49,10 @@ module tdu_unpacker
   assign block_free = !busy || last;
   assign in_ready   = rst_n && block_free;
   assign accept     = in_valid && in_ready;
+  assign block_load = accept;
 
-  // The block register loads whenever it is free, valid or not, so that
-  // in_valid and rst_n stay off its wide enable.
-  always_ff @(posedge clk) begin
-    if (block_free)
-      block <= in_data;
+  always_ff @(posedge block_clk) begin
+    block <= in_data;
   end
 
   always_ff @(posedge clk) begin
@@ -150,7 +154,9 @@ module tdu_unpacker
       field_valid <= busy;
   end
 
-  always_ff @(posedge clk) begin
+  assign field_load = busy;
+
+  always_ff @(posedge field_clk) begin
     subblock        <= window;
     field_quadrant  <= quadrant;
     field_transform <= block[1:0];

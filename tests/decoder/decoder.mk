@@ -5,6 +5,7 @@
 # The simulator is called through sim_run from the tools make include:
 #   $(call sim_run,FILE_LIST,TOP,PLUSARGS,LOG)
 
+FLOW_HOME       ?= /opt/orfs/flow
 DECODER_BUILD   ?= build/decoder
 DECODER_SEED    ?= 1
 DECODER_BLOCKS  ?= 3000
@@ -15,10 +16,12 @@ DECODER_BENCH   := tests/decoder/tdu_block_decoder_tb.sv
 DECODER_MODEL   := model/tdu_model_pkg.sv
 DECODER_TRACE   := tests/cases/decoder_trace.txt
 DECODER_PATCH   := eco/b0_code7_flat.patch
-DECODER_MODULES := tdu_code_length tdu_unpacker tdu_dequant tdu_predict tdu_color_xform tdu_block_decoder
+DECODER_MODULES := tdu_clock_gate tdu_code_length tdu_unpacker tdu_dequant tdu_predict tdu_color_xform tdu_block_decoder
+DECODER_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# Sources from an RTL folder, in compile order
-decoder_files = $(1)/tdu_pkg.sv $(DECODER_MODEL) $(DECODER_MODULES:%=$(1)/%.sv) $(DECODER_BENCH)
+# Sources from an RTL folder, in compile order. The cell model of the clock
+# gate comes last, so that its timescale applies to no other file.
+decoder_files = $(1)/tdu_pkg.sv $(DECODER_MODEL) $(DECODER_MODULES:%=$(1)/%.sv) $(DECODER_BENCH) $(DECODER_CELLS)
 
 # $(call decoder_run,RTL_FOLDER,PLUSARGS,NAME) passes on a zero exit and the
 # testbench's pass line

@@ -14,8 +14,9 @@ module tdu_block_decoder_tb;
   // Decoder
   // ==========================================================================
 
-  logic                  clk   = 1'b0;
-  logic                  rst_n = 1'b0;
+  logic                  clk     = 1'b0;
+  logic                  rst_n   = 1'b0;
+  logic                  scan_en = 1'b0;
   logic                  in_valid;
   logic                  in_ready;
   logic [BLOCK_BITS-1:0] in_data;
@@ -27,6 +28,7 @@ module tdu_block_decoder_tb;
   tdu_block_decoder u_decoder (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_data      (in_data),

@@ -3,6 +3,8 @@
 # ============================================================================
 
 source [file dirname [info script]]/../common/procs.tcl
+source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/hold_causes.tcl
 
 load_stage_corners 8_route
 
@@ -51,7 +53,9 @@ write_sdc $stage_dir/tdu_slice.sdc
 extract_parasitics -for_timing
 report_stage_timing 9_final
 report_corner_timing 9_final
+report_hold_causes 9_final $hold_margin
 report_clock_tree 9_final final
+report_clock_network 9_final final
 report_utilization $slice_util_target
 
 # ----------------------------------------------------------------------------

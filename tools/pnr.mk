@@ -64,17 +64,19 @@ SLICE_LATE_STAGES := $(addprefix $(PNR_SLICE_DIR)/,7_cts.odb 8_route.odb 9_final
                        tdu_slice_ss.lib tdu_slice_tt.lib tdu_slice_ff.lib)
 $(SLICE_LATE_STAGES): private PNR_THREADS = $(PNR_LATE_THREADS)
 
-$(PNR_SLICE_DIR)/7_cts.odb: flow/slice/cts.tcl $(PNR_SLICE_DIR)/6_place.odb
+$(PNR_SLICE_DIR)/7_cts.odb: flow/slice/cts.tcl flow/slice/clock.tcl flow/slice/scan_order.tcl flow/slice/reserve.tcl \
+                            $(PNR_SLICE_DIR)/6_place.odb
 	$(call pnr_stage,$(PNR_SLICE_DIR),flow/slice/cts.tcl,7_cts,$(SLICE_ENV))
 
-$(PNR_SLICE_DIR)/8_route.odb: flow/slice/route.tcl $(PNR_SLICE_DIR)/7_cts.odb
+$(PNR_SLICE_DIR)/8_route.odb: flow/slice/route.tcl flow/slice/clock.tcl flow/slice/reserve.tcl $(PNR_SLICE_DIR)/7_cts.odb
 	$(call pnr_stage,$(PNR_SLICE_DIR),flow/slice/route.tcl,8_route,$(SLICE_ENV))
 
 # The final stage also writes the netlist, parasitics and constraints, and
 # streams the GDS with the kit's cell layouts
 SLICE_FINAL := $(addprefix $(PNR_SLICE_DIR)/,9_final.odb tdu_slice.gds tdu_slice.v tdu_slice.spef tdu_slice.sdc)
 
-$(SLICE_FINAL) &: flow/slice/finish.tcl flow/common/merge_gds.py $(PNR_SLICE_DIR)/8_route.odb
+$(SLICE_FINAL) &: flow/slice/finish.tcl flow/slice/clock.tcl flow/slice/hold_causes.tcl flow/common/merge_gds.py \
+                  $(PNR_SLICE_DIR)/8_route.odb
 	$(call pnr_stage,$(PNR_SLICE_DIR),flow/slice/finish.tcl,9_final,$(SLICE_ENV))
 
 # Hand-off views, one corner a session, from the constraints without drivers

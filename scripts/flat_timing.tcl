@@ -30,6 +30,9 @@ set block_lef  [setting FLAT_BLOCK_LEF]
 set scripts    [file dirname [file normalize [info script]]]
 set label      "flat timing $top $mode $corner"
 
+# Worst setup and hold must keep this much (ps) in every reading
+set bar        [setting FLAT_SLACK_BAR 3.0]
+
 set failures {}
 
 proc say {message} {
@@ -523,6 +526,12 @@ dict for {clock row} $signoff_reference {
 # ----------------------------------------------------------------------------
 # Whole design
 # ----------------------------------------------------------------------------
+# The router's timer takes inputs of one gate that carry the same signal as
+# switching together, and the sign-off's timer takes them one by one. Both
+# levels are read here the router's way, the earlier one for hold: on the
+# top of release 1.3 it put a crossbar path through an OA332 with A2 and A3
+# on one net at +1.0 ps of hold at FF, where the top's own sign-off read
+# +9.4 ps.
 set delay [dict create setup max hold min]
 
 # Worst and total slack of each check, beside the level's own sign-off, with
@@ -534,8 +543,8 @@ proc time_design {suffix remark} {
     set tns [total_negative_slack -$side]
     set beside [expr {[dict exists $::own $check] ? "[ps [dict get $::own $check]] ps" : "none"}]
     say [format "%-5s WNS %9s ps  TNS %11s ps  sign-off of %s %s%s" $check [ps $wns] [ps $tns] $::top $beside $remark]
-    if {$wns < 0} {
-      miss "$check slack [ps $wns] ps, TNS [ps $tns] ps$remark"
+    if {$wns < $::bar} {
+      miss "$check slack [ps $wns] ps, under the bar of [ps $::bar] ps, TNS [ps $tns] ps$remark"
     }
     set path $::report.$check$suffix.rpt
     report_checks -path_delay $side -group_path_count 20 -fields {slew cap fanout} > $path
@@ -733,27 +742,42 @@ if {$coupling} {
     time_design .coupling $remark
     time_copies $remark
 
-    # Endpoints that the bound takes below zero, with their slack before it
-    set negative [endpoint_slacks 0]
+    # Endpoints short of the bar with the bound or without it, each with both
+    # slacks. The file keeps its name, which the hold-end list is made from.
+    set with_bound [endpoint_slacks $window]
+    set short [dict create]
+    dict for {key slack} $with_bound {
+      if {$slack < $bar} {
+        dict set short $key $slack
+      }
+    }
+    dict for {key slack} $before_bound {
+      if {$slack < $bar && ![dict exists $short $key]} {
+        dict set short $key [expr {[dict exists $with_bound $key] ? [dict get $with_bound $key] : ""}]
+      }
+    }
     set listing [open $bound_dir/negative.tsv w]
     puts $listing "check\tendpoint\twithout_ps\twith_ps"
     set shown 0
-    set ranked [lsort -real -index 1 [lmap {key slack} $negative { list $key $slack }]]
-    foreach pair $ranked {
-      lassign $pair key slack
-      if {$slack >= 0} {
-        continue
-      }
-      set without [expr {[dict exists $before_bound $key] ? [ps [dict get $before_bound $key]] : "over $window"}]
-      set with [ps $slack]
+    set ranked {}
+    dict for {key slack} $short {
+      set without [expr {[dict exists $before_bound $key] ? [dict get $before_bound $key] : ""}]
+      set least [tcl::mathfunc::min {*}[lsearch -all -inline -not -exact [list $slack $without] ""]]
+      lappend ranked [list $key $least $without $slack]
+    }
+    foreach entry [lsort -real -index 1 $ranked] {
+      lassign $entry key - without with
+      set without [expr {$without eq "" ? "over $window" : [ps $without]}]
+      set with [expr {$with eq "" ? "over $window" : [ps $with]}]
       puts $listing "[join $key \t]\t$without\t$with"
       if {$shown < 20} {
-        say "negative with the coupling bound: $key, $without ps without, $with ps with"
+        say "short of the bar: $key, $without ps without the coupling bound, $with ps with"
         incr shown
       }
     }
     close $listing
-    say "[dict size $negative] endpoints negative with the coupling bound, listed in $bound_dir/negative.tsv"
+    say "[dict size $short] endpoints short of the [ps $bar] ps bar with or without the coupling bound,\
+      listed in $bound_dir/negative.tsv"
   }
 }
 

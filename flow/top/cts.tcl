@@ -57,6 +57,97 @@ foreach channel $channels {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates by channel
+# ----------------------------------------------------------------------------
+# A gate whose registers lie beside several channels gets a copy for each
+# further channel that holds a group of them, beside that group, with the
+# same inputs. Each lane output gate drives registers down the whole east
+# strip, and on the spared layout its branch took 181 to 189 ps below the
+# gate at SS after the tree, against 131 to 137 ps on the layout of release
+# 1.2. The tree builder balances
+# every register to the latest branch, so these few branches set the
+# insertion of the whole top. Copies keep the gated registers' function
+# and let each group hang on its own channel's tap. A gate that is the
+# source of a generated clock (the lite clock's) stays single, since its
+# copies would carry the master clock.
+
+# A cell at the mean place of the registers of some clock pins
+proc place_beside_registers {inst pins} {
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $inst setPlacementStatus PLACED
+}
+
+set gate_group_minimum 8
+set gate_copies 0
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]] || "[$inst getName]/GCLK" in $clock_sources} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set groups [dict create]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    dict lappend groups [nearest_channel $channels [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]] $iterm
+  }
+  if {[dict size $groups] < 2} {
+    continue
+  }
+
+  # The gate keeps its largest group and moves beside it, so that it goes
+  # to that group's tap. Left beside its enable logic in another channel,
+  # a lane output gate was fed over the full height of the die.
+  set counts [lsort -integer -decreasing -stride 2 -index 1 [dict map {row pins} $groups {llength $pins}]]
+  set kept [lindex $counts 0]
+  dict for {row pins} $groups {
+    if {$row == $kept} {
+      place_beside_registers $inst $pins
+      continue
+    }
+    if {[llength $pins] < $gate_group_minimum} {
+      continue
+    }
+    set copy [odb::dbInst_create $block $master "[$inst getName]_row$row"]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [clock_net "[$gated getName]_row$row"]
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_beside_registers $copy $pins
+    puts "clock gates: [$copy getName] takes [llength $pins] registers beside channel $row"
+    incr gate_copies
+  }
+}
+puts "clock gates: $gate_copies copies for registers beside other channels"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Sinks to the taps
 # ----------------------------------------------------------------------------
 # Each slice's clock pin lies on the floor of its channel. Registers and clock
@@ -73,6 +164,33 @@ foreach iterm [$port_net getITerms] {
   lset moved $row [expr {[lindex $moved $row] + 1}]
 }
 puts "clock trunk: [llength $trunk_cells] trunk buffers, taps take [join $moved {, }] sinks"
+
+# ----------------------------------------------------------------------------
+# Slice clock pins
+# ----------------------------------------------------------------------------
+# Each slice pin gets a buffer of its own right above it on its tap's net,
+# held through the tree, so the pin sees the edge one stage after the tap
+# with a sharp slew. Left to the builder, the pins sat two or three levels
+# below the tap, 54 to 90 ps at SS after it on the spared layout. The slew
+# counts as well: the slice's view puts its insertion at 193 ps at SS for
+# a sharp edge and at 215 ps for an 85 ps one.
+set slice_feeds {}
+foreach tap $taps {
+  set tap_net [[$tap findITerm Y] getNet]
+  foreach iterm [$tap_net getITerms] {
+    set slice [$iterm getInst]
+    if {![[$slice getMaster] isBlock]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set net [clock_net clknet_[$slice getName]]
+    lappend slice_feeds [clock_buffer $clock_root_buffer clkbuf_[$slice getName] $tap_net $net \
+      [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {[to_um [$box yMax]] + $row_height}]]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "clock slices: [llength $slice_feeds] pins fed by buffers of their own"
 
 # ----------------------------------------------------------------------------
 # Taps in step
@@ -130,17 +248,25 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-# The tree is built from the clock's source with the trunk held, so the
-# builder makes a tree under each tap, balances the branches behind the clock
-# gates with the free ones, and gives the registers the slices' insertion
-# delay from their timing views. With the tap nets named as -clk_nets the
-# gated branches were built as trees of their own after the rest and came
-# 200 ps late.
+# The tree is built from the clock's source with the trunk and the slice
+# feeds held, so the builder makes a tree under each tap, balances the
+# branches behind the clock gates with the free ones, and gives the
+# registers the slices' insertion delay from their timing views. With the
+# tap nets named as -clk_nets the gated branches were built as trees of
+# their own after the rest and came 200 ps late.
 set_dont_touch $trunk_cells
 set_dont_touch [lmap net $trunk_nets {$net getName}]
+set slice_feed_nets [lmap buffer $slice_feeds {[[$buffer findITerm Y] getNet] getName}]
+set_dont_touch $slice_feeds
+set_dont_touch $slice_feed_nets
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_slew_aim -max_skew $clock_skew_limit
 detailed_placement
+
+# The slice step below sizes these buffers and may put delay ahead of the
+# pins, then holds what it leaves
+unset_dont_touch $slice_feeds
+unset_dont_touch $slice_feed_nets
 
 # ----------------------------------------------------------------------------
 # Clock gates against their channel's tap

@@ -59,6 +59,16 @@ set top_setup_aim 20
 repair_timing -setup -setup_margin $top_setup_aim -sequence vt_swap -match_cell_footprint
 report_corner_timing 8_coupling_swapped
 
+# The request inputs into the lane registers read up to 4 ps worse in the
+# top's sign-off than here, and better under the bound than without it, so
+# the swaps above miss them. Once the tap trees were shallow they bound, at
+# +29.9 ps in sign-off. A second round on the wires without the bound keeps
+# 35 ps on them.
+set top_plain_setup_aim 35
+extract_parasitics -for_timing
+repair_timing -setup -setup_margin $top_plain_setup_aim -sequence vt_swap -match_cell_footprint
+report_corner_timing 8_plain_swapped
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------

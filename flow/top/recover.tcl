@@ -247,11 +247,13 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 extract_parasitics -for_timing
 
-# Ends that only the flat timing check sees short under the bound: paths
-# that start inside a slice, whose wires this stage does not bound, and the
-# AXI4-Lite outputs in mode shift, whose port budgets the flow's constraints
-# leave out. The list is written from that check by make top-hold-ends.
-# Each end gets its buffers ahead of its pin, or of its port buffer.
+# Ends that only the flat timing check sees short of its bar, with the
+# bound or without it: paths that start inside a slice, whose wires this
+# stage does not bound, the AXI4-Lite outputs in mode shift, whose port
+# budgets the flow's constraints leave out, and paths whose capture clock
+# that check reads later on the sign-off's parasitics. The list is written
+# from that check by make top-hold-ends. Each end gets its buffers ahead of
+# its pin, or of its port buffer.
 set flat_ends_file [file dirname [info script]]/hold_bound_ends.txt
 set flat_ends {}
 set channel [open $flat_ends_file]

@@ -51,6 +51,16 @@ global_route -start_incremental
 global_route -end_incremental
 set overflow [global_route_overflow $congestion_report]
 puts "overflow: $overflow tracks after repair"
+
+# The incremental route can settle far above a fresh one. With the tap
+# trees built shallower it left 3,066 tracks where the stage's first route
+# had left 1,616, and a full route of the repaired placement left 830. The
+# placement is then routed again in full before the limit is applied.
+if {$overflow > $top_route_overflow_limit} {
+  global_route -verbose -allow_congestion -congestion_report_file $congestion_report
+  set overflow [global_route_overflow $congestion_report]
+  puts "overflow: $overflow tracks after a full route of the repaired placement"
+}
 if {$overflow > $top_route_overflow_limit} {
   error "repair leaves $overflow tracks of overflow, listed in $congestion_report"
 }

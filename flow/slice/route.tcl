@@ -71,12 +71,13 @@ detailed_route -output_drc $stage_dir/8_route.drc.rpt -top_routing_layer $top_la
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 # The first round gives the setup slack past the target back as smaller and
-# slower cells. Hold is mended only at ends under the margin plus 1 ps,
-# because sign-off's extraction read hold at FF 0.3 ps below the flow's in
-# release 1.3. Padding the ends that met the margin had put 405 buffers into
-# release 1.3 here.
+# slower cells. Hold is mended only at ends under the margin plus 2.5 ps.
+# Sign-off refers the input delays to its own mean clock arrival, which on
+# the gated slice came 2.1 ps earlier than the flow's, so an input path
+# that the flow read at +7.2 ps read +5.9 ps there. Padding the ends that
+# met the margin had put 405 buffers into release 1.3 here.
 set_extraction_rules_file $extraction_rules
-repair_routed_timing -recover -setup_margin $routed_setup_margin -hold_margin [expr {$hold_margin + 1.0}] \
+repair_routed_timing -recover -setup_margin $routed_setup_margin -hold_margin [expr {$hold_margin + 2.5}] \
   -hold_args {-hold_missed_only} \
   -route_args [list -top_routing_layer $top_layer -output_drc $stage_dir/8_route.drc.rpt]
 

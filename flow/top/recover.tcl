@@ -201,6 +201,15 @@ proc coupled_hold_ends {} {
   foreach path [find_timing_paths -path_delay min -slack_max $::coupling_hold_margin \
                   -group_path_count 1000 -endpoint_path_count 1] {
     set pin [get_property [get_property $path endpoint] full_name]
+
+    # An output port ends at its port buffer, whose input takes the delay
+    if {[llength [get_pins -quiet $pin]] == 0} {
+      set drivers [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $pin]] -filter "direction == output"]
+      if {[llength $drivers] != 1} {
+        error "no single driver of port $pin for its hold buffer"
+      }
+      set pin [get_full_name [get_pins -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]]
+    }
     if {[get_property [get_pins $pin] slack_max] < $::setup_margin + 15.0} {
       continue
     }

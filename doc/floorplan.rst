@@ -133,10 +133,14 @@ register of the tag and miss unit, the bank write queues and the predictor,
 fixed through the incremental global placement. With them, the placed slice
 is at 50.5% and the routed slice at 52.9% (run spares-1).
 
-Clock gates keep three free sites on each side while they are legalized.
-Without that, the miss queue's 32 clock gates and their leaf buffers stood
-side by side west of the tag SRAM, and their double-spaced clock wires left
-the global route one track short on M4 once the spares were in.
+Clock gates keep three free sites on each side while they are legalized
+at placement. Without that, the miss queue's 32 clock gates and their leaf
+buffers stood side by side west of the tag SRAM, and their double-spaced
+clock wires left the global route one track short on M4 once the spares
+were in. Before the clock tree each gate is centred on the registers that
+it clocks and legalized again with one free site on each side. The gates
+in front of the SRAMs stay where placement put them, away from the macros'
+pin wires.
 
 3. Slice pins
 =============
@@ -382,6 +386,16 @@ flip-flops of a leaf one after another, so that a shift path mostly stays
 under one leaf net. A hop longer than 20 um gets a buffer beside the
 flip-flop that drives it. In run clock-top-1 this took the top's chains
 from 3,622 leaf crossings to 513 and their hold buffers from 2,880 to 358.
+
+The slice's chains are walked again after its tree as well, from
+flip-flop to flip-flop at the FF corner's clock arrivals. A hop costs its
+length plus 2 um for each ps by which its capture edge comes more than
+10 ps after its launch edge, and hops over 20 um get a buffer. Each chain
+keeps its flip-flops, its length and its ends. Visiting the leaves in
+turn, as the top does, doubled the slice's shift wire and left its global
+route five tracks short, so the slice trades some leaf crossings for
+wire. In run power-1 this took the slice's hold buffers on shift paths
+from 1,739 to 119.
 
 The top joins chain ``c`` of slice ``n`` to ``scan_in[4n+c]`` and, through
 one terminal flip-flop of its own, to ``scan_out[4n+c]``. The terminal

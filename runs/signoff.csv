@@ -2,34 +2,34 @@ name,figure,value
 tdu_slice,bench_decode_cycles_per_block,4
 tdu_slice,bench_hit_latency_cycles,7
 tdu_slice,bench_hit_quads_per_cycle,4
-tdu_slice,cell_area_um2,4391.16
+tdu_slice,cell_area_um2,4092.26
 tdu_slice,core_area_um2,11173.5
 tdu_slice,die_area_um2,11407.4
 tdu_slice,excepted_endpoints,0
 tdu_slice,exceptions,2
-tdu_slice,hold_slack_ns,0.005948
+tdu_slice,hold_slack_ns,0.006573
 tdu_slice,period_ns,0.938
-tdu_slice,power_mw,30.6381
-tdu_slice,setup_slack_ns,0.075289
-tdu_slice,synth_cells,20295
-tdu_slice,timed_endpoints,28094
-tdu_slice,wire_length_um,177648
+tdu_slice,power_mw,18.0743
+tdu_slice,setup_slack_ns,0.088174
+tdu_slice,synth_cells,18832
+tdu_slice,timed_endpoints,28288
+tdu_slice,wire_length_um,176517
 tdu_slice_b0,bench_decode_cycles_per_block,4
 tdu_slice_b0,bench_hit_latency_cycles,7
 tdu_slice_b0,bench_hit_quads_per_cycle,4
-tdu_slice_b0,cell_area_um2,4391.16
+tdu_slice_b0,cell_area_um2,4092.26
 tdu_slice_b0,core_area_um2,11173.5
 tdu_slice_b0,die_area_um2,11407.4
 tdu_slice_b0,eco_cells,0
 tdu_slice_b0,excepted_endpoints,0
 tdu_slice_b0,exceptions,2
-tdu_slice_b0,hold_slack_ns,0.005941
+tdu_slice_b0,hold_slack_ns,0.006322
 tdu_slice_b0,period_ns,0.938
-tdu_slice_b0,power_mw,30.6409
-tdu_slice_b0,setup_slack_ns,0.025764
-tdu_slice_b0,synth_cells,20273
-tdu_slice_b0,timed_endpoints,28094
-tdu_slice_b0,wire_length_um,179002
+tdu_slice_b0,power_mw,18.0765
+tdu_slice_b0,setup_slack_ns,0.043115
+tdu_slice_b0,synth_cells,18267
+tdu_slice_b0,timed_endpoints,28288
+tdu_slice_b0,wire_length_um,177928
 tdu_top,bench_decode_cycles_per_block,4
 tdu_top,bench_hit_latency_cycles,7
 tdu_top,bench_hit_quads_per_cycle,4

@@ -39,13 +39,13 @@ Target                  Reads                           Pass rule
 ``check-clock-slew``    final routed database of each   no clock tree pin over the clock-path slew
                         level, constraints of each      limit of the constraints, at SS and FF in
                         mode                            ``func`` and ``shift``
-``check-flat-timing``   netlists and parasitics of the  no negative setup slack at SS and no
-                        sign-off runs of both levels,   negative hold slack at SS and FF, in
-                        constraints of each mode        ``func`` and ``shift``, with every net
-                                                        annotated, FF hold into the slices
-                                                        within 5 ps of the top's sign-off, every
-                                                        port delay as in the top's sign-off, and
-                                                        no negative slack with the coupling bound
+``check-flat-timing``   netlists and parasitics of the  setup slack at SS and hold slack at SS
+                        sign-off runs of both levels,   and FF of at least +3 ps, in ``func`` and
+                        constraints of each mode        ``shift``, with every net annotated, FF
+                                                        hold into the slices within 5 ps of the
+                                                        top's sign-off, every port delay as in
+                                                        the top's sign-off, and the same +3 ps
+                                                        with the coupling bound
 ``check-ir-cells``      node voltages of the top's      worst static drop at the top's own cells,
                         sign-off drop run               slices left out, at most the top's 2.5%
                                                         share on VDD and on VSS
@@ -55,8 +55,11 @@ Target                  Reads                           Pass rule
                         the B0 slice and the top        region, every spare input on a tie or, once
                                                         used, on logic that the spare's output
                                                         drives onward, no tie driving anything
-                                                        but spare inputs, and every spare flop on
-                                                        a clock
+                                                        but spare inputs, every spare flop on a
+                                                        clock, and every other cell on a tie
+                                                        (the A0 logic that B0 ties off) with no
+                                                        input on logic and an output that drives
+                                                        nothing
 ======================  ==============================  ===========================================
 
 The latest stage is the highest-numbered layout database from scan
@@ -317,7 +320,7 @@ A session fails where:
 * a driver with a load has no parasitics or has them only in part, counted
   in the top level and in each copy,
 * a register clock pin receives no clock,
-* the setup or hold slack is negative,
+* the setup or hold slack is under the bar of +3 ps (``FLAT_SLACK_BAR``),
 * the top's sign-off report is missing or lacks the slack of the mode and
   corner,
 * the hold into the slices differs from the top's sign-off by more than
@@ -327,7 +330,15 @@ A session fails where:
   any port delay differs from the sign-off's in value, clock or reference
   register,
 * the coupling bound cannot be made, a net does not carry exactly the
-  capacitance that the bound added, or a slack is negative with the bound.
+  capacitance that the bound added, or a slack is under the bar with the
+  bound.
+
+The flat check's timer takes two inputs of one gate that a single net
+drives as switching together, and sign-off's timer takes them one at a
+time. On the OA332 of ``u_resp_xbar`` whose A2 and A3 are both driven by
+``g_input[3].held_entry[106]``, the arc to Y read 11.2 ps against 19.4 ps,
+so the flat check read +1.0 ps of hold where sign-off read +9.4 ps on the
+same path (run power-1). The check keeps the earlier reading.
 
 Every miss is printed, and the figures are printed as far as the session
 can time the design. A net that crosses into a slice is annotated by both
@@ -504,6 +515,9 @@ Flat timing         slice's sign-off facts without the          ``no reference r
 Flat timing         coupling bound writing twice the            ``net clknet_tap_1 took 23.797 fF of the
                     capacitance of its net list into the SPEF   11.8984 fF of its bound``, setup -15.1 ps
                     copies                                      with the bound
+Flat timing         run power-1's layouts with the bar raised   ``2321 endpoints short of the 10.0 ps
+                    to 10 ps (``FLAT_SLACK_BAR=10``)            bar``, ``FAIL flat timing tdu_top func
+                                                                FF: 2 misses``
 Spare report        DEF with one spare input on no net          ``FAIL spares: floating input
                     (``tests/cases/spares_floating.def``)       spare_alpha_nand2_1/B``
 Spare report        spare read while every input is tied        ``FAIL spares: spare_alpha_aoi22_1 drives
@@ -513,6 +527,15 @@ Spare report        spare with inputs on logic and its          ``FAIL spares: s
                     output read by nothing                      inputs on logic nets ... drives nothing``
 Spare report        DEF line that cannot be read                ``FAIL spares: ... line 14: cannot read
                                                                 COMPONENTS``
+Power report        activity file missing                       ``FAIL power report: cannot read
+                    (``tests/cases/power_*``)                   tests/cases/power_absent.tcl``
+Power report        instance table missing                      ``FAIL power report: cannot read
+                                                                tests/cases/power_absent.tsv``
+Power report        unit pattern that matches no cell           ``FAIL power report: unit ghost:
+                                                                pattern u_ghost.* matches no cell``
+Power report        sign-off total 5% over the rows             ``FAIL power report: rows sum to 3.591
+                                                                mW, 5.0% off the reference 3.780 mW,
+                                                                more than 1.0%``
 ==================  ==========================================  ==========================================
 
 The comparison of section 6.1 was first tried on a sign-off report of the
@@ -528,6 +551,8 @@ on extracted wires (worst 65.4 ps at SS).
 
 ``check-spare-report`` runs the spare report on the good and bad cases of
 ``tests/cases`` and passes only when each bad case fails with its own line.
+``check-power-report`` does the same for the power report, whose rows must
+add up to sign-off's power figure within 1%.
 It runs in continuous integration.
 
 The slice checks need only the placed slice and the synthesized netlists,

@@ -129,24 +129,24 @@ toggle during and after ``cfg_rst_n`` (section 4).
 
 The clock tree is built inside the block. Port budgets count from the mean
 arrival of that tree at the top's registers (section 5), which run
-signoff-top-8 measured as given below.
+signoff-top-9 measured as given below.
 
 =============  ==========  ==========  ==========
 Clock          SS (ps)     TT (ps)     FF (ps)
 =============  ==========  ==========  ==========
-``core_clk``   479.5       347.4       271.3
-``lite_clk``   485.8       339.6       257.1
-``scan_clk``   480.2       346.5       269.8
+``core_clk``   465.9       339.0       265.8
+``lite_clk``   468.8       333.3       256.3
+``scan_clk``   466.2       338.4       264.8
 =============  ==========  ==========  ==========
 
-The registers on port paths lie within 33.2 ps of the mean at SS and
-26.2 ps at FF (limit 46.9 ps); the earliest is a scan chain's terminal
-register. The slowest clock pin slew is 31.4 ps at TT (run signoff-top-8).
-The arrival rose by 38 ps at SS from release 1.2, where the tree reached
-the slices' clock pins about 30 ps later; why the tap trees came out
-deeper on the spared layout was not traced. The chip's tree must reach the
-``clk`` pin early by the mean arrival above, so that the block's port
-registers and the neighbours' registers see one edge.
+The registers on port paths lie within 19.4 ps of the mean (limit 46.9 ps,
+run signoff-top-9). A clock gate of the top whose registers lie beside
+several routing channels has a copy beside each further group of eight or
+more, so that each group hangs on its own channel's tap. The top balances
+its registers against the slices' insertion, which the slice's own clock
+gates raised by about 18 ps in release 1.4 (run power-1). The chip's tree
+must reach the ``clk`` pin early by the mean arrival above, so that the
+block's port registers and the neighbours' registers see one edge.
 
 4. Resets
 =========
@@ -180,9 +180,9 @@ handshake output of a domain is low from the moment that domain's reset is
 asserted, and no port accepts a transfer while the logic behind it is in
 reset.
 
-===============  ===================================  ===================================
+===============  ===================================  ====================================
 Ports            ``rst_n`` alone                      ``cfg_rst_n`` alone
-===============  ===================================  ===================================
+===============  ===================================  ====================================
 Request lanes    ``req_ready`` low from the           ``req_ready`` low from the 8th cycle
                  assertion. After the release it      after the assertion at the latest,
                  rises once every slice has cleared   because the core sees the reset
@@ -207,7 +207,7 @@ AXI4-Lite        Unaffected.                          Every handshake output low
                                                       pipeline releases. ``CTRL``,
                                                       ``STATUS`` and every descriptor's
                                                       enable are cleared.
-===============  ===================================  ===================================
+===============  ===================================  ====================================
 
 When both resets are asserted together, each must meet its own minimum
 length. Every handshake output is then low, and ``req_ready`` rises only
@@ -287,22 +287,52 @@ and +7.1 ps of hold slack at FF, in both modes.
 The block has one supply, VDD and VSS, at 0.7 V at TT. Power is measured at
 TT on the testbench's sustained workload (``test=workload``: 128 blocks
 fetched and decoded over all slices, then hits on all four lanes, 2,749 ns
-at 1.066 GHz), as the table below shows.
+at 1.066 GHz), and on its miss-heavy test (``test=fill_stream``, 14,895 ns),
+as the table below shows.
 
-=======================================  ==========  =====================
-Part                                     Power       Run
-=======================================  ==========  =====================
-One slice, stepping A0                   30.6 mW     signoff-a0-5
-One slice, stepping B0                   30.6 mW     signoff-b0-5
-Eight slices                             245.1 mW    signoff-top-8
-Top's own cells                          15.9 mW     signoff-top-8
-Whole block                              261.0 mW    signoff-top-8
-=======================================  ==========  =====================
+=======================================  ==========  ====================  ==================
+Part                                     Workload    Fill                  Run
+                                                     stream
+=======================================  ==========  ====================  ==================
+One slice, stepping A0                   18.1 mW     12.2 mW               signoff-a0-6
+One slice, stepping B0                   18.1 mW                           signoff-b0-6
+Eight slices                             144.6 mW    98.0 mW               signoff-top-9
+Top's own cells                          16.1 mW     6.6 mW signoff-top-9
+Whole block                              160.6 mW    104.6 mW              signoff-top-9
+=======================================  ==========  ====================  ==================
+
+The slice's power is given by unit and group in the table below (mW,
+workload). The SRAMs are counted twice over: by their Liberty view, which
+charges every clock edge that reaches the macro, and at the specification's
+2.0 mW for each 256x32 and 0.6 mW for each 64x21, which sign-off adds.
+
+===========  =====  =====  =====  =====  ========  ========  ======
+Unit         Clock  Regs   Logic  Hold   SRAM lib  SRAM add  Total
+===========  =====  =====  =====  =====  ========  ========  ======
+tag_miss     0.509  0.373  0.187  0      1.458     0.600     3.134
+fill_buf     0.081  0.021  0.005  0      0         0         0.108
+decoder      0.044  0.049  0.021  0      0         0         0.119
+bank_write   0.071  0.076  0.002  0      0         0         0.151
+banks        0.130  0.051  0.203  0      5.397     8.000     13.783
+slice        0.074  0.275  0.395  0.033  0         0         0.779
+total        0.908  0.845  0.812  0.034  6.855     8.600     18.074
+===========  =====  =====  =====  =====  ========  ========  ======
+
+The decoder row holds the unpacker, dequantizer, predictor, color transform
+and the decoder's own registers, and the total includes 0.014 mW of cell
+leakage and 0.006 mW of spares. Every SRAM and 6,556 of the slice's 6,811
+flip-flops take their clock through a clock gate (Balistes-TDU design
+specification, section 7.4), so the SRAMs see the clock only in the 41.7%
+(banks) and 45.5% (tag) of the cycles in which they are enabled. ``make
+report-power`` gives the same tables for both levels from the sign-off runs,
+and ``make report-power-test`` on the fill stream.
 
 The activity comes from a simulation without cell delays, so glitches are
-not counted. The SRAMs are counted at the specification's 2.0 mW for each
-256x32 and 0.6 mW for each 64x21, and have a typical view only, so the
-figures are estimates. A workload made mostly of misses was not measured.
+not counted. The SRAMs have a typical view only, and their Liberty power
+is an abstract model's, so every SRAM figure and the totals are estimates.
+Sign-off takes the slice's activity from ``u_slice_0``. On the fill stream
+that slice sees only the test's phase of misses to every slice, so the fill
+stream column gives eight times its figure.
 
 6.2 Static IR drop
 ------------------
@@ -314,15 +344,16 @@ measured drops are given in the table below.
 =========================================  ==============  ==============  ===============
 Measurement                                VDD             VSS             Run
 =========================================  ==============  ==============  ===============
-Slice, by its own sign-off (share 0.5%)    0.346%          0.345%          signoff-a0-5
-Top's own cells (share 2.5%)               1.32%           1.13%           signoff-top-8
-Sign-off's figure at the slice centres     2.33%           1.94%           signoff-top-8
+Slice, by its own sign-off (share 0.5%)    0.20%           0.20%           signoff-a0-6
+Top's own cells (share 2.5%)               0.95% 0.90%     signoff-top-9
+Sign-off's figure at the slice centres     1.38%           1.15%           signoff-top-9
 =========================================  ==============  ==============  ===============
 
 The top's sign-off draws each slice's whole current from one node in the
 slice's middle, so its own figure lies at those nodes, where no wire of the
 slice carries the current. That figure is within the top's share, and with
-the slice's 0.346% the sum is 2.68% on VDD. The project's check of the
+the slice's 0.20% the sum is 1.58% on VDD. Release 1.3 read 2.33% there,
+at 261.0 mW. The project's check of the
 top's cells (Balistes-TDU project checks, section 9) gives the drop at the
 top's own cells.
 
@@ -398,9 +429,9 @@ software cannot tell them apart from the registers.
 
 The B0 slice is a metal-only change of the routed A0 slice: it rewires
 spare cells that A0 carries (section 9), and adds, removes, moves and
-resizes no cell. Its setup slack at SS is +25.8 ps against +75.3 ps for A0,
-and the bit-pointer loop keeps +81.2 ps against +149.9 ps (runs
-signoff-b0-5, signoff-a0-5 and the hand-off's loop slack). Its power is
+resizes no cell. Its setup slack at SS is +43.1 ps against +88.2 ps for A0,
+and the bit-pointer loop keeps +81.8 ps against +180.1 ps (runs
+signoff-b0-6, signoff-a0-6 and the hand-off's loop slack). Its power is
 within 0.01 mW of A0's. The top is the same layout in both steppings: the
 B0 top is the A0 top's routed database with the B0 slice's layout and
 views, and its own sign-off (configuration ``tdu_top_b0``) finds no change
@@ -426,25 +457,26 @@ The spares are given by level and region in the table below. Names follow
 ==========  ==========  ==========  ====================================  ======  ======
 Level       Region      Vt          Placement                             Spares  Ties
 ==========  ==========  ==========  ====================================  ======  ======
-Slice       unpacker    SLVT        1.3 um grid round the pointer,           216      29
+Slice       unpacker    SLVT        1.3 um grid round the pointer,        216     29
                                     shifter pointer and subblock
                                     registers
-Slice       tag_miss    RVT         clusters of three beside the unit's       40      14
+Slice       tag_miss    RVT         clusters of three beside the unit's   40      14
                                     registers
-Slice       bank_write  RVT         as tag_miss                               40      14
-Slice       predict     RVT         as tag_miss                               40      14
-Top         req_dist    RVT         clusters of three                         45      15
-Top         resp_xbar   RVT         clusters of three in the row              45      15
+Slice       bank_write  RVT         as tag_miss                           40      14
+Slice       predict     RVT         as tag_miss                           40      14
+Top         req_dist    RVT         clusters of three                     45      15
+Top         resp_xbar   RVT         clusters of three in the row          45      15
                                     channels, 40 um clear of the east
                                     strip
-Top         fetch       RVT         clusters of three                         45      15
-Top         cfg_regs    RVT         clusters of three                         45      15
+Top         fetch       RVT         clusters of three                     45      15
+Top         cfg_regs    RVT         clusters of three                     45      15
 ==========  ==========  ==========  ====================================  ======  ======
 
 Each spread group holds inverters, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22,
 XOR2, XNOR2, AO22, BUFx2, BUFx4 and one or two flops. The unpacker group is
 sized from the B0 patch as mapped onto these types. Spares and ties are
-1.59% of the slice's placed cells and 0.66% of the top's. At the slice they
+1.87% of the slice's 21,738 placed cells and 0.65% of the top's 36,698
+(run power-1). At the slice they
 are placed after the first global placement and held fixed through the
 incremental one, and at the top after the incremental placement, before
 legalization.
@@ -471,9 +503,11 @@ stepping B0 does. The make target ``eco-b0`` runs them in order.
 4. The touched nets are routed again, with no resizing
    (``flow/eco/route.tcl``), and the slice's final stage writes the views.
 
-The cells of the old logic that nothing reads any more stay in place with
-their inputs connected. ``ECO_B0_KIND=cells`` runs the earlier change with
-new cells instead.
+The cells of the old logic that nothing reads any more stay in place, and
+their inputs are moved to the nearest spare tie with room for another load
+(16 at most), so they no longer switch or load the old nets. The stage
+fails when no tie has room or when such a cell is on a clock net.
+``ECO_B0_KIND=cells`` runs the earlier change with new cells instead.
 
 9.3 Checks
 ----------
@@ -487,92 +521,94 @@ gate-level runs, the scan shift of the B0 slice and B0 top, and the loop
 slack run as for A0. ``make report-spares-b0`` lists the spares used and
 free and fails on a floating input or a spare that is half connected.
 
-For B0, wires changed on M1 to M5 and vias on V1 to V4, on 300 nets. V5 and
-M6, which hold the supply straps, did not change.
+For B0 on the release 1.4 slice, wires changed on M1 to M5 and vias on V1
+to V4, on 300 nets. V5 and M6, which hold the supply straps, did not
+change. 28 cells of the A0 logic were tied off, with 122 inputs on 11
+spare ties.
 
 9.4 Spares left free after B0
 -----------------------------
 
-B0 uses 151 spares of the unpacker group (56 inverters, 47 NAND2, 16 AO22,
-16 NOR2, 8 OAI21, 6 AOI21, 1 AOI22, 1 XNOR2). The spares left free are
-given by region in the table below (``make report-spares-b0``).
+On the release 1.4 slice, B0 uses 142 spares: 141 of the unpacker group
+(55 inverters, 41 NAND2, 17 AO22, 17 NOR2, 6 AOI21, 3 OAI21, 2 OAI22) and
+one AO22 of the predictor's. The spares left free are given by region in
+the table below (``make report-spares-b0``).
 
 ==========  =====  ================================================================
 Region      Free   Types
 ==========  =====  ================================================================
-unpacker       65  inv 11, nand2 3, nor2 6, aoi21 3, oai21 10, aoi22 3, oai22 4,
-                   xor2 4, xnor2 3, mux2 4, buf 6, bufx4 6, flop 2
-tag_miss       40  all
-bank_write     40  all
-predict        40  all
-Top           180  all
+unpacker    75     inv 12, nand2 9, nor2 5, aoi21 3, oai21 15, aoi22 4, oai22 2,
+                   xor2 4, xnor2 4, mux2 3, buf 6, bufx4 6, flop 2
+tag_miss    40     all
+bank_write  40     all
+predict     39     all but one mux2
+Top         180    all
 ==========  =====  ================================================================
 
 10. Known weaknesses and unchecked items
 ========================================
 
-The items below are open or were not checked. The first stands in the
+The items below are open or were not checked. The first two stand in the
 project's pending list.
 
-========================================  ================================================  ==================
+========================================  ================================================  ==============================
 Item                                      Reason                                            Figure (run)
-========================================  ================================================  ==================
-Global route overflow                     At the east strip beside slice row 1, where       1,084 tracks in
+========================================  ================================================  ==============================
+Global route overflow                     At the east strip beside slice row 1, where       1,443 tracks in
                                           repeaters of the crossbar's input wires run       the route trial,
-                                          down the strip on M3 and M5 and the wires turn    1,608 in the
+                                          down the strip on M3 and M5 and the wires turn    1,721 in the
                                           into the strip on M6. Detailed routing closes     route stage
-                                          them with no violation.                           (spares-1)
+                                          them with no violation.                           (power-1)
+Slice utilization                         The outline fixed at RTL freeze is kept, and      50.2% against
+                                          clock gating and fewer hold buffers took about    52% (power-1)
+                                          6% of the slice's cell area out.
+Slice global route                        The route stage leaves up to four tracks of       1 track
+                                          overflow in single cells to the detailed          (power-1)
+                                          router. One track over in the miss queue's
+                                          select column was closed with no violation.
 Coupling of the top's M6 wires to the     Neither level's extraction sees the other level   bounded only
-slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (signoff-top-8)
+slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (signoff-top-9)
                                           timing bounds it from above, with a Miller
                                           factor of 1.
-Hold margin at the top                    Hold at FF is +7.1 ps on the top's own sign-off.  +7.1 ps, 0.0 ps
-                                          With the coupling bound, flat timing reads 0.0    (signoff-top-8,
-                                          ps at FF in mode func. 41 hold buffers were put   spares-1)
-                                          in for the bound: 19 where the recovery stage's
-                                          own bound finds hold short, 22 at the ends that
-                                          only the flat check sees (a list written from
-                                          it, ``flow/top/hold_bound_ends.txt``).
-Hold buffers beyond need                  126 of the top's 2,210 hold buffers lie on paths  126 surplus
-                                          that meet the 6 ps margin without them. The       (spares-1)
-                                          recovery stage keeps 2 ps in hand when it takes
-                                          buffers out, and the buffers for the coupling
-                                          bound count as surplus without it.
-Clock tree depth under the taps           The tap trees take about 285 to 310 ps at SS      33.2 ps port skew
-                                          below the taps (run spares-1), and five slices    (signoff-top-8)
-                                          wait behind delay buffers. The taps end up to
-                                          17 ps apart, which costs port register skew.
-Power                                     261.0 mW at TT, 2.2 mW over release 1.2: the      261.0 mW
-                                          slices' spares and wire 0.6 mW, the top's own     (signoff-top-8)
-                                          cells 1.6 mW with more SLVT cells from the
-                                          threshold swaps for 30 ps of setup. The rest of
-                                          the internal power was not traced to cells.
-Hold in flat timing                       +1.0 ps at FF on a crossbar path in the east      +1.0 ps, +0.1 ps
-                                          strip, where the top's own sign-off reads +7.1    (spares-1)
-                                          ps; +0.1 ps with the coupling bound. The
-                                          difference was not traced.
-Slice hold margin                         +5.9 ps at FF in both steppings, 0.1 ps under     +5.9 ps
-                                          the 6 ps kept for flat timing.                    (signoff-a0-5)
-Unread A0 gates in B0                     The 30 gates of the A0 cones that B0 no longer    30 cells
-                                          reads stay connected and switch.                  (spares-1)
+Hold margin at the top                    Hold at FF on the top's own sign-off is +5.7 ps   +5.7 ps
+                                          in mode shift and +6.1 ps in mode func, on        (signoff-top-9)
+                                          request inputs into the lane registers. The
+                                          flow reads them above its 6 ps margin. The
+                                          input delays refer to sign-off's own mean
+                                          clock arrival, which differs from the flow's.
+Clock arrival at the port registers       The top balances its registers against the        465.9 ps mean
+                                          slices' insertion, which the slice's clock        at SS
+                                          gates raised by about 18 ps. The gate copies      (signoff-top-9)
+                                          per channel took it from 479.5 to 437.8 ps on
+                                          release 1.3's slices.
+Power                                     Every SRAM figure rests on the macro's abstract   estimates
+                                          Liberty view, which charges each clock edge at
+                                          its pin, and on the specification's figures.
+Fill stream power                         Sign-off reads the slice's activity from          8 x one slice
+                                          ``u_slice_0``, which sees only the test's phase
+                                          of misses to every slice.
+Loop through the block register           The unpacker's block register now launches from   pointer to
+                                          a gated clock into the position select. The       pointer only
+                                          loop slack script times only the pointer to
+                                          pointer path; sign-off times every path.
 Spare flops outside scan                  A fix that uses a spare flop is not covered by    5 a slice, 8 at
                                           scan until the chains are stitched again.         the top
 SRAM timing and power                     The SRAMs have a typical view only and carry a    estimates
                                           10% derate.
 DRC                                       The deck ran on a sample of the die's windows.    224 of 1,120
-                                                                                            (signoff-top-8)
+                                                                                            (signoff-top-9)
 LVS                                       The kit has no LVS deck. Metal and vias are       traced only
-                                          traced to the cells' pins, and no device is       (signoff-top-8)
+                                          traced to the cells' pins, and no device is       (signoff-top-9)
                                           extracted.
 Equivalence in test mode                  Proved only with ``scan_en`` and ``test_mode``    not compared
-                                          at 0, with ``scan_out`` left out.                 (signoff-top-8)
+                                          at 0, with ``scan_out`` left out.                 (signoff-top-9)
 Capture with ``test_mode`` at 1 and       Only modes ``func`` and ``shift`` are signed      flow only
 ``scan_en`` at 0                          off. The layout flow times it, with both test
                                           ports free.
-Scan shift of the B0 top                  Shifted in ``make release`` with the B0 slice     36 of 36 chains
-                                          netlist in every slice instance of the A0 top's   pass (release-4)
+Scan shift of the B0 top                  Shifted in ``make release`` with the B0 slice     36 of 36 chains pass (power-1)
+                                          netlist in every slice instance of the A0 top's
                                           final database.
-Mutants not seen at the ports             Two control mutants survive (Balistes-TDU         30 of 30, control
-                                          top-level testbench, section 3.5).                18 of 20
-                                                                                            (signoff-top-8)
-========================================  ================================================  ==================
+Mutants not seen at the ports             Two control mutants survive at the top and three  30 of 30, control
+                                          in the slice (Balistes-TDU top-level testbench,   18 of 20 and 17
+                                          section 3.5).                                     of 20
+========================================  ================================================  ==============================

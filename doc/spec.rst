@@ -721,18 +721,19 @@ measured counts are given in the table below, without tap and filler cells.
 =========  ===============  ================  ===================
 Level      Synthesized      Placed, routed    Run
 =========  ===============  ================  ===================
-Slice      20,295           25,641            route-4
-Top        22,010           38,301            clock-top-1
-Total      184,370          243,429           eight slices and top
+Slice      18,832           21,738            power-1
+Top        22,010           36,698            power-1
+Total      172,666          210,602           eight slices and top
 =========  ===============  ================  ===================
 
-The slice grows by a quarter from synthesis to routing (scan, port and
-repair buffers, the clock tree and hold buffers). The top is two and a half times
-its estimate, because the crossbar's input buffers and lane outputs
-take 12,400 cells and its long wires over the slices take repeaters. It
-holds 2,123 hold buffers (1,348 from the clock tree stage and 775 from the
-route stage after recovery, run clock-top-1), 1,680 of them on input
-ports, whose minimum input delay is 0 ps.
+The slice grows by 15% from synthesis to routing (scan, port and repair
+buffers, the clock tree, hold buffers and spares). Before its clock gating
+(release 1.3) it had 20,295 cells synthesized and 25,562 placed.
+
+The top is two and a half times its estimate, because the crossbar's input
+buffers and lane outputs take 12,400 cells and its long wires over the
+slices take repeaters. It holds 2,411 hold buffers (run power-1), most of
+them on input ports, whose minimum input delay is 0 ps.
 
 8.2 Floorplan
 -------------
@@ -768,9 +769,10 @@ counted at 2.0 mW for each 256x32 and 0.6 mW for each 64x21.
 There are 36 chains, four in each slice and four in the top, each ending on a
 top port. Flip-flops are swapped for scan flip-flops after the floorplan and
 stitched by location after a first global placement. The top's chains are
-ordered again by clock leaf once its clock tree is built. Clock gates are ICG
-cells with their test enable on ``scan_en``. No chain ends on the first stage
-of a synchronizer.
+ordered again by clock leaf once its clock tree is built, and the slice's
+chains are walked again against the arrivals of its built tree. Clock gates
+are ICG cells with their test enable on ``scan_en``. No chain ends on the
+first stage of a synchronizer.
 
 9. Timing budget
 ================
@@ -803,11 +805,14 @@ alternative. The clock tree, macros, slice pins and the top stay frozen.
 11. RTL freeze
 ==============
 
-The RTL of both levels is frozen at commit 3b62e83, the change that drives
-every slice's fill port from one data register. Every file under ``rtl/``
-stands as it was at that commit. A later change of the RTL needs a reason
-from a sign-off report, a design review finding or a failing test, and is
-recorded in ``runs/`` with that reason. Stepping B0 is not such a change: it
+The RTL of both levels was frozen at commit 3b62e83, the change that drives
+every slice's fill port from one data register. A later change of the RTL
+needs a reason from a sign-off report, a design review finding or a failing
+test, and is recorded in ``runs/`` with that reason. One such change has
+been made: the slice's clock gating of section 7.4 (commit b458146), for
+the power breakdown of sign-off's power figure of release 1.3 (run record
+power-1). It keeps every port cycle-identical to the frozen trace of the
+testbench, and the top's RTL stands as it was at the freeze. Stepping B0 is not such a change: it
 is the patch in ``eco/``, applied to a copy.
 
 From the freeze on, CI measures coverage of the RTL over all runs of the

@@ -80,3 +80,12 @@ release-a0-4,2026-12-25,tdu_slice,release sign-off,75.3,0,5.9,0,0,11407,c215cb6,
 release-b0-4,2026-12-25,tdu_slice_b0,release sign-off,25.8,0,5.9,0,0,11407,c215cb6,clean checkout; make release; SIGNOFF PASS under the release bars; metal-only on 151 spares; eco_cells 0
 release-top-4,2026-12-25,tdu_top,release sign-off,32.9,0,7.1,,0,109106,c215cb6,clean checkout; make release; SIGNOFF PASS under the release bars; 36223 placed cells; 261.0 mW; port skew 33.2 ps
 release-top-b0-4,2026-12-25,tdu_top_b0,release sign-off,32.9,0,7.1,,0,109106,c215cb6,clean checkout; make release; SIGNOFF PASS under the release bars; frozen 0 changes
+power-1,2026-12-25,tdu_slice,route (gated netlist; gates padded three sites and centred with the SRAM gates),,,,4,,11407,,global route four tracks over in the miss queue's select column and at bank 2's corner; stage stopped
+power-1,2026-12-25,tdu_slice,route (SRAM gates left in place; gates padded one site),,,,1,,11407,,one track over in the miss queue's select column; left to the detailed router
+power-1,2026-12-25,tdu_slice,final,79.7,0,8.6,1,0,11407,5a7bc30,gated netlist 18832 cells; 153 clock gates; 490 hold buffers (scan 119 inputs 365 SRAM 6); 21738 placed cells; 50.2% routed
+power-1,2026-12-25,tdu_slice_b0,final,30.8,0,8.6,,0,11407,5a7bc30,metal-only on 142 spares; 28 unread A0 cells tied with 122 inputs on 11 ties; 0 cells added or moved
+signoff-a0-6,2026-12-25,tdu_slice,sign-off,88.2,0,6.6,0,0,11407,5a7bc30,SIGNOFF PASS with --record; 18.07 mW (30.64); loop +180.1 ps; fill_stream 12.25 mW (29.23)
+signoff-b0-6,2026-12-25,tdu_slice_b0,sign-off,43.1,0,6.3,0,0,11407,5a7bc30,SIGNOFF PASS with --record; 18.08 mW; eco_cells 0; loop +81.8 ps
+power-1,2026-12-25,tdu_top,final,35.0,0,8.1,1721,0,109106,ba336a0,gated slices; clock gate copies per channel and slice feeds; 2411 hold buffers (137 surplus); 811 clock buffers; route trial 1443
+signoff-top-9,2026-12-25,tdu_top,sign-off,42.5,0,5.7,,0,109106,259ddea,SIGNOFF PASS with --record; 160.6 mW (261.0); top's own cells 16.05 mW; port skew 19.4 ps; IR 1.38%; hold FF +6.1 func +5.7 shift
+signoff-top-b0-9,2026-12-25,tdu_top_b0,sign-off,42.5,0,5.7,,0,109106,259ddea,SIGNOFF PASS with --record; frozen against the A0 top

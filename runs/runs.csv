@@ -89,3 +89,7 @@ signoff-b0-6,2026-12-25,tdu_slice_b0,sign-off,43.1,0,6.3,0,0,11407,5a7bc30,SIGNO
 power-1,2026-12-25,tdu_top,final,35.0,0,8.1,1721,0,109106,ba336a0,gated slices; clock gate copies per channel and slice feeds; 2411 hold buffers (137 surplus); 811 clock buffers; route trial 1443
 signoff-top-9,2026-12-25,tdu_top,sign-off,42.5,0,5.7,,0,109106,259ddea,SIGNOFF PASS with --record; 160.6 mW (261.0); top's own cells 16.05 mW; port skew 19.4 ps; IR 1.38%; hold FF +6.1 func +5.7 shift
 signoff-top-b0-9,2026-12-25,tdu_top_b0,sign-off,42.5,0,5.7,,0,109106,259ddea,SIGNOFF PASS with --record; frozen against the A0 top
+release-a0-5,2026-12-25,tdu_slice,release sign-off,88.2,0,6.6,1,0,11407,b886e07,clean checkout; make release; SIGNOFF PASS under the release bars; 18.07 mW; check-utilization fails at 50.2%
+release-b0-5,2026-12-25,tdu_slice_b0,release sign-off,43.1,0,6.3,,0,11407,b886e07,clean checkout; make release; SIGNOFF PASS under the release bars; metal-only on 142 spares; eco_cells 0
+release-top-5,2026-12-25,tdu_top,release sign-off,42.5,0,5.7,1721,0,109106,b886e07,clean checkout; make release; SIGNOFF PASS under the release bars; 36698 placed cells; 160.6 mW; port skew 19.4 ps
+release-top-b0-5,2026-12-25,tdu_top_b0,release sign-off,42.5,0,5.7,,0,109106,b886e07,clean checkout; make release; SIGNOFF PASS under the release bars; frozen 0 changes

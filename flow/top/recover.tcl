@@ -323,6 +323,47 @@ if {[llength $flat_ends] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Input ends against sign-off's reference
+# ----------------------------------------------------------------------------
+# The input delays count from the mean clock arrival at the registers, which
+# each timer takes on its own parasitics. On the layout of run power-1 the
+# top's sign-off read the lane registers' capture clock 7 ps later than this
+# stage, on the tree's upper nets, and its mean 1.5 ps later, so the request
+# inputs into the lane registers read +5.7 ps at FF in mode shift there
+# against +10.7 ps here, and up to 6.9 ps apart on others (run power-2).
+# Paths between registers read within 0.5 ps of it. Each input end under
+# the margin plus a guard for that gap gets a buffer ahead of its pin,
+# beside the register, where setup has room.
+set input_hold_guard 8.0
+proc input_hold_ends {} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -from [all_inputs] \
+                  -slack_max [expr {$::hold_margin + $::input_hold_guard}] \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property [get_property $path endpoint] full_name]
+    if {[llength [get_pins -quiet $pin]] == 0} {
+      continue
+    }
+    if {[get_property [get_pins $pin] slack_max] < $::setup_margin + 15.0} {
+      continue
+    }
+    lappend ends $pin
+  }
+  return [lsort -unique $ends]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set ends [input_hold_ends]
+  if {[llength $ends] == 0} {
+    break
+  }
+  reroute_after {repair_coupled_hold $ends}
+  set after [recovery_figures]
+  puts [format "recover: input round %d, %d buffers at %s, setup SS %.1f ps, hold SS %.1f FF %.1f ps" \
+    $round [llength $ends] [join $ends {, }] [lindex $after 0] [lindex $after 1] [lindex $after 3]]
+}
+
+# ----------------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------------
 report_stage_timing 7_recover

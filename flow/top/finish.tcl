@@ -41,8 +41,18 @@ puts [exec python3 [file dirname [info script]]/../../scripts/coupling_bound.py 
   --block-def $slice_dir/9_final.def --block-lef [lindex $extra_lefs 0] --top-spef $coupling_dir/7_route.spef \
   --block-spef $slice_dir/tdu_slice.spef --out $coupling_dir]
 read_spef $coupling_dir/top.spef
-file delete $coupling_dir/7_route.spef $coupling_dir/top.spef $coupling_dir/block.spef
 report_corner_timing 8_coupling_before
+
+# The router's threshold swaps can also trade a BUFx4f for a BUFx5 of the
+# same width, whose pins differ, and the routed wires then miss them. Each
+# cell's own layout is noted here and given back after the last swap.
+set block [ord::get_db_block]
+set layout_of [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base flavor]} {
+    dict set layout_of [$inst getName] $base
+  }
+}
 
 # The reset flops are barred from repair, and only their threshold twins are
 # freed here. The port synchronizers stand in the north channel on a late
@@ -68,6 +78,99 @@ set top_plain_setup_aim 35
 extract_parasitics -for_timing
 repair_timing -setup -setup_margin $top_plain_setup_aim -sequence vt_swap -match_cell_footprint
 report_corner_timing 8_plain_swapped
+
+# ----------------------------------------------------------------------------
+# Threshold recovery
+# ----------------------------------------------------------------------------
+# Synthesis mixes the three flavors, and on release 1.4's top the 4,733
+# SLVT cells drew 1.29 mW of internal power and 89% of the leakage, most of
+# them on paths with slack to spare (run power-1). Under the bound, each
+# SLVT or LVT cell off the clock goes to RVT, else to LVT, where the worst
+# path through it keeps the floor below, widest slack first; the swaps
+# after it bring the aims back. A swap keeps the footprint, so no wire moves.
+# The floor is the top's 30 ps of setup plus what sign-off reads worse than
+# this stage on the wires into the slices: at a floor of 30 ps the fill
+# data into slice 7 came to +10.3 ps there, 25 ps under this stage's own
+# reading (run power-2).
+proc output_slack {inst} {
+  set worst inf
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      return -inf
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne ""} {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+set recovery_floor 70
+read_spef $coupling_dir/top.spef
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base flavor]} {
+    continue
+  }
+  if {[string match ICG* $base] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set slack [output_slack $inst]
+  if {$slack != inf && $slack >= $recovery_floor + 5.0} {
+    lappend candidates [list $slack [$inst getName] $base $flavor]
+  }
+}
+set recovered [dict create SL 0 L 0]
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  lassign $candidate slack name base flavor
+  set inst [$block findInst $name]
+  set was [[$inst getMaster] getName]
+  foreach slower [expr {$flavor eq "SL" ? {R L} : {R}}] {
+    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_$slower]
+    if {$twin eq ""} {
+      continue
+    }
+    replace_cell [get_cells $name] [lindex $twin 0]
+    if {[output_slack $inst] >= $recovery_floor} {
+      dict incr recovered $flavor
+      break
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$was] 0]
+  }
+}
+puts [format "recovery: %d candidates, %d SLVT and %d LVT cells to a slower flavor" \
+  [llength $candidates] [dict get $recovered SL] [dict get $recovered L]]
+report_corner_timing 8_coupling_recovered
+repair_timing -setup -setup_margin $top_setup_aim -sequence vt_swap -match_cell_footprint
+extract_parasitics -for_timing
+repair_timing -setup -setup_margin $top_plain_setup_aim -sequence vt_swap -match_cell_footprint
+file delete $coupling_dir/7_route.spef $coupling_dir/top.spef $coupling_dir/block.spef
+
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $layout_of $name] &&
+      [regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base flavor] &&
+      $base ne [dict get $layout_of $name]} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $layout_of $name]_ASAP7_75t_$flavor] 0]
+    incr restored
+  }
+}
+set flavors [dict create R 0 L 0 SL 0]
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavor]} {
+    dict incr flavors $flavor
+  }
+}
+puts "recovery: $restored cells given back their own layout, cells by flavor $flavors"
+report_corner_timing 8_recovered
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -296,10 +296,15 @@ Part                                     Workload    Fill                  Run
 =======================================  ==========  ====================  ==================
 One slice, stepping A0                   18.1 mW     12.2 mW               signoff-a0-6
 One slice, stepping B0                   18.1 mW                           signoff-b0-6
-Eight slices                             144.6 mW    98.0 mW               signoff-top-9
-Top's own cells                          16.1 mW     6.6 mW signoff-top-9
-Whole block                              160.6 mW    104.6 mW              signoff-top-9
+Eight slices                             144.6 mW    98.0 mW               signoff-top-10
+Top's own cells                          15.6 mW     6.4 mW                signoff-top-10
+Whole block                              160.2 mW    104.4 mW              signoff-top-10
 =======================================  ==========  ====================  ==================
+
+The top's final layout stage gives setup slack beyond 70 ps under the
+coupling bound back as slower threshold flavors, which took the top's own
+cells from 16.05 to 15.60 mW and their leakage from 0.114 to 0.044 mW (run
+power-2).
 
 The slice's power is given by unit and group in the table below (mW,
 workload). The SRAMs are counted twice over: by their Liberty view, which
@@ -570,12 +575,16 @@ Coupling of the top's M6 wires to the     Neither level's extraction sees the ot
 slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (signoff-top-9)
                                           timing bounds it from above, with a Miller
                                           factor of 1.
-Hold margin at the top                    Hold at FF on the top's own sign-off is +5.7 ps   +5.7 ps
-                                          in mode shift and +6.1 ps in mode func, on        (signoff-top-9)
-                                          request inputs into the lane registers. The
-                                          flow reads them above its 6 ps margin. The
-                                          input delays refer to sign-off's own mean
-                                          clock arrival, which differs from the flow's.
+Extraction of the top's wires over the     The layout flow reads the nets of the fill data   up to 25 ps on
+slices                                    into the slices and of the crossbar's outputs     one path
+                                          up to 8 ps a stage faster than sign-off. Its      (power-2)
+                                          threshold recovery keeps 70 ps under the
+                                          coupling bound for that. The cause was not
+                                          traced.
+Input hold reference                      Each timer takes the input delays' reference      guard 8 ps
+                                          from its own mean clock arrival. Sign-off read    (power-2)
+                                          request inputs up to 6.9 ps worse than the
+                                          flow, which buffers input ends with that guard.
 Clock arrival at the port registers       The top balances its registers against the        465.9 ps mean
                                           slices' insertion, which the slice's clock        at SS
                                           gates raised by about 18 ps. The gate copies      (signoff-top-9)

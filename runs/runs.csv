@@ -93,3 +93,10 @@ release-a0-5,2026-12-25,tdu_slice,release sign-off,88.2,0,6.6,1,0,11407,b886e07,
 release-b0-5,2026-12-25,tdu_slice_b0,release sign-off,43.1,0,6.3,,0,11407,b886e07,clean checkout; make release; SIGNOFF PASS under the release bars; metal-only on 142 spares; eco_cells 0
 release-top-5,2026-12-25,tdu_top,release sign-off,42.5,0,5.7,1721,0,109106,b886e07,clean checkout; make release; SIGNOFF PASS under the release bars; 36698 placed cells; 160.6 mW; port skew 19.4 ps
 release-top-b0-5,2026-12-25,tdu_top_b0,release sign-off,42.5,0,5.7,,0,109106,b886e07,clean checkout; make release; SIGNOFF PASS under the release bars; frozen 0 changes
+power-2,2026-12-25,tdu_top,route (fuller sink clusters: 30 sinks; 60 um),-99.6,,-11.0,2118,,109106,,clock buffers 783 to 668; stage stopped at its overflow limit of 2000; not routed
+power-2,2026-12-25,tdu_top,route (area recovery in the routed repair),10.2,0,8.1,1721,0,109106,,all three routed rounds undone (setup -68 ps while mending limits); final layout unchanged
+power-2,2026-12-25,tdu_top,final (threshold recovery floor 30 ps),35.0,0,8.3,1721,64,109106,,7207 cells slower; 15.57 mW; sign-off setup +10.3 ps hold +6.0 ps; BUFx4f swapped to BUFx5 left 64 violations and 55 wiring faults
+power-2,2026-12-25,tdu_top,final (threshold recovery floor 60 ps),35.1,0,8.3,1721,0,109106,,6621 cells slower; 15.59 mW; sign-off setup +32.4 ps hold +7.3 ps
+power-2,2026-12-25,tdu_top,final,35.0,0,8.3,1721,0,109106,ebebeed,6 input hold buffers; 3287 SLVT and 3131 LVT cells slower (floor 70 ps); 2417 hold buffers (144 surplus); 36704 placed cells
+signoff-top-10,2026-12-25,tdu_top,sign-off,44.0,0,7.3,,0,109106,ebebeed,SIGNOFF PASS with --record; 160.2 mW; top's own cells 15.60 mW (16.05); leakage 0.044 mW; hold FF +7.8 func +7.3 shift; port skew 19.4 ps; IR 1.38%
+signoff-top-b0-10,2026-12-25,tdu_top_b0,sign-off,44.0,0,7.3,,0,109106,ebebeed,SIGNOFF PASS with --record; frozen against the A0 top; 160.2 mW

@@ -447,7 +447,10 @@ endpoints at SS (run route-top-4). With the swaps but the reset flops
 left at RVT, ``m_axi_arvalid`` read -4.6 ps, on a path from the reset
 synchronizer of read port 1 across the slices on M6 (run signoff-top-5).
 Its synchronizer's second stage at LVT takes it to +20.2 ps (run
-signoff-top-6).
+signoff-top-6). Since run power-2 the stage also moves cells whose worst
+path keeps 70 ps under the bound to slower flavors. On that layout the
+check read +27.4 ps of setup at SS (+24.8 ps with the bound) and +7.2 ps
+of hold at FF (+6.7 ps with it), where sign-off read +44.0 and +7.3 ps.
 
 The target ``check-flat-timing-slice`` runs the script on the routed slice
 alone, as one level with no copies, and gives the slice's own sign-off

@@ -350,8 +350,8 @@ measured drops are given in the table below.
 Measurement                                VDD             VSS             Run
 =========================================  ==============  ==============  ===============
 Slice, by its own sign-off (share 0.5%)    0.20%           0.20%           signoff-a0-6
-Top's own cells (share 2.5%)               0.95% 0.90%     signoff-top-9
-Sign-off's figure at the slice centres     1.38%           1.15%           signoff-top-9
+Top's own cells (share 2.5%)               0.95%           0.87%           power-2
+Sign-off's figure at the slice centres     1.38%           1.15%           signoff-top-10
 =========================================  ==============  ==============  ===============
 
 The top's sign-off draws each slice's whole current from one node in the

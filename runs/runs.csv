@@ -100,3 +100,7 @@ power-2,2026-12-25,tdu_top,final (threshold recovery floor 60 ps),35.1,0,8.3,172
 power-2,2026-12-25,tdu_top,final,35.0,0,8.3,1721,0,109106,ebebeed,6 input hold buffers; 3287 SLVT and 3131 LVT cells slower (floor 70 ps); 2417 hold buffers (144 surplus); 36704 placed cells
 signoff-top-10,2026-12-25,tdu_top,sign-off,44.0,0,7.3,,0,109106,ebebeed,SIGNOFF PASS with --record; 160.2 mW; top's own cells 15.60 mW (16.05); leakage 0.044 mW; hold FF +7.8 func +7.3 shift; port skew 19.4 ps; IR 1.38%
 signoff-top-b0-10,2026-12-25,tdu_top_b0,sign-off,44.0,0,7.3,,0,109106,ebebeed,SIGNOFF PASS with --record; frozen against the A0 top; 160.2 mW
+release-a0-6,2026-12-25,tdu_slice,release sign-off,88.2,0,6.6,1,0,11407,4a54d3e,clean checkout; make release; SIGNOFF PASS under the release bars; 18.07 mW; check-utilization fails at 50.2%
+release-b0-6,2026-12-25,tdu_slice_b0,release sign-off,43.1,0,6.3,,0,11407,4a54d3e,clean checkout; make release; SIGNOFF PASS under the release bars; metal-only on 142 spares; eco_cells 0
+release-top-6,2026-12-25,tdu_top,release sign-off,44.0,0,7.3,1721,0,109106,4a54d3e,clean checkout; make release; SIGNOFF PASS under the release bars; 36704 placed cells; 160.2 mW; top's own cells 15.60 mW
+release-top-b0-6,2026-12-25,tdu_top_b0,release sign-off,44.0,0,7.3,,0,109106,4a54d3e,clean checkout; make release; SIGNOFF PASS under the release bars; frozen 0 changes

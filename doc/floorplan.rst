@@ -108,11 +108,26 @@ of 30 um, and both ends of every row piece carry one.
 2.4 Utilization
 ---------------
 
-The 52% target is met on the routed slice. At placement the utilization
-(cells, taps and SRAMs over the core) must lie between 45% and 51%, which
-leaves between 22% and 2.6% of further growth of the standard cells for the
-clock tree, the hold buffers and repair after routing. In run route-4 the
-placed slice is at 50.1% and the routed slice at 52.9%.
+The 52% target was met on the routed slice up to release 1.3 (52.9% in run
+route-4, placed at 50.1%). At placement the utilization (cells, taps and
+SRAMs over the core) must lie between 45% and 51%, which leaves between 22%
+and 2.6% of further growth of the standard cells for the clock tree, the
+hold buffers and repair after routing.
+
+Since release 1.4 the routed slice fills 50.2% of this outline: the clock
+gating took the load multiplexers of 6,556 flip-flops out of the netlist and
+the scan chains ordered against the clock tree took 1,872 hold buffers out
+(run record power-1). Three smaller outlines were laid out at both levels
+and missed (run record util-1). The floorplan rule applied to the routed
+area of release 1.4.1 gave 127.872 x 85.860 um, which routed at 51.96%. The
+next core on the grids met 52% but narrowed the top's strips to 9.504 um,
+and the top's route stage stopped over its overflow limit. Strips kept at
+9.936 um gave 126.144 x 85.860 um: the slice routed at 52.7%, but the top,
+4.6% smaller for the same cells, lost the response crossbar's setup margin
+(+19.2 ps in its sign-off, -13.3 ps in flat timing with the coupling bound).
+The channels (9.72 um) and strips (9.936 um) are the widest that their grids
+allow under 10 um, so the top cannot keep its room round smaller slices, and
+the outline stays as fixed at RTL freeze.
 
 At this outline the global route first left one to four tracks over the
 router's adjusted capacity, always beside bank 2, where the wires from the

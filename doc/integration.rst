@@ -566,7 +566,13 @@ Global route overflow                     At the east strip beside slice row 1, 
                                           them with no violation.                           (power-1)
 Slice utilization                         The outline fixed at RTL freeze is kept, and      50.2% against
                                           clock gating and fewer hold buffers took about    52% (power-1)
-                                          6% of the slice's cell area out.
+                                          6% of the slice's cell area out. Three smaller
+                                          outlines missed (run record util-1): with the
+                                          channels and strips at their 10 um limits, a
+                                          smaller slice leaves the top 4.6% less room for
+                                          the same cells, and the response crossbar lost
+                                          its setup margin (+19.2 ps in sign-off, -13.3
+                                          ps in flat timing with the coupling bound).
 Slice global route                        The route stage leaves up to four tracks of       1 track
                                           overflow in single cells to the detailed          (power-1)
                                           router. One track over in the miss queue's

@@ -23,7 +23,7 @@ groute-6,2026-12-24,tdu_top,global route,41.0,0,,1053,,113934,58739dc,rows and r
 droute-trial-1,2026-12-24,tdu_top,detailed route trial,,,,,0,113934,58739dc,ideal clock; 0 violations in six iterations after the side gap; 5360 rail shorts before
 groute-7,2026-12-24,tdu_top,global route,37.5,0,,2706,,113934,b8dc0c1,port buffers; channels 59-71%; east strip 100%; router overflow at the strip edge beside row 1
 signoff-a0-2,2026-12-24,tdu_slice,sign-off,45.5,0,8.9,0,0,11759,3f7a83d,SIGNOFF PASS on M2-M5; IR 0.275%; power 30.6 mW; loop +218.1 ps at SS on sign-off parasitics; figures recorded
-route-top-1,2026-12-24,tdu_top,route,14.6,0,38.8,1462,0,113934,e24fbad,first routed top; 0 violations; 3638 hold buffers; GDS merged with the slices; flow misses of 13-19 ps on fill, scan_in and reset paths
+route-top-1,2026-12-24,tdu_top,route,14.6,0,38.8,1462,0,113934,e24fbad,"first routed top; 0 violations; 3638 hold buffers; GDS merged with the slices; flow misses of 13-19 ps on fill, scan_in and reset paths"
 signoff-b0-2,2026-12-24,tdu_slice_b0,sign-off,24.9,0,9.3,0,0,11759,3f7a83d,SIGNOFF PASS on the M2-M5 A0; ECO 82 added 30 removed 0 moved; 185 nets rerouted; loop +131.0 ps at SS on sign-off parasitics; figures recorded
 signoff-top-1,2026-12-24,tdu_top,sign-off,51.2,0,2.7,,32654,113934,e24fbad,SIGNOFF FAIL: timing electrical LVS pass; V6 spacing in rail stacks; IR 3.12% at slice single nodes (cells 2.31%); gatesim seed 2 at time 0; stale pending rows
 route-top-2,2026-12-24,tdu_top,route,75.1,0,41.6,1112,0,113934,12a2176,V6 cut pitch 80 nm in the rail stacks; six north edge pins moved; 0 violations
@@ -51,7 +51,7 @@ signoff-top-6,2026-12-24,tdu_top,sign-off,5.7,0,7.1,,0,109106,1d7d940,SIGNOFF PA
 signoff-top-b0-2,2026-12-24,tdu_top_b0,sign-off,5.7,0,7.1,,0,109106,1d7d940,SIGNOFF PASS; frozen 0 changes against the A0 top
 release-a0-2,2026-12-25,tdu_slice,release sign-off,60.3,0,8.3,0,0,11407,2765e00,clean checkout; make release; SIGNOFF PASS under the release bars
 release-b0-2,2026-12-25,tdu_slice_b0,release sign-off,24.2,0,8.3,0,0,11407,2765e00,clean checkout; make release; SIGNOFF PASS under the release bars
-release-top-2,2026-12-25,tdu_top,release sign-off,5.7,0,7.1,,0,109106,2765e00,clean checkout; make release; SIGNOFF PASS under the release bars; every project check passes; flat timing with the coupling bound +2.2 ps setup, +1.3 ps hold
+release-top-2,2026-12-25,tdu_top,release sign-off,5.7,0,7.1,,0,109106,2765e00,"clean checkout; make release; SIGNOFF PASS under the release bars; every project check passes; flat timing with the coupling bound +2.2 ps setup, +1.3 ps hold"
 release-top-b0-2,2026-12-25,tdu_top_b0,release sign-off,5.7,0,7.1,,0,109106,2765e00,clean checkout; make release; SIGNOFF PASS under the release bars; frozen 0 changes
 clock-top-1,2026-12-25,tdu_top,route (scan order unbuffered),-58.5,,,3116,,109106,,scan chains ordered by clock leaf with every hop straight on QN; setup repair on the global routes resized 6734 cells and overflow rose from 1140 to 3116; stage stopped over its limit
 clock-top-1,2026-12-25,tdu_top,route (no reorder),-14.3,-22.2,8.1,1281,,109106,,shorter trunk and hold on the extracted clock without the scan order; routed rounds ended at -14.3 ps setup
@@ -61,7 +61,7 @@ signoff-top-7,2026-12-25,tdu_top,sign-off,36.3,0,7.1,,0,109106,309f2f6,SIGNOFF P
 signoff-top-b0-7,2026-12-25,tdu_top_b0,sign-off,36.3,0,7.1,,0,109106,309f2f6,SIGNOFF PASS with --record; frozen 0 changes against the A0 top
 release-a0-3,2026-12-25,tdu_slice,release sign-off,60.3,0,8.3,0,0,11407,de5a722,clean checkout; make release; SIGNOFF PASS under the release bars
 release-b0-3,2026-12-25,tdu_slice_b0,release sign-off,24.2,0,8.3,0,0,11407,de5a722,clean checkout; make release; SIGNOFF PASS under the release bars
-release-top-3,2026-12-25,tdu_top,release sign-off,36.3,0,7.1,,0,109106,de5a722,clean checkout; make release; SIGNOFF PASS under the release bars; every project check passes; flat timing with the coupling bound +9.3 ps setup, +6.3 ps hold; 2123 hold buffers; 258.9 mW
+release-top-3,2026-12-25,tdu_top,release sign-off,36.3,0,7.1,,0,109106,de5a722,"clean checkout; make release; SIGNOFF PASS under the release bars; every project check passes; flat timing with the coupling bound +9.3 ps setup, +6.3 ps hold; 2123 hold buffers; 258.9 mW"
 release-top-b0-3,2026-12-25,tdu_top_b0,release sign-off,36.3,0,7.1,,0,109106,de5a722,clean checkout; make release; SIGNOFF PASS under the release bars; frozen 0 changes
 spares-1,2026-12-25,tdu_slice,route (spread spares one by one),,,,1,,11407,,global route one track short on M4 in the miss queue; stage stopped
 spares-1,2026-12-25,tdu_slice,route (clusters of five),,,,6,,11407,,global route six tracks short on M4 west of the tag SRAM; stage stopped
@@ -104,3 +104,12 @@ release-a0-6,2026-12-25,tdu_slice,release sign-off,88.2,0,6.6,1,0,11407,4a54d3e,
 release-b0-6,2026-12-25,tdu_slice_b0,release sign-off,43.1,0,6.3,,0,11407,4a54d3e,clean checkout; make release; SIGNOFF PASS under the release bars; metal-only on 142 spares; eco_cells 0
 release-top-6,2026-12-25,tdu_top,release sign-off,44.0,0,7.3,1721,0,109106,4a54d3e,clean checkout; make release; SIGNOFF PASS under the release bars; 36704 placed cells; 160.2 mW; top's own cells 15.60 mW
 release-top-b0-6,2026-12-25,tdu_top_b0,release sign-off,44.0,0,7.3,,0,109106,4a54d3e,clean checkout; make release; SIGNOFF PASS under the release bars; frozen 0 changes
+util-1,2026-12-25,tdu_slice,final (attempt 1: outline 127.872x85.860 from the routed area of release 1.4.1),51.7,0,8.6,0,0,10979,,routed 5585.3 of 10749.4 um2 = 51.96%; short of 52% by 4.5 um2
+util-1,2026-12-25,tdu_slice,final (attempt 2: outline 126.144x85.320; strips 9.504),49.7,0,8.6,3,0,10763,,routed 53.2%; 616 hold buffers; 2 SRAM clock pins over the 60 ps aim
+util-1,2026-12-25,tdu_top,route (attempt 2: top 271.296x380.160),,,,3943,,103136,,route trial 3777 (east strip 100%); stage stopped at its overflow limit of 2000; not routed
+util-1,2026-12-25,tdu_slice,route (attempt 3: outline 126.144x85.860; strips 9.936),,,,6,,10831,,stopped: 6 tracks over the allowance of 4 at bank 2's south-west corner
+util-1,2026-12-25,tdu_slice,final (attempt 3; banks one router cell higher),84.3,0,8.6,2,0,10831,,routed 53.1%; tree 761 cells; insertion mean SS 273.7 ps (release 1.4.1: 220.5)
+util-1,2026-12-25,tdu_top,final (attempt 3 on the deeper slice tree; stage limit 3000),8.9,0,7.8,2361,0,104052,,route trial 2341; port registers' mean arrival SS 539.4 ps (461.1)
+util-1,2026-12-25,tdu_slice,sign-off in a copy (attempt 3; allowance 8 tracks),62.0,0,6.8,6,0,10831,,routed 52.7% (check-utilization PASS); 566 tree cells; 521 hold buffers; 18.23 mW; every item but record passed
+util-1,2026-12-25,tdu_slice_b0,final (attempt 3),1.5,0,8.6,,0,10831,,143 spares; 0 cells added removed moved or resized; not signed off
+util-1,2026-12-25,tdu_top,sign-off in a copy (attempt 3; slack electrical power ir clocks only),19.2,0,7.4,2820,0,104052,,route trial 2907 (east strip 99%; channel 1 78%); flow +15.4 ps; 160.24 mW; flat timing with the coupling bound -13.3 ps (bar +3)

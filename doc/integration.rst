@@ -583,10 +583,19 @@ slices' M5 wires                          (Balistes-TDU design review, case C5).
                                           factor of 1.
 Extraction of the top's wires over the     The layout flow reads the nets of the fill data   up to 25 ps on
 slices                                    into the slices and of the crossbar's outputs     one path
-                                          up to 8 ps a stage faster than sign-off. Its      (power-2)
-                                          threshold recovery keeps 70 ps under the
-                                          coupling bound for that. The cause was not
-                                          traced.
+                                          up to 8 ps a stage faster than sign-off. Sign-    (power-2,
+                                          off's parasitics keep a long straight wire as     trace-1)
+                                          one resistor with its coupling capacitance at
+                                          one end; the flow's cut it into pieces of about
+                                          49 ohm. The totals agree. The flow's threshold
+                                          recovery keeps 70 ps under the coupling bound
+                                          for the difference.
+Output ports against the clock            The constraints count the AXI4 outputs from a     +27.4 ps flat,
+                                          reference register at the mean arrival, whose     +85.8 ps in
+                                          early, derated arrival sets the setup check.      sign-off
+                                          Flat timing reads ``m_axi_arvalid`` from the      (trace-1)
+                                          port 1 reset synchronizer so; sign-off's port
+                                          budget counts from the mean itself.
 Input hold reference                      Each timer takes the input delays' reference      guard 8 ps
                                           from its own mean clock arrival. Sign-off read    (power-2)
                                           request inputs up to 6.9 ps worse than the

@@ -436,7 +436,9 @@ The B0 slice is a metal-only change of the routed A0 slice: it rewires
 spare cells that A0 carries (section 9), and adds, removes, moves and
 resizes no cell. Its setup slack at SS is +43.1 ps against +88.2 ps for A0,
 and the bit-pointer loop keeps +81.8 ps against +180.1 ps (runs
-signoff-b0-6, signoff-a0-6 and the hand-off's loop slack). Its power is
+signoff-b0-6, signoff-a0-6 and the hand-off's loop slack). The block
+register's paths into the pointer keep +145.9 ps in B0 and +207.1 ps in A0
+(run record loop-1). Its power is
 within 0.01 mW of A0's. The top is the same layout in both steppings: the
 B0 top is the A0 top's routed database with the B0 slice's layout and
 views, and its own sign-off (configuration ``tdu_top_b0``) finds no change
@@ -611,10 +613,6 @@ Power                                     Every SRAM figure rests on the macro's
 Fill stream power                         Sign-off reads the slice's activity from          8 x one slice
                                           ``u_slice_0``, which sees only the test's phase
                                           of misses to every slice.
-Loop through the block register           The unpacker's block register now launches from   pointer to
-                                          a gated clock into the position select. The       pointer only
-                                          loop slack script times only the pointer to
-                                          pointer path; sign-off times every path.
 Spare flops outside scan                  A fix that uses a spare flop is not covered by    5 a slice, 8 at
                                           scan until the chains are stitched again.         the top
 SRAM timing and power                     The SRAMs have a typical view only and carry a    estimates

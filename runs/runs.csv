@@ -114,3 +114,4 @@ util-1,2026-12-25,tdu_slice,sign-off in a copy (attempt 3; allowance 8 tracks),6
 util-1,2026-12-25,tdu_slice_b0,final (attempt 3),1.5,0,8.6,,0,10831,,143 spares; 0 cells added removed moved or resized; not signed off
 util-1,2026-12-25,tdu_top,sign-off in a copy (attempt 3; slack electrical power ir clocks only),19.2,0,7.4,2820,0,104052,,route trial 2907 (east strip 99%; channel 1 78%); flow +15.4 ps; 160.24 mW; flat timing with the coupling bound -13.3 ps (bar +3)
 trace-1,2026-12-25,tdu_top,timing read on the routed top and sign-off run signoff-top-10,27.4,0,,,,109106,306d9be,fill data into u_slice_6 +71.7 ps on the flow's parasitics and +46.0 ps on sign-off's; m_axi_arvalid from the port 1 reset synchronizer +27.4 ps against the reference register and +85.8 ps in sign-off's port budget
+loop-1,2026-12-26,tdu_slice,loop slack on signoff-a0-6 and signoff-b0-6,180.1,,,,,11407,cd4fe5a,block register into the pointer +207.1 ps (A0) and +145.9 ps (B0); loop +180.1 and +81.8 ps unchanged

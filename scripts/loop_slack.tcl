@@ -23,6 +23,10 @@ set sdc         [setting LOOP_SDC constraints/tdu_slice.func.sdc]
 set report      [setting LOOP_REPORT]
 set design      tdu_slice
 set pattern     u_decoder.u_unpacker.pointer*
+# The block register feeds the loop's position select. Since release 1.4 it
+# launches from a gated clock, so its paths into the pointer are reported
+# beside the loop's own.
+set block_pattern [setting LOOP_BLOCK_PATTERN u_decoder.u_unpacker.block*]
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -116,6 +120,33 @@ set end      [get_full_name [get_property $worst endpoint]]
 puts [format "loop slack: %+.1f ps" $slack_ps]
 puts "loop worst path: $start -> $end"
 
+# ----------------------------------------------------------------------------
+# Block register into the pointer
+# ----------------------------------------------------------------------------
+set blocks [get_cells -quiet -hierarchical $block_pattern]
+if {[llength $blocks] == 0} {
+  fail "no cell matches $block_pattern in $netlist"
+}
+foreach cell $blocks {
+  if {![dict exists $flops [get_full_name $cell]]} {
+    fail "[get_full_name $cell] matches $block_pattern but is no register"
+  }
+}
+set block_paths [find_timing_paths -from $blocks -to $endpoints -path_delay max -group_path_count 1 -sort_by_slack]
+if {[llength $block_paths] == 0} {
+  fail "no timed path from a block register to a pointer register"
+}
+set block_worst [lindex $block_paths 0]
+set block_slack [get_property $block_worst slack]
+if {![string is double -strict $block_slack] || abs($block_slack) > 1e6} {
+  fail "the worst block register path has no finite slack ($block_slack)"
+}
+set block_slack_ps [expr {$block_slack * [sta::unit_scale time] / 1e-12}]
+set block_start    [get_full_name [get_property $block_worst startpoint]]
+set block_end      [get_full_name [get_property $block_worst endpoint]]
+puts [format "block into pointer slack: %+.1f ps, %d block registers" $block_slack_ps [llength $blocks]]
+puts "block into pointer worst path: $block_start -> $block_end"
+
 report_checks -from $registers -to $endpoints -path_delay max -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1
 if {$report ne ""} {
@@ -124,7 +155,11 @@ if {$report ne ""} {
   puts $handle "design $design, corner $corner, netlist $netlist, parasitics $spef, constraints $sdc"
   puts $handle [format "loop slack: %+.1f ps" $slack_ps]
   puts $handle "loop worst path: $start -> $end"
+  puts $handle [format "block into pointer slack: %+.1f ps, %d block registers" $block_slack_ps [llength $blocks]]
+  puts $handle "block into pointer worst path: $block_start -> $block_end"
   close $handle
   report_checks -from $registers -to $endpoints -path_delay max -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -from $blocks -to $endpoints -path_delay max -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $report
 }

@@ -96,9 +96,10 @@ loop-slack:
 	  rm -f $$name.rpt $$name.rpt.new; \
 	  if LOOP_DIR=$$folder LOOP_CORNER=$(LOOP_CORNER) LOOP_REPORT=$$name.rpt.new \
 	       timeout $(LOOP_TIMEOUT) $(LOOP_TOOL) -threads 1 -exit scripts/loop_slack.tcl > $$name.log 2>&1 \
-	     && grep -q '^loop slack: ' $$name.rpt.new; then \
+	     && grep -q '^loop slack: ' $$name.rpt.new && grep -q '^block into pointer slack: ' $$name.rpt.new; then \
 	    mv $$name.rpt.new $$name.rpt; \
 	    echo "loop slack $$stepping: $$(sed -n 's/^loop slack: //p' $$name.rpt), $$(sed -n 's/^loop worst path: //p' $$name.rpt)"; \
+	    echo "loop slack $$stepping: block into pointer $$(sed -n 's/^block into pointer slack: //p' $$name.rpt), $$(sed -n 's/^block into pointer worst path: //p' $$name.rpt)"; \
 	  else \
 	    rm -f $$name.rpt.new; failed=1; \
 	    grep -E '^ERROR' $$name.log || tail -5 $$name.log; \

@@ -212,11 +212,12 @@ edge to the gates on the west and east edges. In mode ``shift`` the resets
 bypass the synchronizers and are timed as ordinary inputs against
 ``scan_clk``.
 
-In mode ``shift`` the port budgets give ``scan_en`` 10000 - 2500 - 30 =
-7470 ps to reach every scan enable pin. The flow times it from the 375 ps
-input delay of functional mode, and eight core cycles leave it
-8 x 938 - 375 - 30 = 7099 ps, which is no looser than shift mode. The hold
-multipliers return each hold check to the launch edge, so hold on the
-enable is still repaired. The scan data paths themselves, from
-``scan_in``, through the chains and to ``scan_out``, keep their single-cycle
-checks on ``core_clk``.
+Both levels' shift constraints hold ``scan_en`` at 1 by case analysis, so
+no path from ``scan_en`` is timed in sign-off. Only the layout flow's
+multicycle times it, from the 375 ps input delay of functional mode. Eight
+core cycles leave it 8 x 938 - 375 - 30 = 7099 ps, less than the
+10000 - 2500 - 30 = 7470 ps that a change at the shift port budget has
+before the next scan clock edge. The hold multipliers return each hold
+check to the launch edge, so hold on the enable is still repaired. The scan
+data paths themselves, from ``scan_in``, through the chains and to
+``scan_out``, keep their single-cycle checks on ``core_clk``.

@@ -125,7 +125,8 @@ in which ``cfg_clk_en`` was high, and every ``s_axil_*`` port is sampled
 and driven on those edges. The block does not drive ``lite_clk`` out, so
 the AXI4-Lite master must be clocked from the same ``clk`` and enable.
 ``cfg_clk_en`` may be held low to stop the AXI4-Lite clock, but it must
-toggle during and after ``cfg_rst_n`` (section 4).
+toggle during and after ``cfg_rst_n`` (section 4), and until a requested
+invalidation has ended (``CTRL.INVALIDATE`` reads 0).
 
 The clock tree is built inside the block. Port budgets count from the mean
 arrival of that tree at the top's registers (section 5), which run

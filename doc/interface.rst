@@ -58,6 +58,10 @@ Reset            Minimum length         Effect
                                         the pipelines, queues, fill buffers and
                                         the AXI4 read port. Descriptors are kept.
                                         Every slice then clears its 64 tag words.
+                                        An AXI4 error whose data beat arrives in
+                                        the 3 cycles before the assertion may be
+                                        missing from ``STATUS`` and
+                                        ``ERROR_INFO``.
 ``cfg_rst_n``    5 ``lite_clk`` cycles  Clears the AXI4-Lite slave, control,
                  (10 ``clk`` cycles     status and every descriptor's enable, and
                  with ``cfg_clk_en``    requests an invalidation of the cache.
@@ -89,6 +93,11 @@ requested or running
 ``cfg_clk_en`` high in that cycle
 =============================================================  ====
 
+After the release of ``rst_n``, ``m_axi_rready`` is first sampled high at
+edge 6. After the release of ``cfg_rst_n``, the AXI4-Lite slave first sees a
+valid at the 5th ``lite_clk`` edge, so an access presented from the release
+completes its address handshake at the 6th.
+
 After ``cfg_rst_n`` alone, the requested invalidation runs as in section 6.5.
 Requests are refused while it runs, and no descriptor enable takes effect
 until it has finished.
@@ -96,8 +105,8 @@ until it has finished.
 An AXI4 read that was accepted before ``rst_n`` was asserted may still return
 data during or after the reset. ``m_axi_rready`` is low during the reset, and
 the system must reset the interconnect together with the block, as AXI4
-requires. A response that arrives after the release with no read outstanding
-is dropped.
+requires. A response on an ID with no read outstanding is dropped and sets no
+status bit.
 
 In mode ``shift`` (``test_mode`` = 1) the synchronizer outputs are bypassed by
 the reset ports.
@@ -126,7 +135,8 @@ Port                   Dir  Width  Description
 =====================  ===  =====  =============================================
 
 The payload must be stable while ``req_valid`` is high and ``req_ready`` is
-low. ``req_ready`` does not depend on ``req_valid`` in the same cycle.
+low. ``req_valid`` may fall before the request is accepted. ``req_ready``
+does not depend on ``req_valid`` in the same cycle.
 
 3.2 Quad
 --------
@@ -296,8 +306,11 @@ changes nothing.
 
 The write channel raises ``s_axil_awready`` and ``s_axil_wready`` together
 for one lite cycle after both valids are seen, and ``s_axil_bvalid`` follows.
-``s_axil_arready`` rises one lite cycle after ``s_axil_arvalid``, and read
-data follows one lite cycle later. Address bits [1:0] are ignored and byte
+``s_axil_arready`` rises one lite cycle after ``s_axil_arvalid``, and
+``s_axil_rvalid`` rises two lite cycles after ``s_axil_arready``. The slave
+holds one write and one read at a time, so ``s_axil_awready`` and
+``s_axil_wready`` stay low while a B response waits, and ``s_axil_arready``
+stays low while read data waits. Address bits [1:0] are ignored and byte
 strobes are honoured. Writes to read-only registers answer OKAY and change
 nothing. Reads of the descriptor registers return the staging values. A
 write of 1 to ``ENABLE`` copies the staging registers only when ``ENABLE``
@@ -324,11 +337,13 @@ synchronizer of its own within 4 ``clk`` cycles, even while ``lite_clk`` is
 stopped. It lowers ``req_ready`` on every lane, waits until
 every accepted request has been answered, and then clears the 64 tag words of
 every slice. ``CTRL.INVALIDATE`` and ``STATUS.BUSY`` then read 0 and
-``req_ready`` rises. Misses keep being fetched meanwhile, under the enables in
-force when it was requested, so every accepted request is answered with its
-texels. A write that sets ``ENABLE`` while it is requested or running reads
-back at once but takes effect only when it ends. Clearing ``ENABLE`` takes
-effect at once.
+``req_ready`` rises. The invalidation ends on a ``lite_clk`` edge, so while
+``cfg_clk_en`` is held low the tags are cleared but ``req_ready`` stays low.
+Misses keep being fetched meanwhile under the enables in force, so every
+accepted request of an enabled descriptor is answered with its texels. A
+write that sets ``ENABLE`` while it is requested or running reads back at
+once but takes effect only when it ends. Clearing ``ENABLE`` takes effect at
+once, also while an invalidation runs.
 
 7. Scan and test ports (north)
 ==============================
@@ -371,7 +386,9 @@ A hit and a fill on one bank                The hit reads first. The fill's
                                             every cycle, a request for the
                                             filled block that is accepted 24
                                             cycles or more after its AXI4
-                                            data beat is answered within 10
+                                            data beat, with no earlier fill
+                                            of that slice waiting for the
+                                            decoder, is answered within 10
                                             cycles.
 A request and a fill on one tag index       The request sees either the old
                                             tag word or the new one, never a

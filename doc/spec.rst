@@ -42,7 +42,9 @@ AXI4-Lite clock                    533 MHz, core clock gated on every second
 Peak hit rate                      4 quads a cycle (one a slice, four slices)
 Hit latency                        7 cycles (limit 10)
 Fill rate                          1 block a cycle into the block, 1 block in
-                                   4 cycles into one slice
+                                   4 cycles into one slice, with every read
+                                   answered within 52 cycles of its AR
+                                   handshake
 Cache                              8 slices x 64 blocks, 8 KiB a slice of
                                    decoded texels
 SRAMs                              40 (a 64x21 tag SRAM and four 256x32 texel

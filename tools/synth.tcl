@@ -5,6 +5,9 @@
 set level [lindex $argv 0]
 set out   [lindex $argv 1]
 set sdc   [lindex $argv 2]
+if {$sdc eq "" && [file exists constraints/$level.synth.sdc]} {
+  set sdc constraints/$level.synth.sdc
+}
 if {$sdc eq ""} {
   set sdc constraints/$level.func.sdc
 }

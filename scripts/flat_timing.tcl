@@ -270,6 +270,25 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# The top's constraints enable preset and clear arcs for its port gates,
+# while the block's own constraints leave them untimed. Inside a copy the
+# clear arc of the reset register would time the release of the row reset
+# as a data path, which it is not, so the copies keep their own rule.
+if {$block ne "" && $::sta_preset_clear_arcs_enabled} {
+  set block_clears {}
+  foreach instance $instances {
+    foreach cell [get_cells -quiet $instance/*] {
+      if {[string match DFFASRHQN* [get_property $cell ref_name]]} {
+        lappend block_clears $cell
+      }
+    }
+  }
+  if {[llength $block_clears] > 0} {
+    set_disable_timing -from RESETN -to QN $block_clears
+  }
+  say "clear arcs left untimed in [llength $block_clears] reset registers of the copies"
+}
+
 foreach {path design instance} $spef_files {
   if {$instance eq ""} {
     read_spef $path

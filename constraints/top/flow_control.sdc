@@ -12,15 +12,32 @@ set_input_delay {*}$core_clk_edge -min 0   [get_ports cfg_clk_en]
 # With test_mode free, the resets also reach the reset pipelines and the
 # handshake gates through the synchronizer bypass, as they do in shift mode,
 # where they are timed as inputs with no minimum delay. They take a minimum
-# delay of 0 here, so that the flow repairs hold on those paths.
+# delay of 0 here, so that the flow repairs hold on those paths. They take
+# no maximum delay, because one on the reference register would add that
+# register's clock arrival to every bound below, which count from the pin
+# as in functional mode.
 set static_inputs [get_ports {rst_n cfg_rst_n test_mode}]
-set_input_delay {*}$core_clk_edge -max 0 $static_inputs
 set_input_delay {*}$core_clk_edge -min 0 $static_inputs
+
+# The resets also close the handshake outputs through the asynchronous clear
+# of each port group's synchronizer and release register, whose
+# clear-to-output arcs the timer leaves out unless they are enabled.
+set ::sta_preset_clear_arcs_enabled 1
+
+# The last pipeline stages, with the copies for the slice rows, are cleared
+# at once as well. Their clears reach the units' synchronous resets, which
+# sample them on a clock edge within the reset's minimum length, and the
+# slices' reset registers, which fan out in the same way. Those arcs close
+# no port, and the lite port gate also closes through its synchronizer's
+# clear, so they are left out of the bounds.
+set_disable_timing -from RESETN -to QN \
+  [get_cells {u_clk_rst.core_rst_n$_DFF_PN0_ u_clk_rst.row_rst_n*$_DFF_PN0_ u_clk_rst.lite_rst_n$_DFF_PN0_}]
 
 # The resets are asserted without regard to any clock, and test_mode stands
 # still between test sessions, so their long paths are bounded to one core
-# cycle. Where they close a handshake output the bound is the port's output
-# delay plus one core cycle, as in functional mode.
+# cycle. Where they close a handshake output, through the bypass or the
+# clear, the bound is the port's output delay plus one core cycle, as in
+# functional mode.
 set_max_delay -ignore_clock_latency 938 -from $static_inputs
 set_max_delay -ignore_clock_latency 1313 \
   -from [get_ports {rst_n test_mode}] \

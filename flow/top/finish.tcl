@@ -60,11 +60,26 @@ foreach inst [$block getInsts] {
 # the die. In run route-top-4 the port 1 synchronizer's RVT flop was the
 # last slow cell on the path to m_axi_arvalid, which missed the bound by
 # 4.6 ps in flat timing.
+unset_dont_use [get_lib_cells {DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_SL}]
+
+# On those paths flat timing on sign-off's parasitics reads about 40 ps less
+# than this stage, +21.7 ps against +64.2 ps to m_axi_arvalid and -0.1 ps
+# under the coupling bound (run reset-1), so the swaps below, which go by
+# this stage's reading, left the flops slow. The core port groups'
+# synchronizer outputs and release registers take the SLVT flop outright,
+# and are kept out of the threshold recovery.
+set port_flop [lindex [get_lib_cells */DFFASRHQNx1_ASAP7_75t_SL] 0]
+foreach pattern {u_clk_rst.g_port*.u_port_sync.second_n$_DFF_PN0_ u_clk_rst.g_port*.release_n$_DFF_PN0_} {
+  foreach cell [get_cells $pattern] {
+    replace_cell $cell $port_flop
+    set_dont_touch $cell
+  }
+}
+
 # The swaps aim at 20 ps under the bound, which the top's own sign-off reads
 # about 17 ps better, so that it keeps 30 ps of setup at SS. At the flow's
 # 5 ps the fetch generator's address adder was left at +12.6 ps in this
 # stage on the spared layout (run spares-1).
-unset_dont_use [get_lib_cells {DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_SL}]
 set top_setup_aim 20
 repair_timing -setup -setup_margin $top_setup_aim -sequence vt_swap -match_cell_footprint
 report_corner_timing 8_coupling_swapped
@@ -152,6 +167,9 @@ repair_timing -setup -setup_margin $top_setup_aim -sequence vt_swap -match_cell_
 extract_parasitics -for_timing
 repair_timing -setup -setup_margin $top_plain_setup_aim -sequence vt_swap -match_cell_footprint
 file delete $coupling_dir/7_route.spef $coupling_dir/top.spef $coupling_dir/block.spef
+foreach pattern {u_clk_rst.g_port*.u_port_sync.second_n$_DFF_PN0_ u_clk_rst.g_port*.release_n$_DFF_PN0_} {
+  unset_dont_touch [get_cells $pattern]
+}
 
 set restored 0
 foreach inst [$block getInsts] {

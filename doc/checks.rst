@@ -293,7 +293,12 @@ Liberty view alone.
 
 The constraints are the top's sign-off constraints of each mode. Clocks are
 propagated, and the port budgets count from the reference register that the
-top's sign-off chose (section 6.3). Each mode and corner runs in its own
+top's sign-off chose (section 6.3). The top's functional constraints enable
+the timer's preset and clear arcs for the reset-to-handshake bounds. The
+slice's own constraints leave them out, so the run disables the clear arcs
+of the slice's reset registers in every copy (one a copy) and prints how
+many. Timed through that arc, the release of the row reset reached the
+slices' logic as a data path and read -322.7 ps. Each mode and corner runs in its own
 session of the router. SS is judged on setup and hold, and FF on hold. The SRAMs are
 timed on their typical view with the derate of the constraints, so every
 figure through them is an estimate.
@@ -451,6 +456,12 @@ signoff-top-6). Since run power-2 the stage also moves cells whose worst
 path keeps 70 ps under the bound to slower flavors. On that layout the
 check read +27.4 ps of setup at SS (+24.8 ps with the bound) and +7.2 ps
 of hold at FF (+6.7 ps with it), where sign-off read +44.0 and +7.3 ps.
+On the new placement of run reset-1 the stage left the flop at RVT, and
+``m_axi_arvalid`` read +21.7 ps (-0.1 ps with the bound). With the core
+port groups' synchronizer outputs and release registers at SLVT the check
+read +46.3 ps of setup at SS (+42.3 ps with the bound) and +7.9 ps of hold
+at FF (+4.7 ps with it, in mode shift), where sign-off read +46.5 and
++8.6 ps (run signoff-top-11).
 
 The target ``check-flat-timing-slice`` runs the script on the routed slice
 alone, as one level with no copies, and gives the slice's own sign-off

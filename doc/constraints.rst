@@ -60,10 +60,18 @@ only at the pace of the scan clock, so its own setup check spans eight core
 cycles (section 5) and does not hold up the repair of functional paths. With
 ``test_mode`` free the resets also reach the reset pipelines and the
 handshake gates through the synchronizer bypass, as in shift mode. The flow
-therefore gives ``rst_n``, ``cfg_rst_n`` and ``test_mode`` input delays of 0
-against ``core_clk``, so that hold is repaired on those paths, and bounds
-their setup as in section 5. The sign-off modes hold the test ports by case
-analysis.
+therefore gives ``rst_n``, ``cfg_rst_n`` and ``test_mode`` minimum input
+delays of 0 against ``core_clk``, so that hold is repaired on those paths,
+and bounds their setup as in section 5. They take no maximum input delay,
+because one on the reference register would add its clock arrival (about
+500 ps) to every bound, which counts from the pin as in functional mode. The
+sign-off modes hold the test ports by case analysis.
+
+The top's synthesis reads ``tdu_top.synth.sdc``, the functional constraints
+without the clear arcs of the reset registers (section 5). The handshake
+bounds that need those arcs are closed in layout, and the two pipeline
+registers whose arcs the functional constraints disable take their names
+only once they are mapped.
 
 The slice's timing views are written from ``tdu_slice.views.sdc``, which
 holds the functional constraints without the input drivers, one corner in
@@ -172,10 +180,18 @@ Exception                              Modes        Reason
                                                     synchronizers is bounded to one core cycle
 ``set_false_path -hold`` from          func         As above
 ``rst_n`` and ``cfg_rst_n``
-``set_max_delay`` of the output        func, flow   The synchronizers' asynchronous clear closes the
-delay plus 938 from ``rst_n`` and                   handshake outputs at no particular clock edge.
-``cfg_rst_n`` to the handshake                      The bound is derived below
-outputs of their domain
+``set_max_delay`` of the output        func, flow   The asynchronous clear of each port group's
+delay plus 938 from ``rst_n`` and                   synchronizer and release register closes the
+``cfg_rst_n`` to the handshake                      handshake outputs at no particular clock edge.
+outputs of their domain                             The bound is derived below
+Preset and clear arcs enabled          func, flow   The timer leaves them out by default, and with
+(``sta_preset_clear_arcs_enabled``                  ``test_mode`` at 0 the clear is the only path
+set to 1)                                           that closes a port
+``set_disable_timing`` of the clear    func, flow   These clears reach the units' synchronous
+arcs of ``core_rst_n`` and                          resets, which sample them on a clock edge within
+``lite_rst_n``                                      the reset's minimum length, and close no port
+                                                    that the synchronizer's clear does not close
+                                                    first
 ``set_max_delay 938`` and the          flow         ``test_mode`` stands still between test sessions
 handshake bounds as above, also                     and reaches the same gates as the resets through
 from ``test_mode``                                  the synchronizer bypass
@@ -187,7 +203,10 @@ on ``core_clk``, setup 4 and hold                   derived below
 
 The handshake bounds are listed below. Each is the port's output delay plus
 one core cycle, so every gate must close its port within 938 ps of the
-reset's arrival.
+reset's arrival. Sign-off's functional mode times all three on the clear
+path, from the reset pin through the clear-to-output arc of each port
+group's synchronizer and release register (the AXI4-Lite group through its
+synchronizer only) to the port gate.
 
 =======================================  =============  ==========  =======
 Outputs                                  From           Output      Bound

@@ -130,18 +130,18 @@ invalidation has ended (``CTRL.INVALIDATE`` reads 0).
 
 The clock tree is built inside the block. Port budgets count from the mean
 arrival of that tree at the top's registers (section 5), which run
-signoff-top-9 measured as given below.
+signoff-top-11 measured as given below.
 
 =============  ==========  ==========  ==========
 Clock          SS (ps)     TT (ps)     FF (ps)
 =============  ==========  ==========  ==========
-``core_clk``   465.9       339.0       265.8
-``lite_clk``   468.8       333.3       256.3
-``scan_clk``   466.2       338.4       264.8
+``core_clk``   455.4       328.6       256.3
+``lite_clk``   457.0       319.5       242.2
+``scan_clk``   455.6       327.6       254.7
 =============  ==========  ==========  ==========
 
-The registers on port paths lie within 19.4 ps of the mean (limit 46.9 ps,
-run signoff-top-9). A clock gate of the top whose registers lie beside
+The registers on port paths lie within 21.0 ps of the mean (limit 46.9 ps,
+run signoff-top-11). A clock gate of the top whose registers lie beside
 several routing channels has a copy beside each further group of eight or
 more, so that each group hangs on its own channel's tap. The top balances
 its registers against the slices' insertion, which the slice's own clock
@@ -224,15 +224,20 @@ handshakes stay low, the core still sees the configuration reset, and every
 4.3 Closing the handshakes
 --------------------------
 
-The synchronizers' asynchronous clear closes the handshake outputs at no
-particular clock edge. Each path from a reset pin to its domain's handshake
-outputs is bounded to the port's output delay plus one core cycle (1,313 ps
-for the lanes, 1,408 ps for AXI4 and 1,878 ps for AXI4-Lite, derived in the
-Balistes-TDU timing constraints, section 5). The receiver therefore sees the
-port low at the third edge of the port's clock after the assertion at the
-latest. The AXI4 bound is held by the layout flow's constraints only,
-because in sign-off's functional mode the clear has no timing arc to
-``m_axi_arvalid`` and ``m_axi_rready``.
+The asynchronous clear of each port group's synchronizer and release
+register closes the handshake outputs at no particular clock edge. Each
+path from a reset pin to its domain's handshake outputs is bounded to the
+port's output delay plus one core cycle (1,313 ps for the lanes, 1,408 ps
+for AXI4 and 1,878 ps for AXI4-Lite, derived in the Balistes-TDU timing
+constraints, section 5). The receiver therefore sees the port low at the
+third edge of the port's clock after the assertion at the latest. All three
+bounds are signed off in functional mode at SS on the final parasitics.
+The functional constraints, and the SDC handed off with them, enable the
+timer's preset and clear arcs (``sta_preset_clear_arcs_enabled``), without
+which no path runs through the clear, and disable the clear arcs of the
+last pipeline stages ``core_rst_n`` and ``lite_rst_n``. A timer that reads
+the hand-off SDC without that setting times none of these paths. The layout
+flow times the same bounds, through the clear and the test-mode bypass.
 
 5. Port budgets
 ===============
@@ -295,17 +300,18 @@ as the table below shows.
 Part                                     Workload    Fill                  Run
                                                      stream
 =======================================  ==========  ====================  ==================
-One slice, stepping A0                   18.1 mW     12.2 mW               signoff-a0-6
-One slice, stepping B0                   18.1 mW                           signoff-b0-6
-Eight slices                             144.6 mW    98.0 mW               signoff-top-10
-Top's own cells                          15.6 mW     6.4 mW                signoff-top-10
-Whole block                              160.2 mW    104.4 mW              signoff-top-10
+One slice, stepping A0                   18.1 mW     12.2 mW               signoff-a0-7
+One slice, stepping B0                   18.1 mW                           signoff-b0-7
+Eight slices                             144.6 mW    98.0 mW               signoff-top-11
+Top's own cells                          15.2 mW     6.2 mW                signoff-top-11
+Whole block                              159.8 mW    104.2 mW              signoff-top-11
 =======================================  ==========  ====================  ==================
 
 The top's final layout stage gives setup slack beyond 70 ps under the
 coupling bound back as slower threshold flavors, which took the top's own
 cells from 16.05 to 15.60 mW and their leakage from 0.114 to 0.044 mW (run
-power-2).
+power-2). The layout of run reset-1 draws 15.25 mW there, with 0.048 mW of
+leakage.
 
 The slice's power is given by unit and group in the table below (mW,
 workload). The SRAMs are counted twice over: by their Liberty view, which
@@ -350,9 +356,9 @@ measured drops are given in the table below.
 =========================================  ==============  ==============  ===============
 Measurement                                VDD             VSS             Run
 =========================================  ==============  ==============  ===============
-Slice, by its own sign-off (share 0.5%)    0.20%           0.20%           signoff-a0-6
-Top's own cells (share 2.5%)               0.95%           0.87%           power-2
-Sign-off's figure at the slice centres     1.38%           1.15%           signoff-top-10
+Slice, by its own sign-off (share 0.5%)    0.20%           0.20%           signoff-a0-7
+Top's own cells (share 2.5%)               1.04%           0.98%           reset-1
+Sign-off's figure at the slice centres     1.38%           1.15%           signoff-top-11
 =========================================  ==============  ==============  ===============
 
 The top's sign-off draws each slice's whole current from one node in the
@@ -562,11 +568,11 @@ project's pending list.
 ========================================  ================================================  ==============================
 Item                                      Reason                                            Figure (run)
 ========================================  ================================================  ==============================
-Global route overflow                     At the east strip beside slice row 1, where       1,443 tracks in
+Global route overflow                     At the east strip beside slice row 1, where       1,306 tracks in
                                           repeaters of the crossbar's input wires run       the route trial,
-                                          down the strip on M3 and M5 and the wires turn    1,721 in the
+                                          down the strip on M3 and M5 and the wires turn    1,712 in the
                                           into the strip on M6. Detailed routing closes     route stage
-                                          them with no violation.                           (power-1)
+                                          them with no violation.                           (reset-1)
 Slice utilization                         The outline fixed at RTL freeze is kept, and      50.2% against
                                           clock gating and fewer hold buffers took about    52% (power-1)
                                           6% of the slice's cell area out. Three smaller
@@ -581,7 +587,7 @@ Slice global route                        The route stage leaves up to four trac
                                           router. One track over in the miss queue's
                                           select column was closed with no violation.
 Coupling of the top's M6 wires to the     Neither level's extraction sees the other level   bounded only
-slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (signoff-top-9)
+slices' M5 wires                          (Balistes-TDU design review, case C5). Flat       (signoff-top-11)
                                           timing bounds it from above, with a Miller
                                           factor of 1.
 Extraction of the top's wires over the     The layout flow reads the nets of the fill data   up to 25 ps on
@@ -593,19 +599,26 @@ slices                                    into the slices and of the crossbar's 
                                           49 ohm. The totals agree. The flow's threshold
                                           recovery keeps 70 ps under the coupling bound
                                           for the difference.
-Output ports against the clock            The constraints count the AXI4 outputs from a     +27.4 ps flat,
-                                          reference register at the mean arrival, whose     +85.8 ps in
-                                          early, derated arrival sets the setup check.      sign-off
-                                          Flat timing reads ``m_axi_arvalid`` from the      (trace-1)
-                                          port 1 reset synchronizer so; sign-off's port
-                                          budget counts from the mean itself.
+Output ports against the clock            The constraints count the AXI4 outputs from a     +21.7 ps flat,
+                                          reference register at the mean arrival, whose     -0.1 ps with
+                                          early, derated arrival sets the setup check.      the bound,
+                                          Flat timing reads ``m_axi_arvalid`` from the      flop at RVT
+                                          port 1 reset synchronizer so; sign-off's port     (reset-1); the
+                                          budget counts from the mean itself. The final     flop is SLVT
+                                          stage puts that synchronizer on the SLVT flop,    since
+                                          because its own reading is 40 ps better.
+Clear of the last reset pipeline stages   The clear arcs of ``core_rst_n``, ``row_rst_n``   up to 1,040.1 ps
+                                          and ``lite_rst_n`` are left out of timing,        core, 1,216.4 ps
+                                          because they close no port. Their arrival at      lite (reset-1)
+                                          the units' synchronous resets and at the
+                                          slices' reset registers is read but not bound.
 Input hold reference                      Each timer takes the input delays' reference      guard 8 ps
                                           from its own mean clock arrival. Sign-off read    (power-2)
                                           request inputs up to 6.9 ps worse than the
                                           flow, which buffers input ends with that guard.
-Clock arrival at the port registers       The top balances its registers against the        465.9 ps mean
+Clock arrival at the port registers       The top balances its registers against the        453.4 ps mean
                                           slices' insertion, which the slice's clock        at SS
-                                          gates raised by about 18 ps. The gate copies      (signoff-top-9)
+                                          gates raised by about 18 ps. The gate copies      (signoff-top-11)
                                           per channel took it from 479.5 to 437.8 ps on
                                           release 1.3's slices.
 Power                                     Every SRAM figure rests on the macro's abstract   estimates
@@ -619,12 +632,12 @@ Spare flops outside scan                  A fix that uses a spare flop is not co
 SRAM timing and power                     The SRAMs have a typical view only and carry a    estimates
                                           10% derate.
 DRC                                       The deck ran on a sample of the die's windows.    224 of 1,120
-                                                                                            (signoff-top-9)
+                                                                                            (signoff-top-11)
 LVS                                       The kit has no LVS deck. Metal and vias are       traced only
-                                          traced to the cells' pins, and no device is       (signoff-top-9)
+                                          traced to the cells' pins, and no device is       (signoff-top-11)
                                           extracted.
 Equivalence in test mode                  Proved only with ``scan_en`` and ``test_mode``    not compared
-                                          at 0, with ``scan_out`` left out.                 (signoff-top-9)
+                                          at 0, with ``scan_out`` left out.                 (signoff-top-11)
 Capture with ``test_mode`` at 1 and       Only modes ``func`` and ``shift`` are signed      flow only
 ``scan_en`` at 0                          off. The layout flow times it, with both test
                                           ports free.

@@ -724,8 +724,8 @@ measured counts are given in the table below, without tap and filler cells.
 Level      Synthesized      Placed, routed    Run
 =========  ===============  ================  ===================
 Slice      18,832           21,738            power-1
-Top        22,010           36,704            power-2
-Total      172,666          210,608           eight slices and top
+Top        22,010           35,895            reset-1
+Total      172,666          209,799           eight slices and top
 =========  ===============  ================  ===================
 
 The slice grows by 15% from synthesis to routing (scan, port and repair
@@ -734,7 +734,7 @@ buffers, the clock tree, hold buffers and spares). Before its clock gating
 
 The top is two and a half times its estimate, because the crossbar's input
 buffers and lane outputs take 12,400 cells and its long wires over the
-slices take repeaters. It holds 2,417 hold buffers (run power-2), most of
+slices take repeaters. It holds 1,845 hold buffers (run reset-1), most of
 them on input ports, whose minimum input delay is 0 ps.
 
 8.2 Floorplan

@@ -115,3 +115,12 @@ util-1,2026-12-25,tdu_slice_b0,final (attempt 3),1.5,0,8.6,,0,10831,,143 spares;
 util-1,2026-12-25,tdu_top,sign-off in a copy (attempt 3; slack electrical power ir clocks only),19.2,0,7.4,2820,0,104052,,route trial 2907 (east strip 99%; channel 1 78%); flow +15.4 ps; 160.24 mW; flat timing with the coupling bound -13.3 ps (bar +3)
 trace-1,2026-12-25,tdu_top,timing read on the routed top and sign-off run signoff-top-10,27.4,0,,,,109106,306d9be,fill data into u_slice_6 +71.7 ps on the flow's parasitics and +46.0 ps on sign-off's; m_axi_arvalid from the port 1 reset synchronizer +27.4 ps against the reference register and +85.8 ps in sign-off's port budget
 loop-1,2026-12-26,tdu_slice,loop slack on signoff-a0-6 and signoff-b0-6,180.1,,,,,11407,cd4fe5a,block register into the pointer +207.1 ps (A0) and +145.9 ps (B0); loop +180.1 and +81.8 ps unchanged
+reset-1,2026-12-26,tdu_top,sign-off timing on release 1.4.1's layout (AXI4 bound put back; clear arcs off),44.0,0,7.3,,,109106,b494345,SIGNOFF PARTIAL (--only timing); handshake ends timed only through the test-mode select: req_ready[3] +582.2 ps; m_axi_arvalid +595.5 ps; s_axil_arready +590.2 ps
+reset-1,2026-12-26,tdu_top,final (step 1: clear arcs enabled in every mode; nothing disabled),-125.2,-31474.1,8.2,,,109106,,synthesis netlist changed; 514 reset ends through the pipeline clears under the 938 ps bound; crossbar -103 ps; not kept
+reset-1,2026-12-26,tdu_top,final (step 2: pipeline clears disabled; synthesis without the arcs),-61.3,-5633.3,9.1,,,109106,,netlist as release 1.4.1; rst_n to m_axi_arvalid -61.3 ps because the flow's maximum input delay on the reference register adds 507.9 ps; not kept
+reset-1,2026-12-26,tdu_top,final (step 3: no maximum input delay on the flow's resets),38.3,0,8.6,1712,0,109106,,sign-off setup +51.5 ps hold +8.5 ps; flat timing with the coupling bound -0.1 ps on m_axi_arvalid from the port 1 synchronizer (bar +3); not kept
+reset-1,2026-12-26,tdu_top,final (step 4: port flops SLVT; row clears disabled),37.3,0,9.0,1712,0,109106,,route trial 1306; route stage 1548 after repair; 1845 hold buffers (107 surplus); 35895 placed cells; fill stream 104.2 mW
+signoff-a0-7,2026-12-26,tdu_slice,sign-off,88.2,0,6.6,,0,11407,,SIGNOFF PASS; record compared; 18.07 mW; layout as release 1.4.1
+signoff-b0-7,2026-12-26,tdu_slice_b0,sign-off,43.1,0,6.3,,0,11407,,SIGNOFF PASS; record compared; 0 cells added or moved
+signoff-top-11,2026-12-26,tdu_top,sign-off,46.5,0,8.6,,0,109106,,SIGNOFF PASS with --record; 159.8 mW; top's own cells 15.25 mW; port skew 18.8 ps; IR 1.38%; reset to handshake +269.8 (lanes) +330.1 (AXI4) +306.8 ps (AXI4-Lite) at SS
+signoff-top-b0-11,2026-12-26,tdu_top_b0,sign-off,46.5,0,8.6,,0,109106,,SIGNOFF PASS with --record; B0 slices in the reset-1 top; 159.85 mW

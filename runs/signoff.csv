@@ -33,33 +33,33 @@ tdu_slice_b0,wire_length_um,177928
 tdu_top,bench_decode_cycles_per_block,4
 tdu_top,bench_hit_latency_cycles,7
 tdu_top,bench_hit_quads_per_cycle,4
-tdu_top,cell_area_um2,6089.82
+tdu_top,cell_area_um2,5967.67
 tdu_top,core_area_um2,109106
 tdu_top,die_area_um2,109106
-tdu_top,excepted_endpoints,97
-tdu_top,exceptions,8
-tdu_top,hold_slack_ns,0.00731
-tdu_top,max_delays_ns,4.129
+tdu_top,excepted_endpoints,133
+tdu_top,exceptions,10
+tdu_top,hold_slack_ns,0.008568
+tdu_top,max_delays_ns,5.537
 tdu_top,period_ns,0.938
-tdu_top,power_mw,160.195
-tdu_top,setup_slack_ns,0.04401
+tdu_top,power_mw,159.841
+tdu_top,setup_slack_ns,0.046474
 tdu_top,synth_cells,22010
-tdu_top,timed_endpoints,35447
-tdu_top,wire_length_um,736634
+tdu_top,timed_endpoints,35450
+tdu_top,wire_length_um,735733
 tdu_top_b0,bench_decode_cycles_per_block,4
 tdu_top_b0,bench_hit_latency_cycles,7
 tdu_top_b0,bench_hit_quads_per_cycle,4
-tdu_top_b0,cell_area_um2,6089.82
+tdu_top_b0,cell_area_um2,5967.67
 tdu_top_b0,core_area_um2,109106
 tdu_top_b0,die_area_um2,109106
 tdu_top_b0,eco_cells,0
-tdu_top_b0,excepted_endpoints,97
-tdu_top_b0,exceptions,8
-tdu_top_b0,hold_slack_ns,0.00731
-tdu_top_b0,max_delays_ns,4.129
+tdu_top_b0,excepted_endpoints,133
+tdu_top_b0,exceptions,10
+tdu_top_b0,hold_slack_ns,0.008568
+tdu_top_b0,max_delays_ns,5.537
 tdu_top_b0,period_ns,0.938
-tdu_top_b0,power_mw,160.207
-tdu_top_b0,setup_slack_ns,0.04401
+tdu_top_b0,power_mw,159.854
+tdu_top_b0,setup_slack_ns,0.046474
 tdu_top_b0,synth_cells,22010
-tdu_top_b0,timed_endpoints,35447
-tdu_top_b0,wire_length_um,736634
+tdu_top_b0,timed_endpoints,35450
+tdu_top_b0,wire_length_um,735733

@@ -119,8 +119,12 @@ reset-1,2026-12-26,tdu_top,sign-off timing on release 1.4.1's layout (AXI4 bound
 reset-1,2026-12-26,tdu_top,final (step 1: clear arcs enabled in every mode; nothing disabled),-125.2,-31474.1,8.2,,,109106,,synthesis netlist changed; 514 reset ends through the pipeline clears under the 938 ps bound; crossbar -103 ps; not kept
 reset-1,2026-12-26,tdu_top,final (step 2: pipeline clears disabled; synthesis without the arcs),-61.3,-5633.3,9.1,,,109106,,netlist as release 1.4.1; rst_n to m_axi_arvalid -61.3 ps because the flow's maximum input delay on the reference register adds 507.9 ps; not kept
 reset-1,2026-12-26,tdu_top,final (step 3: no maximum input delay on the flow's resets),38.3,0,8.6,1712,0,109106,,sign-off setup +51.5 ps hold +8.5 ps; flat timing with the coupling bound -0.1 ps on m_axi_arvalid from the port 1 synchronizer (bar +3); not kept
-reset-1,2026-12-26,tdu_top,final (step 4: port flops SLVT; row clears disabled),37.3,0,9.0,1712,0,109106,,route trial 1306; route stage 1548 after repair; 1845 hold buffers (107 surplus); 35895 placed cells; fill stream 104.2 mW
+reset-1,2026-12-26,tdu_top,final (step 4: port flops SLVT; row clears disabled),37.3,0,9.0,1712,0,109106,11fd3c3,route trial 1306; route stage 1548 after repair; 1845 hold buffers (107 surplus); 35895 placed cells; fill stream 104.2 mW
 signoff-a0-7,2026-12-26,tdu_slice,sign-off,88.2,0,6.6,,0,11407,,SIGNOFF PASS; record compared; 18.07 mW; layout as release 1.4.1
 signoff-b0-7,2026-12-26,tdu_slice_b0,sign-off,43.1,0,6.3,,0,11407,,SIGNOFF PASS; record compared; 0 cells added or moved
 signoff-top-11,2026-12-26,tdu_top,sign-off,46.5,0,8.6,,0,109106,,SIGNOFF PASS with --record; 159.8 mW; top's own cells 15.25 mW; port skew 18.8 ps; IR 1.38%; reset to handshake +269.8 (lanes) +330.1 (AXI4) +306.8 ps (AXI4-Lite) at SS
 signoff-top-b0-11,2026-12-26,tdu_top_b0,sign-off,46.5,0,8.6,,0,109106,,SIGNOFF PASS with --record; B0 slices in the reset-1 top; 159.85 mW
+release-a0-7,2026-12-26,tdu_slice,release sign-off,88.2,0,6.6,,0,11407,c5b90ab,clean checkout; make release; SIGNOFF PASS under the release bars
+release-b0-7,2026-12-26,tdu_slice_b0,release sign-off,43.1,0,6.3,,0,11407,c5b90ab,clean checkout; make release; SIGNOFF PASS under the release bars; 0 cells added or moved
+release-top-7,2026-12-26,tdu_top,release sign-off,46.5,0,8.6,1712,0,109106,c5b90ab,clean checkout; make release; SIGNOFF PASS under the release bars; 159.84 mW; DEF identical to the working checkout's
+release-top-b0-7,2026-12-26,tdu_top_b0,release sign-off,46.5,0,8.6,,0,109106,c5b90ab,clean checkout; make release; SIGNOFF PASS under the release bars; project checks all pass but slice utilization
